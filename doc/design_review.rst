@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading alone, against the
+requirements, by reviewers who had no part in it. Each finding below was
+worked through as a concrete case, and the plan was fixed as stated. A second
+reading of the plan added the cases R2-1 to R2-6. The last column names the
+test or run that covers each row, and says plainly where that is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The first pass after reset reads out 4 x 1,024 accumulator words that
+       were never written; they enter the first PRN's floor and peak, and a
+       later search reads what the previous one left.
+     - high
+     - The first pass of a search broadcasts ``bc_readout_en`` = 0, so its
+       readout is never used.
+     - Bench run ``test=review``: a search right after reset and two searches
+       back to back, the list checked bit-exactly (the ratio depends on the
+       floor's cell count). The four-state simulation is not written yet.
+   * - DR-2
+     - The readout runs one pass behind the sequencer, so a PRN closed on the
+       sequencer's count credits its last block to the next PRN.
+     - high
+     - Each pass's tag is queued and taken when its readout starts; a PRN
+       closes when its last block's readout has arrived; a search ends with a
+       1 ms readout-only pass.
+     - Bench run ``test=review``: a satellite in block 31 followed by another
+       PRN.
+   * - DR-3
+     - At a pass start, lane d correlates its first d samples against the
+       previous pass's replica left in the delay lines.
+     - medium
+     - The generator starts P samples ahead and runs every delay line for a
+       32-cycle lead-in, so lane d meets code phase (P x block - d).
+     - Bench run ``test=review``: 1 ms snapshots with the satellite at lane 63
+       and at slots 0 and 1.
+   * - DR-4
+     - Swapping corner-turn banks at the lanes' millisecond either collides
+       the serializer's last writes with FFT reads or sends slot 63 to the
+       wrong bank.
+     - medium
+     - The millisecond is counted at the serializer: banks swap on its
+       1,024th write and the read starts on the next cycle.
+     - SVA assertion in the tile that no bank is read and written in one
+       cycle, live in every bench run.
+   * - DR-5
+     - A core reset one cycle after an AXI transfer was accepted either hangs
+       the master or answers OKAY for an access that never happened.
+     - high
+     - AXI channel state resets with ``axi_aresetn`` alone; a core reset is
+       carried into ``axi_aclk`` as a level, readies stay low and accepted
+       transfers complete with SLVERR.
+     - Bench run ``test=resets``: a minimum-length ``rst_n`` at every cycle
+       offset of a read and of a write.
+   * - DR-6
+     - Shifting a 0 through the last flop of the tiles' reset pipeline resets
+       every tile flop and destroys the tile chains.
+     - high
+     - The scan-mode bypass multiplexer sits after the last register of every
+       reset pipeline.
+     - Scan shift simulation through every chain of the final netlists: not
+       written yet (open).
+   * - DR-7
+     - With ``scan_en`` held by case analysis in both modes, its tree to
+       every scan flop and clock gate is never timed.
+     - medium
+     - In ``shift`` only ``scan_mode`` is held; ``scan_en`` is an input timed
+       at 40% of the 40 ns shift clock.
+     - ``signoff run`` timing in mode ``shift`` at both corners: not reached
+       yet (placement only).
+   * - DR-8
+     - Corner-turn SRAMs rotated by 90 degrees turn their Metal4 supply bars
+       parallel to the Metal5 straps, which then miss them.
+     - high
+     - No SRAM is rotated by 90 degrees; the corner-turn pair sits unrotated
+       south of the accumulator logic, pins facing south.
+     - CI floorplan check (macro orientation) and the flow's unconnected
+       supply check.
+   * - DR-9
+     - The snapshot pair in the middle of the band leaves 58 um of rows above
+       it, yet the AXI pins, clock, resets and candidate unit were planned
+       there.
+     - high
+     - The snapshot SRAMs sit either side of a central corridor of at least
+       300 um that holds those pins and units.
+     - Top floorplan and placement run, with its layout picture; CI floorplan
+       check of pin sides.
+   * - DR-10
+     - TopMetal2 at the kit platform's 2.2 um straps drops about 1.9% over
+       6.1 mm, more than the top's 1.5% share, which feeding every strap
+       along its length would hide.
+     - medium
+     - The block assumes chip-grid straps of 10 um per net at a 75.6 um
+       pitch fed at both ends, stated in the integration notes.
+     - ``signoff run`` ir at the top with the strap ends as sources: not
+       reached yet (placement only).
+   * - DR-11
+     - The two-port SRAM's B_DOUT leaves 0.55 to 0.74 ns after clock-to-output,
+       derate, uncertainty and setup, not the planned 1.2 ns.
+     - medium
+     - Every SRAM read path is budgeted on that figure, with the capturing
+       flop at the pin edge and the SRAM clock early and sharp.
+     - Placed timing of the tile at the slow corner; worst SRAM read paths in
+       the run record.
+   * - R2-1
+     - ``clk`` and ``axi_aclk`` are separate pins constrained with zero skew;
+       300 ps of skew from the chip's divider breaks hold between them.
+     - medium
+     - Open: the skew limit between the two pins is to be applied as source
+       latency in the SDC and stated in the integration notes.
+     - Not covered yet (open).
+   * - R2-2
+     - An asynchronously asserted reset of one domain clears the flops of the
+       unsynchronized AXI-to-core transfer at an untimed moment.
+     - high
+     - Every reset synchronizer also synchronizes assertion, so each domain
+       enters reset on its own clock edge, which STA times against the other
+       synchronous domain. The minimum lengths include the synchronizers.
+     - Bench run ``test=resets`` (minimum lengths, every offset).
+   * - R2-3
+     - A search on a snapshot shorter than 8 ms either replays stale
+       milliseconds or, at 1 ms, pairs readouts with the wrong pass.
+     - high
+     - ``SNAP.LENGTH`` holds the snapshot length, set by a capture or by
+       software; each pass replays that length, and a tag is taken when its
+       readout starts.
+     - Bench run ``test=snapshots``: a 2 ms snapshot after an 8 ms capture
+       and a 1 ms search.
+   * - R2-4
+     - A core reset between a write address and its data leaves the data to
+       be paired with the next address.
+     - high
+     - A write is accepted only when address and data are valid together.
+     - Bench run ``test=collisions``: data after the address.
+   * - R2-5
+     - A new search can overwrite candidates that the link has not sent.
+     - medium
+     - The search stays busy until its last candidate is accepted, and a
+       start while busy is rejected.
+     - Bench run ``test=collisions``: ``cand_ready`` held low.
+   * - R2-6
+     - A sample-domain reset during a capture leaves a gap in a snapshot that
+       is reported as good.
+     - medium
+     - The sample reset stops a capture, clears ``SNAP.VALID`` and sets
+       ``CAPTURE_LOST``.
+     - Bench run ``test=snapshots``: a sample reset in a capture.

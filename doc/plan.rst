@@ -1,0 +1,161 @@
+mendipite-acq implementation plan
+=================================
+
+mendipite-acq is the GPS L1 C/A acquisition accelerator of a spacecraft GNSS
+receiver. The top level, ``mendipite_acq``, captures a snapshot of up to 8 ms
+of baseband samples and replays it, two samples a cycle, to four copies of one
+hardened partition, ``acq_tile``. Each tile correlates the samples against 16
+code phases of one PRN, spreads the partial correlations over 64 Doppler bins
+with an FFT, and adds bin power over the snapshot. The top reads the sums
+back, estimates the noise floor and keeps a ranked list of candidates, which
+software reads over AXI4-Lite and the tracking channels receive on the
+candidate link. The behaviour at the ports and registers, with the exact
+arithmetic, is in the interface specification (doc/interface.rst).
+
+Numbers that set the design
+---------------------------
+
+================================== ====================================== =========================================
+Quantity                           Value                                  Origin
+================================== ====================================== =========================================
+Core clock ``clk``                 120 MHz, 8.333 ns                      requirement
+Snapshot                           8 ms x 2.048 Msps = 16,384 samples     2 x 512 x 64 bits, 4 bits a sample
+Samples per cycle                  2, so a 64-bit word feeds 8 cycles     requirement
+Broadcast cycles per 8 ms pass     16,384 / 2 = 8,192                     derived
+Gap between passes                 64 cycles: 32 lead-in, 32 spare        derived below
+Pass period                        L x 1,024 + 64, 8,256 at 8 ms          at most 8,400 required
+Lanes per tile                     16                                     trial synthesis, see `Size`_
+Code phases per pass               4 tiles x 16 lanes = 64                derived
+Passes per search                  32 PRNs x 32 blocks = 1,024, plus one  derived
+                                   1 ms readout-only pass
+Search time                        1,024 x 8,256 + 1,088 cycles =         derived
+                                   8.46 M cycles = 70.5 ms
+Partial correlation                32 samples, 8-bit I and Q (at most     derived
+                                   32 x 3 = 96)
+FFT output                         at most 64 x 96 x sqrt(2) = 8,690      16 bits a component
+Accumulator                        8 x 2 x 8,690^2 = 1.2e9 < 2^31         32 bits, no overflow
+================================== ====================================== =========================================
+
+Pass timing
+-----------
+
+A pass of L milliseconds broadcasts L x 1,024 cycles of samples. Before them
+the replica generator and every replica delay line run for a lead-in of
+P / 2 = 32 cycles (64 samples), so that the last lane, 63 samples behind the
+first, already holds the right code when the first sample arrives (design
+review DR-3). The other 32 cycles of the gap cover loading the generator's
+prepared state and starting the snapshot replay three cycles ahead of the
+broadcast. With L = 8 this gives 8,256 cycles a pass, 144 cycles inside the
+8,400 of the requirement. The second code generator steps to the next pass's
+start chip during the current pass, which takes at most 1,022 chips, so even
+a 1 ms pass of 1,088 cycles leaves time for it at one chip a cycle.
+
+A snapshot read reaches the lanes of every tile in exactly 5 cycles: the
+address register at the SRAM (cycle 0), the data register (1), the serializer
+(2), the broadcast register in the top (3), the tile's input register (4) and
+the lane accumulators (5). The replica is delayed to match. The broadcast
+register has one copy per tile, so the four paths are equal in depth, and the
+long wires to the far tiles sit between the broadcast register and the tile's
+input register, which has 70% of the period for them.
+
+Inside a tile the pipeline runs a millisecond behind the broadcast. The
+corner turn swaps banks on the serializer's 1,024th write of a millisecond,
+and the read of that bank into the FFT starts the next cycle and takes exactly
+1,024 cycles, so a bank is never read and written in one cycle (DR-4). The
+FFT advances only when the corner turn feeds it, so the last frames of a pass
+leave it while the next pass streams in. The accumulator takes the first
+millisecond of a pass from a tag that travels with the data, writes that
+millisecond's power without adding, and sends the previous pass's sum to the
+readout. The top therefore pairs each readout with a queued pass tag, and a
+search ends with a 1 ms pass that only reads out the last real pass (DR-2).
+
+SRAM read margin
+----------------
+
+The slowest SRAM output is the two-port macro's B_DOUT, 6.62 ns at the slow
+corner with a 0.19 ns clock slew and a light load (kit Liberty). With the 5%
+late derate that is 6.95 ns, and after the 0.25 ns setup uncertainty and a
+scan flop's setup there are about 0.75 ns left for the wire and any clock
+skew. Every SRAM output therefore goes straight into a flop placed at the
+macro's pin edge, and the SRAM clock pin may be early against that flop but
+never late (DR-11).
+
+Clocks and resets
+-----------------
+
+========== ========== ============================================================
+Clock      Period     Relation
+========== ========== ============================================================
+clk        8.333 ns   core
+axi_aclk   16.667 ns  rising edges aligned with every second rising edge of clk;
+                      timed together with clk
+sample_clk 61.035 ns  asynchronous to clk; crosses through the sample FIFO
+========== ========== ============================================================
+
+The AXI-to-core transfer is synchronous and timed by STA, so it has no
+synchronizer. Each of the three resets enters and leaves its domain on that
+domain's own clock edge through a two-stage reset synchronizer, because an
+asynchronous assertion would clear the AXI flops at an untimed moment while
+the core samples them (review case R2-2). The core reset is carried into the
+sample domain and the sample reset into the core, so both sides of the sample
+FIFO are reset together. In scan mode every synchronizer is bypassed after its
+last register, so the tiles see the ``rst_n`` pin and shifting never resets a
+tile (DR-6).
+
+Modes are ``func`` (``scan_mode`` = 0 and ``scan_en`` = 0 by case analysis)
+and ``shift`` (``scan_mode`` = 1 by case analysis, every clock at 40 ns,
+``scan_en`` timed as an input at 40%, DR-7).
+
+Tile port budgets
+-----------------
+
+Every tile port except clock, reset and scan controls is registered just
+inside the pin, and every tile output comes straight from a flop. One budget
+therefore holds in all four placements: the top's side of each path (clock to
+output of the top's flop, the wire across the band and up to 2.3 mm to the
+far tile, repeaters) gets 70% of the period, 5.833 ns, and the tile's side
+(pin to flop, or flop to pin) 30%, 2.5 ns. In the tile's SDC the inputs and
+outputs carry a 5.833 ns delay against the mean clock arrival.
+
+Size
+----
+
+The first synthesis of each level sets ``LANES`` and the floorplan. The
+figures are in the run records (runs/), and the section is updated as they
+change.
+
+Floorplan
+---------
+
+The die is a rectangle 4.5 times as long as it is tall, east-west, with the
+four tiles in a row along the north and the top's logic in a band along the
+south edge. The channels between tiles are at most 30 um wide and hold
+routing only. Inside a tile, the two accumulator SRAMs lie side by side along
+the north edge with their pins facing south, the accumulator logic under
+them, and the two corner-turn SRAMs side by side south of that, unrotated with
+pins facing south to the lanes and FFT (DR-8). The tile pins are grouped at
+the middle of the south edge, clock in the centre, the broadcast bus on one
+side and the readout bus on the other, each in bit order.
+
+In the band the two snapshot SRAMs sit either side of a central corridor of at
+least 300 um, pins facing north toward the tiles, each with its data register
+at its pin edge (DR-9). The corridor holds the clock entry, the AXI slave and
+registers, the sequencer, the replica generator and the candidate unit, and
+the AXI pins, clocks, resets and ``irq`` sit at the middle of the south edge
+below it. The sample pins are on the west edge, with the front end at the west
+end of the band, and the candidate link leaves through the middle channel to
+the north edge.
+
+Power
+-----
+
+Tiles route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5
+straps that also cross the SRAMs' Metal4 supply bars, and TopMetal1 straps,
+which are the tile's supply pins. The top routes signals on Metal1 to
+TopMetal1 and never over a tile. Its grid is Metal1 rails and Metal5 and
+TopMetal1 straps in the band. TopMetal2 carries only the chip grid, horizontal
+straps that join the TopMetal1 straps of the top and every tile. The block
+assumes chip-grid straps of 10 um per net at a 75.6 um pitch, fed at both
+ends, because the kit platform's 2.2 um straps would drop about 1.9% over the
+6.1 mm length, more than the top's share (DR-10). The 3% static IR-drop limit
+is shared as 1.5% in the tile and 1.5% at the top.

@@ -287,6 +287,6 @@ module acq_snapshot (
 
   // The SRAM takes a replay address in cycle 0 and the serializer shows its first pair in cycle 2
   replay_sram_to_serializer: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(address_replay, 3) |-> replay_valid && replay_sample == $past(sram_pair, 2));
+    !($past(address_replay, 3)) || (replay_valid && replay_sample == $past(sram_pair, 2)));
 
 endmodule

@@ -227,8 +227,9 @@ When the last block's readout of a PRN has arrived, the PRN's entry is formed:
 
 - ``prn`` = p - 1 (5 bits), ``phase`` = phase(b, ``LANES`` x t + q / 64)
   (11 bits), ``bin`` = bitreverse6(q mod 64) (6 bits);
-- ``ratio`` = min(floor(peak x cells(p) x 256 / S), 2^26 - 1), a peak-to-floor
-  ratio with 8 fractional bits, or 0 when S = 0.
+- ``ratio`` = floor(peak x cells(p) x 256 / S), a peak-to-floor ratio with 8
+  fractional bits, or 0 when S = 0. Since the peak is one of the cells of S,
+  the ratio is at most cells(p) x 256 = 2^25 and always fits the 26-bit field.
 
 The entry is inserted into a list of at most 16 entries kept in decreasing
 ratio. An entry of equal ratio goes after those already in the list. When the
@@ -352,15 +353,19 @@ busy, with ``SNAP.VALID`` = 0, or with
 ``BLOCK_LAST`` < ``BLOCK_FIRST``
 ``CAPTURE_START`` while capture or search   ignored, ``START_REJECTED`` set
 busy
+``CAPTURE_START`` accepted                  ``SNAP.VALID`` = 0 until the capture ends
 Both start bits in one write                both ignored, ``START_REJECTED`` set
 ``ABORT`` and a start bit in one write      the abort acts, the start is ignored and
                                             ``START_REJECTED`` set
 ``ABORT`` during a capture                  the capture stops at once, ``SNAP.VALID`` = 0,
                                             ``CAPTURE_BUSY`` = 0, no ``CAPTURE_DONE``
-``ABORT`` during a search                   the pass in progress is completed, no further pass
-                                            starts and no candidate is sent; the search is idle
-                                            when that pass's broadcast has ended. No
-                                            ``SEARCH_DONE``. The list keeps what it holds
+``ABORT`` during a search                   the pass in progress and the next pass, which is
+                                            committed when the current one starts, are
+                                            completed; no later pass starts and no candidate is
+                                            sent. The search is idle when the last of them has
+                                            been broadcast. No ``SEARCH_DONE``. The list keeps
+                                            what it holds
+``ABORT`` while idle                        no effect
 ``ABORT`` while candidates are being sent   the candidate on the link stays until accepted, then
                                             sending stops and the search is idle
 ``cand_ready`` held at 0                    the search stays busy and the list is unchanged;
@@ -370,6 +375,8 @@ Candidate list read during a search         the list as it stands; the two halve
 Writes to copied registers during a search  take effect at the next start
 ``sample_rst_n`` during a capture           the capture stops, ``SNAP.VALID`` = 0,
                                             ``CAPTURE_LOST`` set; no ``CAPTURE_DONE``
+A status event and a register write to the  the event wins
+same bit in one cycle
 =========================================== =========================================================
 
 Resets
@@ -393,7 +400,11 @@ Reset               Minimum length           What it does alone
                                              and ``s_axi_arready`` at 0 and answers every
                                              transfer already accepted with SLVERR, so each
                                              accepted address gets exactly one response.
-                                             ``cand_valid`` and ``irq`` are 0.
+                                             The AXI side sees the core reset two
+                                             ``axi_aclk`` edges after the pin, so a transfer
+                                             accepted in the first one to three ``clk``
+                                             cycles of the core's reset is also answered
+                                             SLVERR. ``cand_valid`` and ``irq`` are 0.
 ``axi_aresetn``     16 ``axi_aclk`` cycles   The AXI channel state; a transfer in progress is
                     (267 ns)                 dropped without a response. A register or window
                                              access that had been handed to the core is either

@@ -383,8 +383,8 @@ Resets
 ------
 
 Each domain enters and leaves reset on an edge of its own clock, two edges
-after its reset pin changes, so every clock must run while its reset is
-asserted. The minimum lengths below clear every pipeline and handshake that
+after its reset pin changes (the core five ``clk`` edges, so that the AXI
+slave blocks first), so every clock must run while its reset is asserted. The minimum lengths below clear every pipeline and handshake that
 each reset must reach, including the synchronizers that carry it into the
 other domains.
 
@@ -400,11 +400,9 @@ Reset               Minimum length           What it does alone
                                              and ``s_axi_arready`` at 0 and answers every
                                              transfer already accepted with SLVERR, so each
                                              accepted address gets exactly one response.
-                                             The AXI side sees the core reset two
-                                             ``axi_aclk`` edges after the pin, so a transfer
-                                             accepted in the first one to three ``clk``
-                                             cycles of the core's reset is also answered
-                                             SLVERR. ``cand_valid`` and ``irq`` are 0.
+                                             The readies drop before the core's flops
+                                             enter reset and rise only after they have left
+                                             it. ``cand_valid`` and ``irq`` are 0.
 ``axi_aresetn``     16 ``axi_aclk`` cycles   The AXI channel state; a transfer in progress is
                     (267 ns)                 dropped without a response. A register or window
                                              access that had been handed to the core is either

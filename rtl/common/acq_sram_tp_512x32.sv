@@ -18,7 +18,9 @@ module acq_sram_tp_512x32 (
     .A_ADDR      (write_address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
     .A_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),

@@ -12,13 +12,16 @@ module acq_reset_control (
 );
 
   logic [1:0] tile_stage;
+  logic       core_request_n;
+  logic [2:0] core_delay;
+  logic       axi_core_block;
 
   // Core and AXI domains
   acq_reset_sync u_core_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .scan_mode   (scan_mode),
-    .reset_out_n (core_rst_n)
+    .reset_out_n (core_request_n)
   );
 
   acq_reset_sync u_axi_sync (
@@ -28,13 +31,22 @@ module acq_reset_control (
     .reset_out_n (axi_rst_n)
   );
 
-  // The core reset as a level on axi_aclk, read by the AXI slave as data
-  acq_reset_sync u_axi_core_sync (
-    .clk         (axi_aclk),
-    .reset_in_n  (rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (axi_core_rst_n)
-  );
+  // The core enters reset three clk cycles after its request, by which time the
+  // AXI side has already dropped its readies, so no transfer is accepted while
+  // the core is in reset. It leaves reset before the AXI side unblocks.
+  always_ff @(posedge clk) begin
+    core_delay <= {core_delay[1:0], core_request_n};
+  end
+
+  assign core_rst_n = scan_mode ? rst_n : core_delay[2];
+
+  // The core reset as a level on axi_aclk, read by the AXI slave as data. clk and
+  // axi_aclk are synchronous, so this is a timed path and needs no synchronizer.
+  always_ff @(posedge axi_aclk) begin
+    axi_core_block <= !core_request_n || !core_rst_n;
+  end
+
+  assign axi_core_rst_n = !axi_core_block;
 
   // Tile reset pipeline
   // One flop drives all four tiles so they leave reset in the same cycle.

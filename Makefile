@@ -1,0 +1,124 @@
+# mendipite-acq build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SUFFIXES:
+
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -threads 4 -exit
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Levels
+acq_tile_DESIGN := designs/acq_tile.json
+acq_tile_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+acq_tile_BLOCKS :=
+acq_tile_PERIOD_PS := 8333
+acq_tile_VIEWS_FROM := 4_place
+
+mendipite_acq_DESIGN := design.json
+mendipite_acq_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
+mendipite_acq_BLOCKS := acq_tile
+mendipite_acq_PERIOD_PS := 8333
+
+-include flow/mendipite_acq.mk
+
+# RTL file list of a level, from its design description. A level's RTL includes its
+# blocks' RTL, so synthesis knows their SRAMs too.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(1)_DESIGN))
+sram_libs = $(foreach master,$(sort $($(1)_SRAMS) $(foreach block,$($(1)_BLOCKS),$($(block)_SRAMS))),$(KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+block_views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef $(foreach corner,slow typ fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
+
+# Content stamps
+# A stage runs again when the content of its inputs changes, not their dates. Its
+# stamp holds the hashes of its inputs and is rewritten only when they differ, so a
+# touched but unchanged file rebuilds nothing. Use: $(call stamp,FILES,SETTINGS)
+define stamp
+@mkdir -p $(@D)/logs
+@{ sha256sum $(1); echo "settings: $(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D)/$(@F): inputs changed"; fi
+endef
+
+# Environment of an OpenROAD stage
+stage_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_SRAMS="$($*_SRAMS)" FLOW_BLOCKS="$($*_BLOCKS)" SDC=constraints/$*.func.sdc
+stage_log = $(BUILD)/$*/logs/$(basename $(@F)).log
+
+FORCE:
+
+# Synthesis
+$(BUILD)/%/1_synth.stamp: $$($$*_DESIGN) FORCE
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl flow/common/abc.script,$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBERTY=$(SLOW_CELLS) SYNTH_MACRO_LIBERTY="$(call sram_libs,$*)" \
+	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$($*_BLOCKS)" SYNTH_PERIOD_PS=$($*_PERIOD_PS) \
+	SYNTH_ABC_SCRIPT=flow/common/abc.script $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
+	|| { tail -20 $(stage_log); exit 1; }
+	@grep -E "cells$$|Chip area" $(@D)/1_synth.stat
+
+# Floorplan
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $$(foreach block,$$($$*_BLOCKS),$(BUILD)/$$(block)/views.done) FORCE
+	$(call stamp,$< $(call block_views,$*) flow/$*/floorplan.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl constraints/$*.func.sdc,$($*_SRAMS))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
+	$(stage_env) $(OPENROAD) flow/$*/floorplan.tcl 2>&1 | tee $(stage_log)
+
+# Power grid
+$(BUILD)/%/3_pdn.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$< flow/$*/pdn.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl constraints/$*.func.sdc,)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
+	$(stage_env) $(OPENROAD) flow/$*/pdn.tcl 2>&1 | tee $(stage_log)
+
+# Placement
+$(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.odb FORCE
+	$(call stamp,$< $(@D)/1_synth.sync flow/$*/place.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/layout_image.py constraints/$*.func.sdc,)
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
+	$(stage_env) $(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(stage_log)
+
+# Abstract and timing views, each Liberty file from a session of its own
+$(BUILD)/%/views.sdc: constraints/%.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(BUILD)/%/5_views.stamp: $(BUILD)/$$*/$$($$*_VIEWS_FROM).odb $(BUILD)/%/views.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/common/views.tcl flow/common/open.tcl,)
+
+$(BUILD)/%/views.done: $(BUILD)/%/5_views.stamp
+	for view in lef slow typ fast; do \
+	    $(stage_env) VIEW=$$view VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
+	        > $(BUILD)/$*/logs/5_views_$$view.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_$$view.log; exit 1; }; \
+	done
+	touch $@
+
+# Stage targets
+synth-%: $(BUILD)/%/1_synth.v ;
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+pdn-%: $(BUILD)/%/3_pdn.odb ;
+place-%: $(BUILD)/%/4_place.odb ;
+views-%: $(BUILD)/%/views.done ;
+
+# Floorplan and scan targets of a placed level
+check-floorplan-%: $(BUILD)/%/4_place.odb
+	$(stage_env) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/logs/check_floorplan.log
+
+# CI: the partition through placement, checked in both modes
+ci-flow: $(BUILD)/acq_tile/4_place.odb
+	for mode in func shift; do \
+	    LEVEL=acq_tile BUILD_DIR=$(BUILD)/acq_tile FLOW_SRAMS="$(acq_tile_SRAMS)" FLOW_BLOCKS= \
+	    SDC=constraints/acq_tile.$$mode.sdc CHECK_DB=$< $(OPENROAD) flow/common/ci_checks.tcl \
+	        2>&1 | tee $(BUILD)/acq_tile/logs/ci_checks_$$mode.log; \
+	done
+	$(MAKE) check-floorplan-acq_tile
+
+# Sign-off's early run on a placed level, once its configuration exists
+early-%: $(BUILD)/%/4_place.odb
+	signoff run signoff/$*.toml --early $<
+
+.PHONY: FORCE ci-flow
+.SECONDARY:

@@ -1,0 +1,44 @@
+# acq_tile, functional mode
+
+# Clock
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Scan off
+# Both scan controls are held low in functional use.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n bc_* cfg_* scan_*}]
+set_load 0.010 [all_outputs]
+
+# Electrical limits
+# The kit's Liberty allows a fanout of 8, and the clock tree is held to it too.
+set_max_fanout 8 [current_design]
+
+# On-chip variation, 5%
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Broadcast, configuration, reset and readout
+# Each of these ports has a register just inside the pin, so the top's register and
+# wire take 70% of the period and the tile 30%: 0.7 x 8.333 ns = 5.833 ns outside.
+set_input_delay {*}$outside -max 5.833 [get_ports {bc_* cfg_* rst_n}]
+set_input_delay {*}$outside -min 0.0 [get_ports {bc_* cfg_* rst_n}]
+set_output_delay {*}$outside -max 5.833 [get_ports rd_*]
+set_output_delay {*}$outside -min 0.0 [get_ports rd_*]
+
+# Scan ports, 40% of clk
+set_input_delay {*}$outside -max 3.333 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3.333 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

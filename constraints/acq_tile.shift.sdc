@@ -1,0 +1,36 @@
+# acq_tile, scan shift
+
+# Clock, 25 MHz from the tester
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Scan on
+# scan_mode is held high for the whole test. scan_en stays an input, so its tree to
+# every scan flop and clock gate is timed.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n bc_* cfg_* scan_*}]
+set_load 0.010 [all_outputs]
+
+# Electrical limits
+# The kit's Liberty allows a fanout of 8, and the clock tree is held to it too.
+set_max_fanout 8 [current_design]
+
+# On-chip variation, 5%
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every port, 40% of the shift clock
+set_input_delay {*}$outside -max 16.0 [get_ports {bc_* cfg_* rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {bc_* cfg_* rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 16.0 [get_ports {rd_* scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {rd_* scan_out*}]

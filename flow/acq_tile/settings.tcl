@@ -1,0 +1,23 @@
+# Partition targets that the stages build to and check_floorplan holds them to
+
+# Floorplan
+set utilization 0.54
+set utilization_tolerance 0.01
+set macro_halo 20.0
+set core_margin_x 4.80
+set core_margin_y 3.78
+
+# The accumulator logic gets this share of the free rows, above the corner-turn
+# pair. The lanes, the FFT and the input registers take the rest, below it.
+set accumulator_share 0.35
+
+# Pins, on the south edge
+set pin_layer Metal2
+set pin_pitch 4.80
+set pin_depth 1.00
+
+# Routing
+set signal_layers {Metal1 Metal5}
+
+# Scan: chain number and clock
+set scan_chains {0 clk 1 clk 2 clk 3 clk}

@@ -1,0 +1,19 @@
+# Abstract and timing views of a hardened level for the level above it
+source flow/common/open.tcl
+
+set view $::env(VIEW)
+set source $build/$::env(VIEW_SOURCE).odb
+
+if {$view eq "lef"} {
+    read_db $source
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    exit
+}
+
+# Each Liberty view comes from a session with its corner alone, because with several
+# loaded every view takes the slow corner's clock-to-output. The constraints carry no
+# driving cell, which write_timing_model would count into every arc.
+open_design $source $build/views.sdc $view
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib

@@ -68,9 +68,26 @@ module acq_tile #(
   logic                  readout_valid;
   logic [31:0]           readout_sum;
 
-  // Pin registers
+  // Reset stage
+  // The pin asserts the tile's reset at once and releases it a cycle later, so
+  // the release has a whole cycle to reach every flop instead of the pin's 30%
+  // share. In scan mode the pin acts directly, since the stage sits on a chain.
+  logic reset_stage;
+  logic tile_rst_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_stage <= 1'b0;
+    end else begin
+      reset_stage <= 1'b1;
+    end
+  end
+
+  assign tile_rst_n = scan_mode ? rst_n : reset_stage;
+
+  // Pin registers
+  always_ff @(posedge clk or negedge tile_rst_n) begin
+    if (!tile_rst_n) begin
       in_valid <= 1'b0;
       in_pass_start <= 1'b0;
       in_readout_en <= 1'b0;
@@ -92,7 +109,7 @@ module acq_tile #(
     .LANES (LANES)
   ) u_correlator (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n               (tile_rst_n),
     .scan_en        (scan_en),
     .sample_valid   (in_valid),
     .pass_start     (in_pass_start),
@@ -111,7 +128,7 @@ module acq_tile #(
     .LANES (LANES)
   ) u_serializer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n               (tile_rst_n),
     .dump           (dump),
     .partial_i      (partial_i),
     .partial_q      (partial_q),
@@ -133,7 +150,7 @@ module acq_tile #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_corner_turn (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n               (tile_rst_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .write_valid    (write_valid),
@@ -156,7 +173,7 @@ module acq_tile #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_fft (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n          (tile_rst_n),
     .scan_en   (scan_en),
     .advance   (feed_advance),
     .in_first  (feed_first),
@@ -173,7 +190,7 @@ module acq_tile #(
 
   // Bins leave in output order, bin 0 first
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !fft_valid || fft_first == (fft_bin == 6'd0));
+  assert property (@(posedge clk) disable iff (!tile_rst_n) !fft_valid || fft_first == (fft_bin == 6'd0));
   /* verilator lint_on SYNCASYNCNET */
 
   // Accumulator and readout
@@ -182,7 +199,7 @@ module acq_tile #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_accumulator (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n              (tile_rst_n),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .bin_valid     (fft_valid),
@@ -196,7 +213,7 @@ module acq_tile #(
 
   acq_readout u_readout (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n          (tile_rst_n),
     .sum_valid (readout_valid),
     .sum       (readout_sum),
     .shift     (in_shift),
@@ -212,7 +229,7 @@ module acq_tile #(
   endfunction
 
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!tile_rst_n)
     !$past(bc_valid, 2)
     || 2 * int'(u_correlator.g_lane[0].sum_i)
        == $past(u_correlator.restart ? 32 : 2 * int'(u_correlator.g_lane[0].sum_i))

@@ -122,3 +122,9 @@ early-%: $(BUILD)/%/4_place.odb
 
 .PHONY: FORCE ci-flow
 .SECONDARY:
+
+# Landing checks, as CI runs them
+ci:
+	bash flow/ci.sh
+
+.PHONY: ci

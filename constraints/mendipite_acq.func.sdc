@@ -13,6 +13,13 @@ set_clock_uncertainty -setup 0.5 [get_clocks axi_aclk]
 set_clock_uncertainty -setup 1.831 [get_clocks sample_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk axi_aclk sample_clk}]
 
+# Skew between the clk and axi_aclk pins
+# The chip's divider and trees deliver axi_aclk within 150 ps of clk at each corner,
+# a limit stated in the integration notes. It is applied as early and late source
+# latency so that setup and hold between the two domains allow for it.
+set_clock_latency -source -early -0.15 [get_clocks axi_aclk]
+set_clock_latency -source -late 0.15 [get_clocks axi_aclk]
+
 # Scan off
 # Both scan controls are held low in functional use.
 set_case_analysis 0 [get_ports scan_mode]

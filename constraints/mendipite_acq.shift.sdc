@@ -7,6 +7,13 @@ create_clock -name sample_clk -period 40.0 [get_ports sample_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk axi_aclk sample_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk axi_aclk sample_clk}]
 
+# Skew between the clk and axi_aclk pins
+# The chip's divider and trees deliver axi_aclk within 150 ps of clk at each corner,
+# a limit stated in the integration notes. It is applied as early and late source
+# latency so that setup and hold between the two domains allow for it.
+set_clock_latency -source -early -0.15 [get_clocks axi_aclk]
+set_clock_latency -source -late 0.15 [get_clocks axi_aclk]
+
 # Scan on
 # scan_mode is held high for the whole test, which also bypasses every reset
 # synchronizer. scan_en stays an input, so its tree to every scan flop and clock gate

@@ -115,9 +115,11 @@ test or run that covers each row, and says plainly where that is still open.
      - ``clk`` and ``axi_aclk`` are separate pins constrained with zero skew;
        300 ps of skew from the chip's divider breaks hold between them.
      - medium
-     - Open: the skew limit between the two pins is to be applied as source
-       latency in the SDC and stated in the integration notes.
-     - Not covered yet (open).
+     - The chip must keep the skew between the two pins within 150 ps at each
+       corner, stated in the integration notes and applied in both modes'
+       SDC as early and late source latency on ``axi_aclk``.
+     - Sign-off timing at both corners with that latency; the early run
+       reads it. Flat timing not run yet.
    * - R2-2
      - An asynchronously asserted reset of one domain clears the flops of the
        unsynchronized AXI-to-core transfer at an untimed moment.

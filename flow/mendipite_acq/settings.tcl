@@ -1,0 +1,39 @@
+# Top-level targets that the stages build to
+
+# Floorplan
+# The tile row sets the length and the aspect ratio the height. Half a channel is
+# kept between the outer tiles and the die edge, and the same between the row and
+# the north edge, so the tile row keeps its channel spacing to an abutting block.
+set aspect_ratio 4.5
+set channel_width 29.76
+set edge_clearance 14.88
+set core_margin_x 4.80
+set core_margin_y 3.78
+
+# Band under the tiles
+# The snapshot pair flanks a corridor of free rows at least 300 um wide, measured
+# between the SRAM halos. The band grows if its rows would be fuller than this.
+set corridor_rows 300.0
+set macro_halo 10.0
+set band_utilization_limit 0.60
+
+# Pins
+set pin_width 0.20
+set pin_depth 1.00
+set south_pin_pitch 1.44
+set west_pin_pitch 1.68
+set north_pin_pitch 0.48
+
+# Power
+# Chip grid on TopMetal2, as the integration notes state it
+set chip_strap_width 10.0
+set chip_strap_pitch 75.6
+
+# Placement
+set place_density 0.80
+
+# Routing
+set signal_layers {Metal1 TopMetal1}
+
+# Scan: chain number and clock (chains 0 to 15 belong to the tiles)
+set scan_chains {16 clk 17 clk 18 axi_aclk 19 sample_clk}

@@ -13,6 +13,13 @@ file mkdir $reports
 # every scan flop and clock gate and the shift paths get repaired too. Functional
 # sign-off holds it low.
 unset_case_analysis [get_ports scan_en]
+
+# scan_mode is held in both sign-off modes, and repair leaves a held input alone, yet
+# its net reaches every reset bypass across the band. Freed for repair_design, it
+# gets a tree.
+unset_case_analysis [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival clk] -max 3.333 [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_mode]
 set_input_delay {*}[at_mean_arrival clk] -max 3.333 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
 
@@ -34,11 +41,18 @@ check_constrained
 # Repair at the slow corner
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
-detailed_placement
+# The band is 6 mm long, so wires are split before they reach the slew limit.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+
+# Buffers that repair puts on the long wires up the middle channel land where the
+# channel allows no cells, so the legalizer may carry them down to the band's rows.
+detailed_placement -max_displacement {1500 1300}
+
+# scan_mode is held again for timing repair, as both sign-off modes hold it.
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {1500 1300}
 global_connect
 check_macros
 check_supplies

@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run here is of the full-size design on the committed flow at the commit
+named in its record. Slack is at the slow corner with 5% OCV and 3% setup
+uncertainty, with ideal clocks before the clock tree. Hold is not repaired
+before the clock tree, so its figure at placement only shows the size of the
+later repair. Area is the placed standard-cell area, macros apart.
+
+========== ========================== ========== ========= ========= ========= ========== ====== ==========
+Run        Level and stage reached    WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC        Cells  Area (um2)
+========== ========================== ========== ========= ========= ========= ========== ====== ==========
+a-place-1  tile, placement            +0.037     0         -0.457    n/a       not run    n/r    n/r
+a-place-2  tile, placement            +0.257     0         -0.462    n/a       not run    27,873 397,174
+t-place-1  top, detailed placement    stopped    (DPL-0036 on two repair buffers in the middle channel)
+t-place-2  top, placement             -0.002     -0.002    -0.369    n/a       not run    18,581 303,468
+t-place-3  top, placement             -0.993     -44.728   -0.471    n/a       not run    n/r    326,535
+t-place-4  top, placement             +0.008     0         -0.471    n/a       not run    19,571 325,883
+========== ========================== ========== ========= ========= ========= ========== ====== ==========
+
+n/a: global routing not reached. n/r: not recorded. The records are
+a-place.rst and t-place.rst.

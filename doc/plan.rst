@@ -63,7 +63,10 @@ corner turn swaps banks on the serializer's 1,024th write of a millisecond,
 and the read of that bank into the FFT starts the next cycle and takes exactly
 1,024 cycles, so a bank is never read and written in one cycle (DR-4). The
 FFT advances only when the corner turn feeds it, so the last frames of a pass
-leave it while the next pass streams in. The accumulator takes the first
+leave it while the next pass streams in. When a millisecond's read ends and
+the other bank has no writes yet, as after the last pass of a search, the
+corner turn feeds whole frames marked as not real until the last real bin has
+left the FFT, so the final readout always completes. The accumulator takes the first
 millisecond of a pass from a tag that travels with the data, writes that
 millisecond's power without adding, and sends the previous pass's sum to the
 readout. The top therefore pairs each readout with a queued pass tag, and a
@@ -120,9 +123,27 @@ outputs carry a 5.833 ns delay against the mean clock arrival.
 Size
 ----
 
-The first synthesis of each level sets ``LANES`` and the floorplan. The
-figures are in the run records (runs/), and the section is updated as they
-change.
+The first synthesis of each level, mapped to the slow corner's cells with
+area recovery, gave these counts (logic cells, buffers and tie cells apart):
+
+================ ============ ============ ==========================================
+Level            Planned      Counted      Note
+================ ============ ============ ==========================================
+``acq_tile``     17,000       19,898       ``LANES`` = 16; the FFT alone is 12,000
+``acq_tile``                  18,100       ``LANES`` = 8, the same RTL
+``mendipite_acq`` 13,000      14,019       the candidate list is 4,400 of it
+================ ============ ============ ==========================================
+
+``LANES`` = 8 comes nearer the plan, but only by 1,800 cells, because the FFT
+does not shrink with the lanes. It would halve the code phases per pass to 32,
+double a full search to 141 ms against the requirement's 72 ms, and leave one
+of the two accumulator SRAMs of every tile unused, since 8 lanes of 64 bins fit
+in one. We keep ``LANES`` = 16 and record the tile as about 17% over its
+planned size. The tile's flow maps for delay, which adds about a quarter more
+cells (25,013 for the tile); the run records give the count of each run.
+
+The FFT keeps a three-multiplier rotation in reserve, which would save about
+1,500 cells a tile for two more cycles of latency.
 
 Floorplan
 ---------

@@ -12,11 +12,13 @@ Run        Level and stage reached    WNS (ns)   TNS (ns)  Hold (ns) Overflow  D
 ========== ========================== ========== ========= ========= ========= ========== ====== ==========
 a-place-1  tile, placement            +0.037     0         -0.457    n/a       not run    n/r    n/r
 a-place-2  tile, placement            +0.257     0         -0.462    n/a       not run    27,873 397,174
+a-place-a  tile, placement, area map  +0.009     0         -0.481    n/a       not run    22,291 358,734
 t-place-1  top, detailed placement    stopped    (DPL-0036 on two repair buffers in the middle channel)
 t-place-2  top, placement             -0.002     -0.002    -0.369    n/a       not run    18,581 303,468
 t-place-3  top, placement             -0.993     -44.728   -0.471    n/a       not run    n/r    326,535
 t-place-4  top, placement             +0.008     0         -0.471    n/a       not run    19,571 325,883
 ========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
-n/a: global routing not reached. n/r: not recorded. The records are
+n/a: global routing not reached. a-place-a is a-place-2 with an area-recovering
+ABC script (19,723 logic cells against 25,013), kept as a measured alternative. n/r: not recorded. The records are
 a-place.rst and t-place.rst.

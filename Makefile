@@ -18,7 +18,7 @@ acq_tile_DESIGN := designs/acq_tile.json
 acq_tile_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 acq_tile_BLOCKS :=
 acq_tile_PERIOD_PS := 8333
-acq_tile_VIEWS_FROM := 4_place
+acq_tile_VIEWS_FROM := $(if $(wildcard $(BUILD)/acq_tile/7_final.odb),7_final,4_place)
 
 mendipite_acq_DESIGN := design.json
 mendipite_acq_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -81,6 +81,29 @@ $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.odb FORCE
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 	$(stage_env) $(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(stage_log)
 
+# Clock tree
+$(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb FORCE
+	$(call stamp,$< flow/$*/cts.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/$*.func.sdc,)
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
+	$(stage_env) $(OPENROAD) flow/$*/cts.tcl 2>&1 | tee $(stage_log)
+
+# Routing
+$(BUILD)/%/6_route.stamp: $(BUILD)/%/5_cts.odb FORCE
+	$(call stamp,$< flow/$*/route.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/$*.func.sdc,)
+
+$(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.stamp
+	$(stage_env) $(OPENROAD) flow/$*/route.tcl 2>&1 | tee $(stage_log)
+
+# Fill, final database and GDS
+$(BUILD)/%/7_final.stamp: $(BUILD)/%/6_route.odb FORCE
+	$(call stamp,$< flow/$*/finish.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/stream_gds.py flow/common/layout_image.py constraints/$*.func.sdc,$($*_SRAMS))
+
+$(BUILD)/%/7_final.odb: $(BUILD)/%/7_final.stamp
+	$(stage_env) $(OPENROAD) flow/$*/finish.tcl 2>&1 | tee $(stage_log)
+
+$(BUILD)/%.gds: $(BUILD)/$$(*F)/7_final.odb ;
+
 # Abstract and timing views, each Liberty file from a session of its own
 $(BUILD)/%/views.sdc: constraints/%.func.sdc
 	@mkdir -p $(@D)
@@ -101,7 +124,15 @@ synth-%: $(BUILD)/%/1_synth.v ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 pdn-%: $(BUILD)/%/3_pdn.odb ;
 place-%: $(BUILD)/%/4_place.odb ;
+cts-%: $(BUILD)/%/5_cts.odb ;
+route-%: $(BUILD)/%/6_route.odb ;
+finish-%: $(BUILD)/%/7_final.odb ;
 views-%: $(BUILD)/%/views.done ;
+
+# IR drop feed points of the tile, written into its sign-off configuration
+power-sources-acq_tile: $(BUILD)/acq_tile/7_final.odb
+	LEVEL=acq_tile BUILD_DIR=$(BUILD)/acq_tile FLOW_SRAMS="$(acq_tile_SRAMS)" FLOW_BLOCKS= \
+	SDC=constraints/acq_tile.func.sdc $(OPENROAD) flow/acq_tile/power_sources.tcl
 
 # Floorplan and scan targets of a placed level
 check-floorplan-%: $(BUILD)/%/4_place.odb
@@ -120,7 +151,7 @@ ci-flow: $(BUILD)/acq_tile/4_place.odb
 early-%: $(BUILD)/%/4_place.odb
 	signoff run signoff/$*.toml --early $<
 
-.PHONY: FORCE ci-flow
+.PHONY: FORCE ci-flow power-sources-acq_tile
 .SECONDARY:
 
 # Landing checks, as CI runs them

@@ -23,9 +23,9 @@ test or run that covers each row, and says plainly where that is still open.
      - high
      - The first pass of a search broadcasts ``bc_readout_en`` = 0, so its
        readout is never used.
-     - Bench run ``test=review``: a search right after reset and two searches
-       back to back, the list checked bit-exactly (the ratio depends on the
-       floor's cell count). The four-state simulation is not written yet.
+     - Bench run ``test=dr1``: a search right after reset and two searches back
+       to back, the list checked bit-exactly against the model (the ratio
+       depends on the floor's cell count). Four-state simulation of the RTL.
    * - DR-2
      - The readout runs one pass behind the sequencer, so a PRN closed on the
        sequencer's count credits its last block to the next PRN.
@@ -33,7 +33,7 @@ test or run that covers each row, and says plainly where that is still open.
      - Each pass's tag is queued and taken when its readout starts; a PRN
        closes when its last block's readout has arrived; a search ends with a
        1 ms readout-only pass.
-     - Bench run ``test=review``: a satellite in block 31 followed by another
+     - Bench run ``test=dr2_dr3``: a satellite in block 31 followed by another
        PRN.
    * - DR-3
      - At a pass start, lane d correlates its first d samples against the
@@ -41,7 +41,7 @@ test or run that covers each row, and says plainly where that is still open.
      - medium
      - The generator starts P samples ahead and runs every delay line for a
        32-cycle lead-in, so lane d meets code phase (P x block - d).
-     - Bench run ``test=review``: 1 ms snapshots with the satellite at lane 63
+     - Bench run ``test=dr2_dr3``: 1 ms snapshots with the satellite at lane 63
        and at slots 0 and 1.
    * - DR-4
      - Swapping corner-turn banks at the lanes' millisecond either collides
@@ -51,7 +51,7 @@ test or run that covers each row, and says plainly where that is still open.
      - The millisecond is counted at the serializer: banks swap on its
        1,024th write and the read starts on the next cycle.
      - SVA assertion in the tile that no bank is read and written in one
-       cycle, live in every bench run.
+       cycle, live in every bench run; seen to fire on a planted fault.
    * - DR-5
      - A core reset one cycle after an AXI transfer was accepted either hangs
        the master or answers OKAY for an access that never happened.
@@ -59,8 +59,8 @@ test or run that covers each row, and says plainly where that is still open.
      - AXI channel state resets with ``axi_aresetn`` alone; a core reset is
        carried into ``axi_aclk`` as a level, readies stay low and accepted
        transfers complete with SLVERR.
-     - Bench run ``test=resets``: a minimum-length ``rst_n`` at every cycle
-       offset of a read and of a write.
+     - Bench run ``test=reset_min``: a minimum-length ``rst_n`` at every cycle
+       offset of a read and of a write, one response per accepted address.
    * - DR-6
      - Shifting a 0 through the last flop of the tiles' reset pipeline resets
        every tile flop and destroys the tile chains.
@@ -75,8 +75,9 @@ test or run that covers each row, and says plainly where that is still open.
      - medium
      - In ``shift`` only ``scan_mode`` is held; ``scan_en`` is an input timed
        at 40% of the 40 ns shift clock.
-     - ``signoff run`` timing in mode ``shift`` at both corners: not reached
-       yet (placement only).
+     - ``signoff run`` timing of the tile in mode ``shift`` at both corners
+       (passed, worst hold +0.061 ns at the fast corner). The top is not
+       routed yet.
    * - DR-8
      - Corner-turn SRAMs rotated by 90 degrees turn their Metal4 supply bars
        parallel to the Metal5 straps, which then miss them.
@@ -109,8 +110,8 @@ test or run that covers each row, and says plainly where that is still open.
      - medium
      - Every SRAM read path is budgeted on that figure, with the capturing
        flop at the pin edge and the SRAM clock early and sharp.
-     - Placed timing of the tile at the slow corner; worst SRAM read paths in
-       the run record.
+     - Routed and extracted timing of the tile at both corners (passed); every
+       SRAM clock pin at least 0.10 ns early at the slow corner.
    * - R2-1
      - ``clk`` and ``axi_aclk`` are separate pins constrained with zero skew;
        300 ps of skew from the chip's divider breaks hold between them.
@@ -127,7 +128,10 @@ test or run that covers each row, and says plainly where that is still open.
      - Every reset synchronizer also synchronizes assertion, so each domain
        enters reset on its own clock edge, which STA times against the other
        synchronous domain. The minimum lengths include the synchronizers.
-     - Bench run ``test=resets`` (minimum lengths, every offset).
+     - Bench runs ``test=reset_min`` and ``test=reset_traffic`` (minimum
+       lengths, every offset, alone and together). The untimed assertion
+       itself is not visible to a zero-delay simulation; STA times the
+       synchronized edges.
    * - R2-3
      - A search on a snapshot shorter than 8 ms either replays stale
        milliseconds or, at 1 ms, pairs readouts with the wrong pass.
@@ -135,24 +139,25 @@ test or run that covers each row, and says plainly where that is still open.
      - ``SNAP.LENGTH`` holds the snapshot length, set by a capture or by
        software; each pass replays that length, and a tag is taken when its
        readout starts.
-     - Bench run ``test=snapshots``: a 2 ms snapshot after an 8 ms capture
-       and a 1 ms search.
+     - Bench run ``test=snapshots``: a 2 ms and a 1 ms snapshot after an 8 ms
+       capture.
    * - R2-4
      - A core reset between a write address and its data leaves the data to
        be paired with the next address.
      - high
      - A write is accepted only when address and data are valid together.
-     - Bench run ``test=collisions``: data after the address.
+     - Bench run ``test=axi``: data after the address and before it.
    * - R2-5
      - A new search can overwrite candidates that the link has not sent.
      - medium
      - The search stays busy until its last candidate is accepted, and a
        start while busy is rejected.
-     - Bench run ``test=collisions``: ``cand_ready`` held low.
+     - Bench run ``test=link``: ``cand_ready`` held low, then a start rejected.
    * - R2-6
      - A sample-domain reset during a capture leaves a gap in a snapshot that
        is reported as good.
      - medium
      - The sample reset stops a capture, clears ``SNAP.VALID`` and sets
        ``CAPTURE_LOST``.
-     - Bench run ``test=snapshots``: a sample reset in a capture.
+     - Bench run ``test=capture``: a sample reset in a capture, then a search
+       start rejected.

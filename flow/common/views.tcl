@@ -10,6 +10,11 @@ if {$view eq "lef"} {
     exit
 }
 
+# Views of a database with a clock tree carry the tree's insertion delay.
+if {$::env(VIEW_SOURCE) ne "4_place"} {
+    set ::clock_tree_built 1
+}
+
 # Each Liberty view comes from a session with its corner alone, because with several
 # loaded every view takes the slow corner's clock-to-output. The constraints carry no
 # driving cell, which write_timing_model would count into every arc.

@@ -468,7 +468,8 @@ module mendipite_acq (
   end
 
   // All four tiles run on one broadcast, so their readouts come in the same cycles
-  assert property (@(posedge clk) readout_valid == 4'b0000 || readout_valid == 4'b1111);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    readout_valid == 4'b0000 || readout_valid == 4'b1111);
 
   // Candidate unit and link
   acq_candidate_unit u_candidates (

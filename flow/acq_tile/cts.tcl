@@ -1,0 +1,87 @@
+# acq_tile clock tree and repair at both corners
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/timing.tcl
+source flow/acq_tile/settings.tcl
+set_thread_count 8
+
+open_design $build/4_place.odb $::env(SDC) {slow fast}
+set reports $build/reports
+file mkdir $reports
+
+# Clock tree
+# Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most and the trunk
+# is rebuffered every 100 um to keep each stage's load and slew down.
+estimate_parasitics -placement
+repair_clock_inverters
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# The tree builder can leave a register on a trunk net, at the end of a wire up to a
+# millimetre long whose slew breaks the clock pin's limit. Such a register moves to
+# the nearest leaf buffer that the same trunk net drives and that has room for it.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} continue
+        if {[string match clkbuf_* [$inst getName]]} {
+            lappend leaves [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]] && [$inst findITerm CLK] eq $iterm} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $leaves]} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+            if {[llength [$leaf getITerms]] > 8} continue
+            set driver [lindex [lmap load [$leaf getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
+            lassign [$driver getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+        if {$nearest ne ""} {
+            puts "clock tree: [[$iterm getInst] getName] from [$net getName] to [$nearest getName]"
+            $iterm disconnect
+            $iterm connect $nearest
+        }
+    }
+}
+estimate_parasitics -placement
+detailed_placement
+
+# Constraints again, with port delays from the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+free_scan_enable
+estimate_parasitics -placement
+advance_sram_clocks 0.3 0.1
+estimate_parasitics -placement
+
+# Repair
+repair_design -slew_margin 40 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_connect
+check_macros
+check_supplies
+
+# Reports
+estimate_parasitics -placement
+report_sram_clocks $reports/cts_sram_clocks.rpt
+report_stage cts
+
+save_stage 5_cts

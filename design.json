@@ -90,10 +90,14 @@
     "plusargs": [
       "+test=workload",
       "+test=capture",
-      "+test=resets",
-      "+test=review",
-      "+test=collisions",
-      "+test=snapshots"
+      "+test=snapshots",
+      "+test=reset_traffic",
+      "+test=reset_min",
+      "+test=dr1",
+      "+test=dr2_dr3",
+      "+test=collide",
+      "+test=link",
+      "+test=axi"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,6 +13,8 @@ Run        Level and stage reached    WNS (ns)   TNS (ns)  Hold (ns) Overflow  D
 a-place-1  tile, placement            +0.037     0         -0.457    n/a       not run    n/r    n/r
 a-place-2  tile, placement            +0.257     0         -0.462    n/a       not run    27,873 397,174
 a-place-a  tile, placement, area map  +0.009     0         -0.481    n/a       not run    22,291 358,734
+a-route-1  tile, GDS and sign-off      +0.264     0         +0.038    0         0          29,200 442,250
+a-route-2  tile, GDS and sign-off      +0.144     0         +0.026    0         0          29,414 442,450
 t-place-1  top, detailed placement    stopped    (DPL-0036 on two repair buffers in the middle channel)
 t-place-2  top, placement             -0.002     -0.002    -0.369    n/a       not run    18,581 303,468
 t-place-3  top, placement             -0.993     -44.728   -0.471    n/a       not run    n/r    326,535
@@ -21,4 +23,6 @@ t-place-4  top, placement             +0.008     0         -0.471    n/a       n
 
 n/a: global routing not reached. a-place-a is a-place-2 with an area-recovering
 ABC script (19,723 logic cells against 25,013), kept as a measured alternative. n/r: not recorded. The records are
-a-place.rst and t-place.rst.
+a-place.rst, a-route.rst and t-place.rst. From a-route-1 on, slack is sign-off's,
+after extraction, worst over both modes and both corners, and DRC is the
+kit's KLayout deck.

@@ -16,29 +16,36 @@ a threshold to the tracking channels.
 north, the band with the two snapshot SRAMs either side of the central
 corridor along the south.*
 
-**Status: not signed off.** Both levels have been taken through placement on
-the full-size design. Clock tree, routing, GDS and the sign-off runs of every
-level are still to come, and every miss stands in `signoff/pending` or
-`tb/pending`.
+**Status: not signed off.** The partition `acq_tile` has been taken to GDS and
+through a whole sign-off run: timing after extraction at both corners in both
+modes, DRC with the kit's deck, LVS, routing and antennas pass, and the items
+that remain open are listed in `signoff/pending`. The top level has been taken
+through placement on the tile's views; its clock tree, routing, GDS and
+sign-off run, the flat timing of the assembled block, and static IR drop at
+either level are still to come.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pass time, steady state | at most 8,400 cycles | see `tb/pending` | bench `test=workload` |
-| Tile placed setup slack, slow corner | no worse than -0.42 ns | +0.257 ns | `a-place-2` |
-| Top placed setup slack, slow corner | | +0.008 ns | `t-place-4` |
-| Tile cells, synthesis | planned 17,000 | 25,013 logic cells | `a-place-2` |
-| Top cells, synthesis | planned 13,000 | 14,019 logic cells | `t-place-4` |
+| Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload` |
+| Bench runs on the RTL | all pass | 10 of 10, 9.5 s in all | `signoff run --only bench` |
+| Tile setup slack, extracted, both corners and modes | not negative | +0.144 ns | `a-route-2` |
+| Tile hold slack, extracted, both corners and modes | not negative | +0.026 ns | `a-route-2` |
+| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-2` |
+| Tile static IR drop | at most 1.5% | not judged yet | |
+| Top placed setup slack, slow corner, ideal clocks | | +0.008 ns | `t-place-4` |
+| Top routed timing, DRC, LVS, IR drop | | not run | |
+| Flat timing of the block, both corners | setup and hold met | not run | |
 | Outline | 4.5 : 1 | 6,089.76 x 1,353.24 um (4.50) | `t-place-4` |
 | Channels between tiles | at most 30 um | 29.76 um | `t-place-4` |
 | Tile utilization at floorplan | 54% | 53.9% | `a-place-2` |
-| Flat timing, both corners | setup and hold met | not run | |
-| Static IR drop | 1.5% tile, 1.5% top | not run | |
-| DRC, LVS | clean | not run | |
+| Tile cells, synthesis | planned 17,000 | 25,013 (19,898 area-mapped) | `a-place-2` |
+| Top cells, synthesis | planned 13,000 | 14,019 | `t-place-4` |
 
-Cell counts leave out buffers and tie cells. The runs are listed in
-`runs/runs.rst`.
+Cell counts leave out buffers and tie cells. The tile is over its planned size
+because the FFT alone is about 12,000 cells; doc/plan.rst gives the figures and
+why the lane count stays at 16. The runs are listed in `runs/runs.rst`.
 
 ## Building
 

@@ -183,3 +183,40 @@ assumes chip-grid straps of 10 um per net at a 75.6 um pitch, fed at both
 ends, because the kit platform's 2.2 um straps would drop about 1.9% over the
 6.1 mm length, more than the top's share (DR-10). The 3% static IR-drop limit
 is shared as 1.5% in the tile and 1.5% at the top.
+
+Verification
+------------
+
+The reference model (model/acq_model.py) follows the interface specification
+bit for bit, and model/make_cases.py writes the cases in tests/cases from it.
+The self-checking testbench drives the top level from its ports only, in ten
+runs that take 9.5 s together on the RTL:
+
+=================== ============================================================
+Run                 What it checks
+=================== ============================================================
+``workload``        8 ms passes back to back from an AXI-written snapshot, the
+                    list and link against the model, and the pass time
+                    (8,256 cycles) from two searches that start at one block
+``capture``         a 1 ms capture through the front end, a sample reset in a
+                    capture, an aborted capture
+``snapshots``       8, 2 and 1 ms snapshots and a code step off nominal
+``reset_traffic``   each reset alone in mid-traffic, and an access in the
+                    first cycle after it
+``reset_min``       every reset at its minimum length, alone and together, at
+                    each cycle offset of an AXI read and write
+``dr1``             a search right after reset and two back to back
+``dr2_dr3``         a satellite in block 31 before another PRN, lane 63 and
+                    slots 0 and 1 of a 1 ms snapshot
+``collide``         every collision of the specification's table
+``link``            back-pressure on a full list, ties, abort while sending
+``axi``             register widths, strobes, DECERR, W1C, data after or before
+                    its address
+=================== ============================================================
+
+Mutants pass the bars (26 of 30 overall, 17 of 20 in control logic in the
+bench's own run), but seven survivors still want a better test: the sample
+packing count in acq_sample_interface, the serializer's write_readout, the
+FFT's held_tag reset and first_frame_in, the corner turn's flush marker, and
+the scan-mode select of two reset synchronizers, which only a scan-mode test
+reaches.

@@ -20,3 +20,24 @@ check-floorplan-mendipite_acq: $(BUILD)/mendipite_acq/4_place.odb
 	LEVEL=mendipite_acq BUILD_DIR=$(BUILD)/mendipite_acq FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)" \
 	SDC=constraints/mendipite_acq.func.sdc $(OPENROAD) flow/mendipite_acq/check_floorplan.tcl \
 	    2>&1 | tee $(BUILD)/mendipite_acq/logs/check_floorplan.log
+
+# Clock tree, routing and finish
+# These use the Makefile's stage rules too. The tree allows for the tile's insertion
+# delay from its Liberty, and the GDS takes in the tile's own layout, so those views
+# join the stamps of the stages that read them.
+top_dir := $(BUILD)/mendipite_acq
+
+$(top_dir)/5_cts.stamp: $(top_dir)/4_place.odb $(acq_tile_VIEWS) FORCE
+	$(call stamp,$< $(acq_tile_VIEWS) flow/mendipite_acq/cts.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc,)
+
+$(top_dir)/7_final.stamp: $(top_dir)/6_route.odb $(BUILD)/acq_tile/acq_tile.gds FORCE
+	$(call stamp,$< $(BUILD)/acq_tile/acq_tile.gds $(BUILD)/acq_tile/acq_tile.lef flow/mendipite_acq/finish.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/stream_gds.py flow/common/layout_image.py constraints/mendipite_acq.func.sdc,$(mendipite_acq_SRAMS))
+
+$(top_dir)/mendipite_acq.gds: $(top_dir)/7_final.odb ;
+
+# IR drop feed points of the top, written into its sign-off configuration
+power-sources-mendipite_acq: $(top_dir)/7_final.odb
+	LEVEL=mendipite_acq BUILD_DIR=$(top_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)" \
+	SDC=constraints/mendipite_acq.func.sdc $(OPENROAD) flow/mendipite_acq/power_sources.tcl
+
+.PHONY: power-sources-mendipite_acq

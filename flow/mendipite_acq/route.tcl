@@ -1,0 +1,113 @@
+# mendipite_acq routing: global route, repair, tile-pin diodes, antennas and detailed route
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/timing.tcl
+source flow/mendipite_acq/settings.tcl
+
+set ::clock_tree_built 1
+open_design $build/5_cts.odb $::env(SDC) {slow fast}
+free_scan_enable
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Layers
+# Signals run from Metal2 to TopMetal1, and TopMetal2 is left to the chip grid. The
+# floorplan's obstructions keep every layer but the supply straps clear over the
+# tiles. The corridor between the snapshot SRAMs is full to its rows, so Metal2 and
+# Metal3 keep more of their tracks than in the tile.
+set top_layer [lindex $signal_layers end]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# Global route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair with global-route parasitics
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 800
+global_route -start_incremental
+detailed_placement -max_displacement {1500 1300}
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0.03
+repair_timing -hold -hold_margin 0.1
+global_route -start_incremental
+detailed_placement -max_displacement {1500 1300}
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# Diodes at the tile boundary
+# The tile's abstract carries no antenna areas, so check_antennas cannot see the
+# gates behind a tile input or judge a net that a tile drives. Every tile input, and
+# every gate that a tile output reaches, gets its own diode next to it. They go in
+# after the last repair so that no buffer lands between a diode and its pin.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode diodes
+    set inst [odb::dbInst_create $block $diode tile_antenna_$diodes]
+    incr diodes
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+global_route -start_incremental
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ni $block_masters} continue
+    set band_top [expr {[[$tile getBBox] yMin] - [dbu $macro_halo] - [$diode getHeight]}]
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$iterm isInputSignal]} {
+            set pin [$iterm getBBox]
+            add_diode $net [$pin xMin] $band_top
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[$load getInst] getMaster] eq $diode} continue
+                if {[[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "tile antennas: $diodes diodes"
+detailed_placement -max_displacement {1500 1300}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
+estimate_parasitics -global_routing
+report_sram_clocks $reports/route_sram_clocks.rpt
+report_stage repaired_route
+
+# Antennas
+# Diodes go in while the nets have only global routes, and each one left after
+# detailed routing costs another repair and route.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+detailed_placement -max_displacement {1500 1300}
+check_placement -verbose
+global_connect
+
+# Detailed route
+set drc_report $reports/route_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $build/logs/route_maze.log -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/route_antennas.rpt]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    detailed_placement -max_displacement {1500 1300}
+    global_connect
+    detailed_route -output_drc $drc_report -output_maze $build/logs/route_maze.log -verbose 1
+}
+check_antennas -report_file $reports/route_antennas.rpt
+if {![design_is_routed]} {
+    error "unrouted nets remain after detailed routing"
+}
+
+report_design_area
+
+save_stage 6_route

@@ -67,7 +67,16 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=capture",
+      "+test=snapshots",
+      "+test=reset_traffic",
+      "+test=reset_min",
+      "+test=dr1",
+      "+test=dr2_dr3",
+      "+test=collide",
+      "+test=link",
+      "+test=axi"
     ]
   },
   "spec": "doc/interface.rst",

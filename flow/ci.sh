@@ -32,6 +32,7 @@ step function-acq_tile signoff_step build/signoff/ci-function-acq_tile signoff/a
 step flow-acq_tile make ci-flow
 step views-acq_tile make views-acq_tile
 step early-acq_tile signoff_step build/signoff/ci-early-acq_tile signoff/acq_tile.toml --early build/acq_tile/4_place.odb
+step fourstate make check-fourstate
 step synth-mendipite_acq make synth-mendipite_acq
 step early-mendipite_acq signoff_step build/signoff/ci-early-mendipite_acq signoff/mendipite_acq.toml --early build/mendipite_acq/1_synth.v
 

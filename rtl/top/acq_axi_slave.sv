@@ -93,12 +93,12 @@ module acq_axi_slave (
 
         WRITE_ACCEPT: begin
           write_ready <= 1'b0;
-          state <= write_accepted ? WAIT_REPLY : IDLE;
+          state <= state_t'(write_accepted ? WAIT_REPLY : IDLE);
         end
 
         READ_ACCEPT: begin
           read_ready <= 1'b0;
-          state <= read_accepted ? WAIT_REPLY : IDLE;
+          state <= state_t'(read_accepted ? WAIT_REPLY : IDLE);
         end
 
         WAIT_REPLY: begin

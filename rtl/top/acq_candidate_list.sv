@@ -153,7 +153,7 @@ module acq_candidate_list (
           LINK_READ: begin
             cand_data <= read_entry;
             link_in_list <= link_index < count;
-            link_state <= stop ? LINK_IDLE : LINK_CHECK;
+            link_state <= link_state_t'(stop ? LINK_IDLE : LINK_CHECK);
           end
 
           LINK_CHECK: begin
@@ -176,7 +176,7 @@ module acq_candidate_list (
               cand_valid <= 1'b0;
               link_index <= link_index + 5'd1;
               link_stopping <= 1'b0;
-              link_state <= (stop || link_stopping) ? LINK_IDLE : LINK_READ;
+              link_state <= link_state_t'((stop || link_stopping) ? LINK_IDLE : LINK_READ);
             end
           end
         endcase

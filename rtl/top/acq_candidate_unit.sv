@@ -103,7 +103,7 @@ module acq_candidate_unit (
     assign cell_tile_power[t] = cell_power[20 * t +: 20];
   end
 
-  assign cell_tag = '{index: cell_index, prn: cell_prn, block: cell_block, close: cell_close, final_prn: cell_final};
+  assign cell_tag = {cell_index, cell_prn, cell_block, cell_close, cell_final};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

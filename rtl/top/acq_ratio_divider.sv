@@ -130,6 +130,6 @@ module acq_ratio_divider (
   assign ratio = zero ? 26'd0 : quotient;
 
   // A remainder that fits is below the divisor, so bit 19 of the upper half is 0
-  assert property (@(posedge clk) state != SUBTRACT_HIGH || !fits || !high_difference[19]);
+  assert property (@(posedge clk) disable iff (!rst_n) state != SUBTRACT_HIGH || !fits || !high_difference[19]);
 
 endmodule

@@ -268,7 +268,7 @@ module acq_sequencer (
   assign cell_final = tag_final[read_pointer[1:0]];
 
   // Queue checks
-  assert property (@(posedge clk) !readout_valid || write_pointer != read_pointer);
-  assert property (@(posedge clk) !push || (write_pointer ^ read_pointer) != 3'b100);
+  assert property (@(posedge clk) disable iff (!rst_n) !readout_valid || write_pointer != read_pointer);
+  assert property (@(posedge clk) disable iff (!rst_n) !push || (write_pointer ^ read_pointer) != 3'b100);
 
 endmodule

@@ -1,0 +1,280 @@
+# Flat timing of the assembled block at one mode and corner, in sta
+
+# Design
+foreach lib $env(FLAT_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $env(FLAT_TOP)
+
+# Parasitics
+# Each file is read with its own divider, as it was extracted, and every copy of a
+# block gets its block's file under the instance path.
+proc read_parasitics {spef args} {
+    set stream [open $spef]
+    set divider /
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+        if {[string match "*D_NET*" $line]} break
+    }
+    close $stream
+    sta::set_path_divider $divider
+    read_spef {*}$args $spef
+    sta::set_path_divider /
+}
+
+set block_instances {}
+foreach {cell spef} $env(FLAT_BLOCK_SPEFS) {
+    set copies [get_cells -quiet -filter "ref_name == $cell" *]
+    if {![llength $copies]} {
+        error "no instance of $cell in $env(FLAT_TOP)"
+    }
+    foreach copy $copies {
+        set name [get_full_name $copy]
+        dict set block_instances $name $cell
+        read_parasitics $spef -path $name
+    }
+}
+read_parasitics $env(FLAT_TOP_SPEF)
+
+# Constraints of the top
+# The top's port budgets count from the mean clock arrival at the top's own registers,
+# as in the top's own sign-off, where a block is a macro. The copy of the SDC that we
+# read calls this right after it sources the helper that measures that mean, so the
+# blocks' registers are left out there and kept for the block budgets below.
+set ::flat_block_instances [dict keys $block_instances]
+proc flat_own_registers {} {
+    catch {rename ::clock_arrival::all_latencies ""}
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set kept {}
+        dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+            dict for {pin corners} $pins {
+                set name [get_full_name $pin]
+                set inside 0
+                foreach instance $::flat_block_instances {
+                    if {[string first "$instance/" $name] == 0} { set inside 1; break }
+                }
+                if {!$inside} { dict set kept $clock $pin $corners }
+            }
+        }
+        return $kept
+    }
+}
+set ::clock_tree_built 1
+source $env(FLAT_SDC)
+
+set out [open $env(FLAT_RESULT) w]
+
+# Annotation
+# OpenSTA does not join a top net's parasitics to the block's at the block pin. On a
+# net that crosses into a block, the wire on the far side of the pin is left out and
+# its loads read as unannotated, so those nets are counted apart. Any other driver
+# with loads and without parasitics is a finding.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set crossing 0
+set unannotated {}
+foreach line [split $annotation \n] {
+    # drivers stand one space in, their unannotated loads two
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        lappend unannotated $name
+        continue
+    }
+    if {$net eq ""} continue
+    set loads 0
+    set hierarchical 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin is_hierarchical]} {
+            set hierarchical 1
+        } elseif {[get_property $pin direction] ne "output"} {
+            incr loads
+        }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] ne "input"} { incr loads }
+    }
+    if {!$loads} continue
+    if {$hierarchical} {
+        incr crossing
+    } else {
+        lappend unannotated $name
+    }
+}
+puts $out "ANNOTATION [llength $unannotated] $crossing"
+foreach name [lrange $unannotated 0 9] {
+    puts $out "UNANNOTATED $name"
+}
+
+# Slack, the worst over every path group
+foreach {check side} {setup max hold min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [$path slack] < [$worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst ne ""} {
+        puts $out "SLACK $check [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]"
+    } else {
+        puts $out "SLACK $check none"
+    }
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $env(FLAT_PATHS).setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $env(FLAT_PATHS).hold.rpt
+
+# Block budgets as the block's own SDC of this mode sets them
+# The block's SDC is read into an interpreter of its own that records the clock
+# periods and port delays and ignores the rest.
+proc budgets {sdc} {
+    set reader [interp create]
+    $reader eval {
+        set periods {}
+        set delays {}
+        proc unknown {args} { return "" }
+        proc source {args} { return "" }
+        proc at_mean_arrival {clock} { return [list -clock $clock] }
+        proc get_ports {args} { return [lindex $args end] }
+        proc get_clocks {args} { return [lindex $args end] }
+        proc create_clock {args} {
+            set name [dict get [lrange $args 0 end-1] -name]
+            dict set ::periods $name [dict get [lrange $args 0 end-1] -period]
+        }
+        proc record {direction args} {
+            set clock ""
+            set side ""
+            set value ""
+            for {set i 0} {$i < [llength $args] - 1} {incr i} {
+                switch -- [lindex $args $i] {
+                    -clock { set clock [lindex $args [incr i]] }
+                    -reference_pin { incr i }
+                    -max { set side max; set value [lindex $args [incr i]] }
+                    -min { set side min; set value [lindex $args [incr i]] }
+                    default {
+                        if {[string is double -strict [lindex $args $i]]} { set value [lindex $args $i] }
+                    }
+                }
+            }
+            set sides [expr {$side eq "" ? {max min} : [list $side]}]
+            foreach pattern [lindex $args end] {
+                foreach one $sides { lappend ::delays [list $direction $pattern $one $value $clock] }
+            }
+        }
+        proc set_input_delay {args} { record input {*}$args }
+        proc set_output_delay {args} { record output {*}$args }
+    }
+    set stream [open $sdc]
+    $reader eval [read $stream]
+    close $stream
+    set result [list [$reader eval {set periods}] [$reader eval {set delays}]]
+    interp delete $reader
+    return $result
+}
+
+foreach {cell sdc} $env(FLAT_BLOCK_SDCS) {
+    lassign [budgets $sdc] periods delays
+    set latencies [::clock_arrival::all_latencies]
+
+    dict for {instance of} $block_instances {
+        if {$of ne $cell} continue
+
+        # Mean clock arrival at the copy's registers, by clock
+        set means {}
+        dict for {clock pins} $latencies {
+            set times {}
+            dict for {pin corners} $pins {
+                if {[string first "$instance/" [get_full_name $pin]] == 0} {
+                    lappend times {*}[dict values $corners]
+                }
+            }
+            if {[llength $times]} {
+                dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            }
+        }
+        if {![dict size $means]} {
+            puts $out "NOCLOCK $instance"
+            continue
+        }
+
+        foreach pin [get_pins $instance/*] {
+            set port [string range [get_full_name $pin] [string length "$instance/"] end]
+            set direction [get_property $pin direction]
+            set rule {}
+            foreach delay $delays {
+                lassign $delay kind pattern side value clock
+                if {$kind eq $direction && [string match $pattern $port]} {
+                    dict set rule $side [list $value $clock]
+                }
+            }
+            if {![dict size $rule]} continue
+
+            # Inputs are measured at the cells inside the copy, outputs at its driver.
+            set net [get_nets -quiet $instance/$port]
+            if {$net eq ""} {
+                puts $out "NONET $instance $port"
+                continue
+            }
+            set leaves {}
+            foreach leaf [get_pins -quiet -of_objects $net] {
+                if {[get_property $leaf is_hierarchical]} continue
+                set leaf_direction [get_property $leaf direction]
+                if {($direction eq "input" && $leaf_direction eq "input") || ($direction eq "output" && $leaf_direction eq "output")} {
+                    lappend leaves $leaf
+                }
+            }
+            set late {}
+            set early {}
+            foreach leaf $leaves {
+                set vertex [lindex [$leaf vertices] 0]
+                foreach side {max min} {
+                    set path [sta::vertex_worst_arrival_path $vertex $side]
+                    if {$path eq "NULL"} continue
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> launch mark]} continue
+                    set edge [[sta::find_clock $launch] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+                    set time [expr {[$path arrival] - $edge}]
+                    if {$side eq "max"} { lappend late $time } else { lappend early $time }
+                }
+            }
+            if {![llength $late] || ![llength $early]} {
+                set value [expr {[llength $leaves] ? [sta::pin_sim_logic_value [lindex $leaves 0]] : "unconnected"}]
+                puts $out "UNTIMED $instance $port $direction $value"
+                continue
+            }
+            set late [tcl::mathfunc::max {*}$late]
+            set early [tcl::mathfunc::min {*}$early]
+
+            dict for {side entry} $rule {
+                lassign $entry value clock
+                if {![dict exists $means $clock]} {
+                    if {[dict size $means] != 1} {
+                        puts $out "NOCLOCK $instance $port $clock"
+                        continue
+                    }
+                    set clock [lindex [dict keys $means] 0]
+                    set period [lindex [dict values $periods] 0]
+                } else {
+                    set period [dict get $periods $clock]
+                }
+                set mean [expr {[dict get $means $clock] * 1e9}]
+                set arrival [expr {($side eq "max" ? $late : $early) * 1e9 - $mean}]
+                if {$direction eq "input"} {
+                    set margin [expr {$side eq "max" ? $value - $arrival : $arrival - $value}]
+                } else {
+                    set margin [expr {$side eq "max" ? $period - $value - $arrival : $arrival + $value}]
+                }
+                puts $out [format "BUDGET %s %s %s %s %.4f %.4f %.4f %.4f" $instance $port $direction $side \
+                    $arrival $value $margin $mean]
+            }
+        }
+    }
+}
+close $out

@@ -25,7 +25,8 @@ test or run that covers each row, and says plainly where that is still open.
        readout is never used.
      - Bench run ``test=dr1``: a search right after reset and two searches back
        to back, the list checked bit-exactly against the model (the ratio
-       depends on the floor's cell count). Four-state simulation of the RTL.
+       depends on the floor's cell count). The four-state Icarus run of the
+       RTL (signoff/checks/fourstate.py) finds no unknown control output.
    * - DR-2
      - The readout runs one pass behind the sequencer, so a PRN closed on the
        sequencer's count credits its last block to the next PRN.
@@ -67,8 +68,9 @@ test or run that covers each row, and says plainly where that is still open.
      - high
      - The scan-mode bypass multiplexer sits after the last register of every
        reset pipeline.
-     - Scan shift simulation through every chain of the final netlists: not
-       written yet (open).
+     - Scan shift simulation (signoff/checks/scan.py) through the tile's four
+       chains of its final netlist, with every reset pin inactive: passes.
+       The top's 20 chains wait for the routed top.
    * - DR-7
      - With ``scan_en`` held by case analysis in both modes, its tree to
        every scan flop and clock gate is never timed.

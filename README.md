@@ -22,7 +22,10 @@ modes, DRC with the kit's deck, LVS, routing and antennas pass, and the items
 that remain open are listed in `signoff/pending`. The top level has been taken
 through placement on the tile's views; its clock tree, routing, GDS and
 sign-off run, the flat timing of the assembled block, and static IR drop at
-either level are still to come.
+either level are still to come. The top's global route does not converge
+on the present floorplan, whose band is too short for the clock tree and
+repair (runs/t-route.rst), so the outline is not frozen and RTL freeze is not
+declared.
 
 ## Targets and results
 
@@ -37,6 +40,8 @@ either level are still to come.
 | Top placed setup slack, slow corner, ideal clocks | | +0.008 ns | `t-place-4` |
 | Top routed timing, DRC, LVS, IR drop | | not run | |
 | Flat timing of the block, both corners | setup and hold met | not run | |
+| Four-state simulation, no unknown control output | none | none | `make check-fourstate` |
+| Scan shift through every chain | intact | tile's 4 chains intact, top not routed | `make check-scan-acq_tile` |
 | Outline | 4.5 : 1 | 6,089.76 x 1,353.24 um (4.50) | `t-place-4` |
 | Channels between tiles | at most 30 um | 29.76 um | `t-place-4` |
 | Tile utilization at floorplan | 54% | 53.9% | `a-place-2` |
@@ -60,6 +65,8 @@ sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make views-acq_tile` | the tile's abstract and its slow, typical and fast Liberty views |
 | `make top-place` | the top through placement on the tile's views |
 | `make ci-flow` | the tile through placement with the flow's own checks |
+| `make cts-acq_tile route-acq_tile finish-acq_tile` | the tile's clock tree, routing and GDS |
+| `make checks` | the project's own checks: four-state simulation, scan shift, flat timing, current density |
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
 content of its inputs changes.

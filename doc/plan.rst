@@ -170,6 +170,35 @@ below it. The sample pins are on the west edge, with the front end at the west
 end of the band, and the candidate link leaves through the middle channel to
 the north edge.
 
+Outline
+~~~~~~~
+
+The outline follows from the tile and the fixed aspect. Four tiles with three
+30 um channels and half a channel at each end set the die's length, and the
+die's height is that length over 4.5. Whatever the tiles leave of that height
+is the band. A tile as narrow as its accumulator pair (about 1,421 x 1,111 um
+at 54%) gave a die of 6,089.76 x 1,353.24 um and a band of 227 um. That left
+two rows above each snapshot SRAM, so the corridor between them, 300 um by
+213 um of rows, had to take nearly all of the top's logic, and the top's
+global route did not converge (t-route in runs/). The tile's core is therefore set at 1,540.80 um wide,
+which at the same utilization makes it 1,550.40 x 1,020.60 um and gives these
+figures:
+
+============================== ==============================
+Figure                         Value
+============================== ==============================
+Tile                           1,550.40 x 1,020.60 um
+Tile row, with channels        6,320.64 um
+Die                            6,327.84 x 1,406.16 um (4.50)
+Band under the tiles           370.68 um, 356.90 um of rows
+Rows above each snapshot SRAM  156 um (41 rows)
+Synthesized top cells          14% of the band's free rows
+============================== ==============================
+
+The die is 8.90 mm2, 8% more than the narrow tile's 8.24 mm2. A wider tile
+would add area at every step, while this one already gives the corridor and
+the space above the SRAMs room for the tree and repair.
+
 Power
 -----
 

@@ -47,16 +47,18 @@ foreach inst [$block getInsts] {
 }
 
 # Derived outline
-# The accumulator pair sets the width: both SRAMs side by side along the north edge,
-# flush with the west and east core edges, with a halo on each side of the gap
-# between them. The height then gives the target utilization.
+# The width is the one set, as long as both accumulator SRAMs fit side by side along
+# the north edge with a halo on each side of the gap between them. The height then
+# gives the target utilization.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_width [expr {ceil((2 * $accumulator_width + 2 * $macro_halo) / $site_width) * $site_width}]
+if {2 * $accumulator_width + 2 * $macro_halo > $core_width} {
+    error "accumulator pair ([format %.2f $accumulator_width] um wide SRAMs) does not fit a core [format %.2f $core_width] um wide"
+}
 set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
 set free_height [expr {$core_height - $accumulator_height - $corner_turn_height - 3 * $macro_halo}]
 if {2 * $corner_turn_width + 2 * $macro_halo > $core_width || $free_height < 10 * $row_height} {

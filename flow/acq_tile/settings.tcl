@@ -7,6 +7,11 @@ set macro_halo 20.0
 set core_margin_x 4.80
 set core_margin_y 3.78
 
+# The core is wider than the accumulator pair needs. The block's outline has a fixed
+# 4.5 aspect, so a longer tile row gives a taller die and a taller band for the top's
+# logic under the tiles. The plan derives the width.
+set core_width 1540.80
+
 # The accumulator logic gets this share of the free rows, above the corner-turn
 # pair. The lanes, the FFT and the input registers take the rest, below it.
 set accumulator_share 0.35

@@ -97,25 +97,12 @@ proc report_tile_clocks {file} {
 # rebuffered every 200 um. The tiles are macro sinks, and the builder takes each
 # one's insertion delay from its Liberty.
 # The builder balances with chains of the root buffer, about 140 of them here, so
-# the root is a buf_8 and not a buf_16. The two rows over each snapshot SRAM are
-# already full with its data registers, and any buffer put there is legalized past
-# the SRAM, so they are blocked while the tree is built.
-set die [$block getDieArea]
-set strips {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} continue
-    set outline [$inst getBBox]
-    lappend strips [odb::dbBlockage_create $block [expr {[$outline xMin] - [dbu $macro_halo]}] [$outline yMax] \
-        [expr {[$outline xMax] + [dbu $macro_halo]}] [$die yMax]]
-}
+# the root is a buf_8 and not a buf_16.
 estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
-foreach strip $strips {
-    odb::dbBlockage_destroy $strip
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement -max_displacement {1500 1300}

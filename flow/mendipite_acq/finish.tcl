@@ -3,6 +3,7 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/timing.tcl
 source flow/mendipite_acq/settings.tcl
+set_thread_count 8
 
 set ::clock_tree_built 1
 open_design $build/6_route.odb $::env(SDC) {slow fast}

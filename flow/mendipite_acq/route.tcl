@@ -3,6 +3,7 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/timing.tcl
 source flow/mendipite_acq/settings.tcl
+set_thread_count 8
 
 set ::clock_tree_built 1
 open_design $build/5_cts.odb $::env(SDC) {slow fast}
@@ -14,12 +15,11 @@ file mkdir $reports
 # Layers
 # Signals run from Metal2 to TopMetal1, and TopMetal2 is left to the chip grid. The
 # floorplan's obstructions keep every layer but the supply straps clear over the
-# tiles. The corridor between the snapshot SRAMs is full to its rows, so Metal2 and
-# Metal3 keep more of their tracks than in the tile.
+# tiles. As in the tile, Metal2 and Metal3 keep tracks free for pin access.
 set top_layer [lindex $signal_layers end]
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15

@@ -60,6 +60,37 @@ opt_clean -purge
 # Registers keep their RTL names, which equivalence and the scan checks rely on.
 yosys rename -wire -move-to-cell t:\$_*DFF*
 
+# A register that drives an output port directly now bears the port's name. In the
+# extracted SPEF the port's net and the flop then share one name, and a node inside
+# that net reads as a pin of the flop, so such registers get the suffix _reg.
+tee -q -o $out/outputs.txt select -list $top/o:*
+set handle [open $out/outputs.txt]
+set outputs {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^[^/]+/(.+)$} [string trim $line] -> name]} {
+        lappend outputs [string map {\\ {}} $name]
+    }
+}
+close $handle
+tee -q -o $out/registers.txt select -list $top/t:\$_*DFF*
+set handle [open $out/registers.txt]
+set renamed {}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^[^/]+/(.+)$} [string trim $line] -> name]} continue
+    set name [string map {\\ {}} $name]
+    if {[regexp {^(.+?)(\[\d+\])?$} $name -> base bit] && $base in $outputs} {
+        lappend renamed [list $name ${base}_reg$bit]
+    }
+}
+close $handle
+file delete $out/outputs.txt $out/registers.txt
+yosys cd $top
+foreach pair $renamed {
+    yosys rename {*}$pair
+}
+yosys cd ..
+puts "synth: [llength $renamed] output registers renamed"
+
 # Synchronizer first stages, listed by name so that no scan chain ends on one: the
 # stage1 registers of acq_sync and stage[0] of acq_reset_sync.
 set first_stages {}

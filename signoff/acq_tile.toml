@@ -67,6 +67,34 @@ load_ff = 10.0
 # TopMetal1 straps, generated from the final database by flow/acq_tile/power_sources.tcl.
 [power]
 sources.VDD = [
+    ["TopMetal1", 1516.800, 27.680],
+    ["TopMetal1", 1516.800, 103.280],
+    ["TopMetal1", 1516.800, 178.880],
+    ["TopMetal1", 1516.800, 254.480],
+    ["TopMetal1", 1516.800, 330.080],
+    ["TopMetal1", 1516.800, 405.680],
+    ["TopMetal1", 1516.800, 481.280],
+    ["TopMetal1", 1516.800, 556.880],
+    ["TopMetal1", 1516.800, 632.480],
+    ["TopMetal1", 1516.800, 708.080],
+    ["TopMetal1", 1516.800, 783.680],
+    ["TopMetal1", 1516.800, 859.280],
+    ["TopMetal1", 1516.800, 934.880],
+    ["TopMetal1", 1516.800, 1010.480],
+    ["TopMetal1", 1441.200, 27.680],
+    ["TopMetal1", 1441.200, 103.280],
+    ["TopMetal1", 1441.200, 178.880],
+    ["TopMetal1", 1441.200, 254.480],
+    ["TopMetal1", 1441.200, 330.080],
+    ["TopMetal1", 1441.200, 405.680],
+    ["TopMetal1", 1441.200, 481.280],
+    ["TopMetal1", 1441.200, 556.880],
+    ["TopMetal1", 1441.200, 632.480],
+    ["TopMetal1", 1441.200, 708.080],
+    ["TopMetal1", 1441.200, 783.680],
+    ["TopMetal1", 1441.200, 859.280],
+    ["TopMetal1", 1441.200, 934.880],
+    ["TopMetal1", 1441.200, 1010.480],
     ["TopMetal1", 1365.600, 27.680],
     ["TopMetal1", 1365.600, 103.280],
     ["TopMetal1", 1365.600, 178.880],
@@ -81,7 +109,6 @@ sources.VDD = [
     ["TopMetal1", 1365.600, 859.280],
     ["TopMetal1", 1365.600, 934.880],
     ["TopMetal1", 1365.600, 1010.480],
-    ["TopMetal1", 1365.600, 1086.080],
     ["TopMetal1", 1290.000, 27.680],
     ["TopMetal1", 1290.000, 103.280],
     ["TopMetal1", 1290.000, 178.880],
@@ -96,7 +123,6 @@ sources.VDD = [
     ["TopMetal1", 1290.000, 859.280],
     ["TopMetal1", 1290.000, 934.880],
     ["TopMetal1", 1290.000, 1010.480],
-    ["TopMetal1", 1290.000, 1086.080],
     ["TopMetal1", 1214.400, 27.680],
     ["TopMetal1", 1214.400, 103.280],
     ["TopMetal1", 1214.400, 178.880],
@@ -111,7 +137,6 @@ sources.VDD = [
     ["TopMetal1", 1214.400, 859.280],
     ["TopMetal1", 1214.400, 934.880],
     ["TopMetal1", 1214.400, 1010.480],
-    ["TopMetal1", 1214.400, 1086.080],
     ["TopMetal1", 1138.800, 27.680],
     ["TopMetal1", 1138.800, 103.280],
     ["TopMetal1", 1138.800, 178.880],
@@ -126,7 +151,6 @@ sources.VDD = [
     ["TopMetal1", 1138.800, 859.280],
     ["TopMetal1", 1138.800, 934.880],
     ["TopMetal1", 1138.800, 1010.480],
-    ["TopMetal1", 1138.800, 1086.080],
     ["TopMetal1", 1063.200, 27.680],
     ["TopMetal1", 1063.200, 103.280],
     ["TopMetal1", 1063.200, 178.880],
@@ -141,7 +165,6 @@ sources.VDD = [
     ["TopMetal1", 1063.200, 859.280],
     ["TopMetal1", 1063.200, 934.880],
     ["TopMetal1", 1063.200, 1010.480],
-    ["TopMetal1", 1063.200, 1086.080],
     ["TopMetal1", 987.600, 27.680],
     ["TopMetal1", 987.600, 103.280],
     ["TopMetal1", 987.600, 178.880],
@@ -156,7 +179,6 @@ sources.VDD = [
     ["TopMetal1", 987.600, 859.280],
     ["TopMetal1", 987.600, 934.880],
     ["TopMetal1", 987.600, 1010.480],
-    ["TopMetal1", 987.600, 1086.080],
     ["TopMetal1", 912.000, 27.680],
     ["TopMetal1", 912.000, 103.280],
     ["TopMetal1", 912.000, 178.880],
@@ -171,7 +193,6 @@ sources.VDD = [
     ["TopMetal1", 912.000, 859.280],
     ["TopMetal1", 912.000, 934.880],
     ["TopMetal1", 912.000, 1010.480],
-    ["TopMetal1", 912.000, 1086.080],
     ["TopMetal1", 836.400, 27.680],
     ["TopMetal1", 836.400, 103.280],
     ["TopMetal1", 836.400, 178.880],
@@ -186,7 +207,6 @@ sources.VDD = [
     ["TopMetal1", 836.400, 859.280],
     ["TopMetal1", 836.400, 934.880],
     ["TopMetal1", 836.400, 1010.480],
-    ["TopMetal1", 836.400, 1086.080],
     ["TopMetal1", 760.800, 27.680],
     ["TopMetal1", 760.800, 103.280],
     ["TopMetal1", 760.800, 178.880],
@@ -201,7 +221,6 @@ sources.VDD = [
     ["TopMetal1", 760.800, 859.280],
     ["TopMetal1", 760.800, 934.880],
     ["TopMetal1", 760.800, 1010.480],
-    ["TopMetal1", 760.800, 1086.080],
     ["TopMetal1", 685.200, 27.680],
     ["TopMetal1", 685.200, 103.280],
     ["TopMetal1", 685.200, 178.880],
@@ -216,7 +235,6 @@ sources.VDD = [
     ["TopMetal1", 685.200, 859.280],
     ["TopMetal1", 685.200, 934.880],
     ["TopMetal1", 685.200, 1010.480],
-    ["TopMetal1", 685.200, 1086.080],
     ["TopMetal1", 609.600, 27.680],
     ["TopMetal1", 609.600, 103.280],
     ["TopMetal1", 609.600, 178.880],
@@ -231,7 +249,6 @@ sources.VDD = [
     ["TopMetal1", 609.600, 859.280],
     ["TopMetal1", 609.600, 934.880],
     ["TopMetal1", 609.600, 1010.480],
-    ["TopMetal1", 609.600, 1086.080],
     ["TopMetal1", 534.000, 27.680],
     ["TopMetal1", 534.000, 103.280],
     ["TopMetal1", 534.000, 178.880],
@@ -246,7 +263,6 @@ sources.VDD = [
     ["TopMetal1", 534.000, 859.280],
     ["TopMetal1", 534.000, 934.880],
     ["TopMetal1", 534.000, 1010.480],
-    ["TopMetal1", 534.000, 1086.080],
     ["TopMetal1", 458.400, 27.680],
     ["TopMetal1", 458.400, 103.280],
     ["TopMetal1", 458.400, 178.880],
@@ -261,7 +277,6 @@ sources.VDD = [
     ["TopMetal1", 458.400, 859.280],
     ["TopMetal1", 458.400, 934.880],
     ["TopMetal1", 458.400, 1010.480],
-    ["TopMetal1", 458.400, 1086.080],
     ["TopMetal1", 382.800, 27.680],
     ["TopMetal1", 382.800, 103.280],
     ["TopMetal1", 382.800, 178.880],
@@ -276,7 +291,6 @@ sources.VDD = [
     ["TopMetal1", 382.800, 859.280],
     ["TopMetal1", 382.800, 934.880],
     ["TopMetal1", 382.800, 1010.480],
-    ["TopMetal1", 382.800, 1086.080],
     ["TopMetal1", 307.200, 27.680],
     ["TopMetal1", 307.200, 103.280],
     ["TopMetal1", 307.200, 178.880],
@@ -291,7 +305,6 @@ sources.VDD = [
     ["TopMetal1", 307.200, 859.280],
     ["TopMetal1", 307.200, 934.880],
     ["TopMetal1", 307.200, 1010.480],
-    ["TopMetal1", 307.200, 1086.080],
     ["TopMetal1", 231.600, 27.680],
     ["TopMetal1", 231.600, 103.280],
     ["TopMetal1", 231.600, 178.880],
@@ -306,7 +319,6 @@ sources.VDD = [
     ["TopMetal1", 231.600, 859.280],
     ["TopMetal1", 231.600, 934.880],
     ["TopMetal1", 231.600, 1010.480],
-    ["TopMetal1", 231.600, 1086.080],
     ["TopMetal1", 156.000, 27.680],
     ["TopMetal1", 156.000, 103.280],
     ["TopMetal1", 156.000, 178.880],
@@ -321,7 +333,6 @@ sources.VDD = [
     ["TopMetal1", 156.000, 859.280],
     ["TopMetal1", 156.000, 934.880],
     ["TopMetal1", 156.000, 1010.480],
-    ["TopMetal1", 156.000, 1086.080],
     ["TopMetal1", 80.400, 27.680],
     ["TopMetal1", 80.400, 103.280],
     ["TopMetal1", 80.400, 178.880],
@@ -336,9 +347,21 @@ sources.VDD = [
     ["TopMetal1", 80.400, 859.280],
     ["TopMetal1", 80.400, 934.880],
     ["TopMetal1", 80.400, 1010.480],
-    ["TopMetal1", 80.400, 1086.080],
 ]
 sources.VSS = [
+    ["TopMetal1", 1479.000, 65.480],
+    ["TopMetal1", 1479.000, 141.080],
+    ["TopMetal1", 1479.000, 216.680],
+    ["TopMetal1", 1479.000, 292.280],
+    ["TopMetal1", 1479.000, 367.880],
+    ["TopMetal1", 1479.000, 443.480],
+    ["TopMetal1", 1479.000, 519.080],
+    ["TopMetal1", 1479.000, 594.680],
+    ["TopMetal1", 1479.000, 670.280],
+    ["TopMetal1", 1479.000, 745.880],
+    ["TopMetal1", 1479.000, 821.480],
+    ["TopMetal1", 1479.000, 897.080],
+    ["TopMetal1", 1479.000, 972.680],
     ["TopMetal1", 1403.400, 65.480],
     ["TopMetal1", 1403.400, 141.080],
     ["TopMetal1", 1403.400, 216.680],
@@ -352,7 +375,6 @@ sources.VSS = [
     ["TopMetal1", 1403.400, 821.480],
     ["TopMetal1", 1403.400, 897.080],
     ["TopMetal1", 1403.400, 972.680],
-    ["TopMetal1", 1403.400, 1048.280],
     ["TopMetal1", 1327.800, 65.480],
     ["TopMetal1", 1327.800, 141.080],
     ["TopMetal1", 1327.800, 216.680],
@@ -366,7 +388,6 @@ sources.VSS = [
     ["TopMetal1", 1327.800, 821.480],
     ["TopMetal1", 1327.800, 897.080],
     ["TopMetal1", 1327.800, 972.680],
-    ["TopMetal1", 1327.800, 1048.280],
     ["TopMetal1", 1252.200, 65.480],
     ["TopMetal1", 1252.200, 141.080],
     ["TopMetal1", 1252.200, 216.680],
@@ -380,7 +401,6 @@ sources.VSS = [
     ["TopMetal1", 1252.200, 821.480],
     ["TopMetal1", 1252.200, 897.080],
     ["TopMetal1", 1252.200, 972.680],
-    ["TopMetal1", 1252.200, 1048.280],
     ["TopMetal1", 1176.600, 65.480],
     ["TopMetal1", 1176.600, 141.080],
     ["TopMetal1", 1176.600, 216.680],
@@ -394,7 +414,6 @@ sources.VSS = [
     ["TopMetal1", 1176.600, 821.480],
     ["TopMetal1", 1176.600, 897.080],
     ["TopMetal1", 1176.600, 972.680],
-    ["TopMetal1", 1176.600, 1048.280],
     ["TopMetal1", 1101.000, 65.480],
     ["TopMetal1", 1101.000, 141.080],
     ["TopMetal1", 1101.000, 216.680],
@@ -408,7 +427,6 @@ sources.VSS = [
     ["TopMetal1", 1101.000, 821.480],
     ["TopMetal1", 1101.000, 897.080],
     ["TopMetal1", 1101.000, 972.680],
-    ["TopMetal1", 1101.000, 1048.280],
     ["TopMetal1", 1025.400, 65.480],
     ["TopMetal1", 1025.400, 141.080],
     ["TopMetal1", 1025.400, 216.680],
@@ -422,7 +440,6 @@ sources.VSS = [
     ["TopMetal1", 1025.400, 821.480],
     ["TopMetal1", 1025.400, 897.080],
     ["TopMetal1", 1025.400, 972.680],
-    ["TopMetal1", 1025.400, 1048.280],
     ["TopMetal1", 949.800, 65.480],
     ["TopMetal1", 949.800, 141.080],
     ["TopMetal1", 949.800, 216.680],
@@ -436,7 +453,6 @@ sources.VSS = [
     ["TopMetal1", 949.800, 821.480],
     ["TopMetal1", 949.800, 897.080],
     ["TopMetal1", 949.800, 972.680],
-    ["TopMetal1", 949.800, 1048.280],
     ["TopMetal1", 874.200, 65.480],
     ["TopMetal1", 874.200, 141.080],
     ["TopMetal1", 874.200, 216.680],
@@ -450,7 +466,6 @@ sources.VSS = [
     ["TopMetal1", 874.200, 821.480],
     ["TopMetal1", 874.200, 897.080],
     ["TopMetal1", 874.200, 972.680],
-    ["TopMetal1", 874.200, 1048.280],
     ["TopMetal1", 798.600, 65.480],
     ["TopMetal1", 798.600, 141.080],
     ["TopMetal1", 798.600, 216.680],
@@ -464,7 +479,6 @@ sources.VSS = [
     ["TopMetal1", 798.600, 821.480],
     ["TopMetal1", 798.600, 897.080],
     ["TopMetal1", 798.600, 972.680],
-    ["TopMetal1", 798.600, 1048.280],
     ["TopMetal1", 723.000, 65.480],
     ["TopMetal1", 723.000, 141.080],
     ["TopMetal1", 723.000, 216.680],
@@ -478,7 +492,6 @@ sources.VSS = [
     ["TopMetal1", 723.000, 821.480],
     ["TopMetal1", 723.000, 897.080],
     ["TopMetal1", 723.000, 972.680],
-    ["TopMetal1", 723.000, 1048.280],
     ["TopMetal1", 647.400, 65.480],
     ["TopMetal1", 647.400, 141.080],
     ["TopMetal1", 647.400, 216.680],
@@ -492,7 +505,6 @@ sources.VSS = [
     ["TopMetal1", 647.400, 821.480],
     ["TopMetal1", 647.400, 897.080],
     ["TopMetal1", 647.400, 972.680],
-    ["TopMetal1", 647.400, 1048.280],
     ["TopMetal1", 571.800, 65.480],
     ["TopMetal1", 571.800, 141.080],
     ["TopMetal1", 571.800, 216.680],
@@ -506,7 +518,6 @@ sources.VSS = [
     ["TopMetal1", 571.800, 821.480],
     ["TopMetal1", 571.800, 897.080],
     ["TopMetal1", 571.800, 972.680],
-    ["TopMetal1", 571.800, 1048.280],
     ["TopMetal1", 496.200, 65.480],
     ["TopMetal1", 496.200, 141.080],
     ["TopMetal1", 496.200, 216.680],
@@ -520,7 +531,6 @@ sources.VSS = [
     ["TopMetal1", 496.200, 821.480],
     ["TopMetal1", 496.200, 897.080],
     ["TopMetal1", 496.200, 972.680],
-    ["TopMetal1", 496.200, 1048.280],
     ["TopMetal1", 420.600, 65.480],
     ["TopMetal1", 420.600, 141.080],
     ["TopMetal1", 420.600, 216.680],
@@ -534,7 +544,6 @@ sources.VSS = [
     ["TopMetal1", 420.600, 821.480],
     ["TopMetal1", 420.600, 897.080],
     ["TopMetal1", 420.600, 972.680],
-    ["TopMetal1", 420.600, 1048.280],
     ["TopMetal1", 345.000, 65.480],
     ["TopMetal1", 345.000, 141.080],
     ["TopMetal1", 345.000, 216.680],
@@ -548,7 +557,6 @@ sources.VSS = [
     ["TopMetal1", 345.000, 821.480],
     ["TopMetal1", 345.000, 897.080],
     ["TopMetal1", 345.000, 972.680],
-    ["TopMetal1", 345.000, 1048.280],
     ["TopMetal1", 269.400, 65.480],
     ["TopMetal1", 269.400, 141.080],
     ["TopMetal1", 269.400, 216.680],
@@ -562,7 +570,6 @@ sources.VSS = [
     ["TopMetal1", 269.400, 821.480],
     ["TopMetal1", 269.400, 897.080],
     ["TopMetal1", 269.400, 972.680],
-    ["TopMetal1", 269.400, 1048.280],
     ["TopMetal1", 193.800, 65.480],
     ["TopMetal1", 193.800, 141.080],
     ["TopMetal1", 193.800, 216.680],
@@ -576,7 +583,6 @@ sources.VSS = [
     ["TopMetal1", 193.800, 821.480],
     ["TopMetal1", 193.800, 897.080],
     ["TopMetal1", 193.800, 972.680],
-    ["TopMetal1", 193.800, 1048.280],
     ["TopMetal1", 118.200, 65.480],
     ["TopMetal1", 118.200, 141.080],
     ["TopMetal1", 118.200, 216.680],
@@ -590,7 +596,6 @@ sources.VSS = [
     ["TopMetal1", 118.200, 821.480],
     ["TopMetal1", 118.200, 897.080],
     ["TopMetal1", 118.200, 972.680],
-    ["TopMetal1", 118.200, 1048.280],
     ["TopMetal1", 42.600, 65.480],
     ["TopMetal1", 42.600, 141.080],
     ["TopMetal1", 42.600, 216.680],
@@ -604,5 +609,4 @@ sources.VSS = [
     ["TopMetal1", 42.600, 821.480],
     ["TopMetal1", 42.600, 897.080],
     ["TopMetal1", 42.600, 972.680],
-    ["TopMetal1", 42.600, 1048.280],
 ]

@@ -8,6 +8,9 @@ set_thread_count 8
 set ::clock_tree_built 1
 open_design $build/5_cts.odb $::env(SDC) {slow fast}
 free_scan_enable
+# Functional mode holds scan_en low, and shift mode times it against each clock at
+# 40 ns, so the flow times it into clk's registers alone.
+set_false_path -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

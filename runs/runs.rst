@@ -15,6 +15,8 @@ a-place-2  tile, placement            +0.257     0         -0.462    n/a       n
 a-place-a  tile, placement, area map  +0.009     0         -0.481    n/a       not run    22,291 358,734
 a-route-1  tile, GDS and sign-off      +0.264     0         +0.038    0         0          29,200 442,250
 a-route-2  tile, GDS and sign-off      +0.144     0         +0.026    0         0          29,414 442,450
+a-route-3  tile, GDS and sign-off      +0.278     0         +0.045    0         0          29,615 443,650
+a-route-4  tile, GDS and sign-off      +0.244     0         +0.082    0         0          29,795 446,199
 t-place-1  top, detailed placement    stopped    (DPL-0036 on two repair buffers in the middle channel)
 t-place-2  top, placement             -0.002     -0.002    -0.369    n/a       not run    18,581 303,468
 t-place-3  top, placement             -0.993     -44.728   -0.471    n/a       not run    n/r    326,535

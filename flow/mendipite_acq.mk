@@ -28,7 +28,7 @@ check-floorplan-mendipite_acq: $(BUILD)/mendipite_acq/4_place.odb
 top_dir := $(BUILD)/mendipite_acq
 
 $(top_dir)/5_cts.stamp: $(top_dir)/4_place.odb $(acq_tile_VIEWS) FORCE
-	$(call stamp,$< $(acq_tile_VIEWS) flow/mendipite_acq/cts.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc,)
+	$(call stamp,$< $(acq_tile_VIEWS) flow/mendipite_acq/cts.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/clock_tree.tcl constraints/mendipite_acq.func.sdc,)
 
 $(top_dir)/7_final.stamp: $(top_dir)/6_route.odb $(BUILD)/acq_tile/acq_tile.gds FORCE
 	$(call stamp,$< $(BUILD)/acq_tile/acq_tile.gds $(BUILD)/acq_tile/acq_tile.lef flow/mendipite_acq/finish.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/stream_gds.py flow/common/layout_image.py constraints/mendipite_acq.func.sdc,$(mendipite_acq_SRAMS))

@@ -2,6 +2,7 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/timing.tcl
+source flow/common/clock_tree.tcl
 source flow/mendipite_acq/settings.tcl
 
 open_design $build/4_place.odb $::env(SDC) {slow fast}
@@ -91,42 +92,6 @@ proc report_tile_clocks {file} {
     close $handle
 }
 
-# Mean arrival at the top's own registers of one clock, at the slow corner
-proc mean_register_arrival {clock} {
-    set pins [all_registers -clock_pins -clock [get_clocks $clock]]
-    set values {}
-    foreach pin [get_pins $pins] {
-        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-        lappend values [get_property $pin arrival_max_rise]
-    }
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# Buffers in series between a clock port and its tree
-proc delay_clock_root {port count} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
-    set pin [$bterm getBBox]
-    set driven $net
-    for {set index 0} {$index < $count} {incr index} {
-        set name ${port}_balance_[incr ::balance_buffers]
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setLocation [$pin xMin] [expr {[$pin yMax] + [dbu 4.0]}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $driven
-        set driven [odb::dbNet_create $block $name]
-        $driven setSigType CLOCK
-        [$inst findITerm X] connect $driven
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $driven
-    }
-}
-
 # Clock tree
 # Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most. The root is
 # the clk pin at the middle of the south edge, and the trunk along the 6 mm band is
@@ -140,20 +105,27 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Leaf buffers far from their registers, and nets over the fanout limit
+rebuffer_far_clock_sinks 150 400
+split_clock_fanout 8
 estimate_parasitics -placement
 
-# axi_aclk follows clk
+# axi_aclk and sample_clk follow clk
 # The chip keeps axi_aclk within 150 ps of clk at the pins, and the transfer between
 # the two is timed as synchronous, so axi_aclk's registers must see their edge when
-# clk's do. The builder balances each clock alone and gives clk's tree the tiles'
-# insertion delay, so axi_aclk gets a chain of buffers at its root to match.
-set ::balance_buffers 0
-for {set round 1} {$round <= 5} {incr round} {
-    set lag [expr {[mean_register_arrival clk] - [mean_register_arrival axi_aclk]}]
-    puts [format "clock balance: axi_aclk %.3f ns ahead of clk, %d buffers" $lag $::balance_buffers]
-    if {$lag < 0.1} break
-    delay_clock_root axi_aclk [expr {max(1, int($lag / 0.12))}]
-    estimate_parasitics -placement
+# clk's do. In scan shift the tester drives all three clocks, and scan_en is timed
+# against each, so sample_clk follows as well. The builder balances each clock alone
+# and gives clk's tree the tiles' insertion delay, so the other two get a chain of
+# buffers at their roots to match.
+foreach clock {axi_aclk sample_clk} {
+    for {set round 1} {$round <= 5} {incr round} {
+        set lag [expr {[mean_register_arrival clk] - [mean_register_arrival $clock]}]
+        puts [format "clock balance: %s %.3f ns ahead of clk" $clock $lag]
+        if {$lag < 0.1} break
+        delay_clock_root $clock [expr {max(1, int($lag / 0.12))}]
+        estimate_parasitics -placement
+    }
 }
 detailed_placement -max_displacement {1500 1300}
 check_clocks_apart {clk axi_aclk sample_clk}
@@ -163,15 +135,19 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
 # Functional mode holds scan_en low, and shift mode times it against each clock at
-# 40 ns, so the flow times it into clk's registers alone.
-set_false_path -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
+# 40 ns, so the flow sets up its setup paths into clk's registers alone.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
 estimate_parasitics -placement
 advance_sram_clocks 0.3 0.1
 estimate_parasitics -placement
 report_tile_clocks $reports/cts_tile_clocks.rpt
 
 # Repair
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 800
+# scan_mode is held in both sign-off modes, and repair leaves a held input alone, yet
+# its net reaches every reset bypass across the band, so repair_design sees it free.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 400
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement -max_displacement {1500 1300}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0.05

@@ -7,10 +7,16 @@ set_thread_count 8
 
 set ::clock_tree_built 1
 open_design $build/5_cts.odb $::env(SDC) {slow fast}
-free_scan_enable
+
+# Functional constraints, with scan_en timed in the flow
 # Functional mode holds scan_en low, and shift mode times it against each clock at
-# 40 ns, so the flow times it into clk's registers alone.
-set_false_path -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
+# 40 ns, so the flow sets up its setup paths into clk's registers alone.
+proc flow_constraints {} {
+    read_constraints $::env(SDC)
+    free_scan_enable
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
+}
+flow_constraints
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -34,13 +40,37 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # Repair with global-route parasitics
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 800
+# scan_mode is held in both sign-off modes, and repair leaves a held input alone, yet
+# its net reaches every reset bypass across the band, so repair_design sees it free.
+# Wires are split at 400 um and setup keeps 0.2 ns in hand, because extraction reads
+# the band's long wires slower than the global route does.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 400
+    set_case_analysis 0 [get_ports scan_mode]
+}
+repair_electrical
 global_route -start_incremental
 detailed_placement -max_displacement {1500 1300}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 0.03
+repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
+
+# Scan shift holds scan_mode high, which takes each reset pin straight to its
+# registers' reset inputs, and times the pins from the mean clock arrival. For one
+# hold repair the session takes that view of the three reset pins.
+set_case_analysis 1 [get_ports scan_mode]
+foreach {pin clock} {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk} {
+    unset_path_exceptions -hold -from [get_ports $pin]
+    unset_input_delay -clock [get_clocks $clock] [get_ports $pin]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $pin]
+    set_input_delay {*}[at_mean_arrival $clock] -max 16.0 [get_ports $pin]
+}
+repair_timing -hold -hold_margin 0.05
+flow_constraints
+
+repair_electrical
 global_route -start_incremental
 detailed_placement -max_displacement {1500 1300}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -165,8 +165,12 @@ In the band the two snapshot SRAMs sit either side of a central corridor of at
 least 300 um, pins facing north toward the tiles, each with its data register
 at its pin edge (DR-9). The corridor holds the clock entry, the AXI slave and
 registers, the sequencer, the replica generator and the candidate unit, and
-the AXI pins, clocks, resets and ``irq`` sit at the middle of the south edge
-below it. The sample pins are on the west edge, with the front end at the west
+the AXI pins, clocks, resets, ``irq`` and the top's own scan pins sit at the
+middle of the south edge below it. Each tile's four scan inputs and outputs
+sit on the south edge under that tile, beside the tile's own scan pins and
+clear of the snapshot SRAMs, because they are timed at 40% of ``clk`` like the
+tile's ports and a path from the middle of the edge to the outer tiles did not
+fit (t-signoff in runs/). The sample pins are on the west edge, with the front end at the west
 end of the band, and the candidate link leaves through the middle channel to
 the north edge.
 

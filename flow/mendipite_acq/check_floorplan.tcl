@@ -144,7 +144,19 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set inside 1
     switch $side {
-        south {set inside [expr {[llength $snapshots] == 2 && $x > [[[lindex $snapshots 0] getBBox] xMax] && $x < [[[lindex $snapshots 1] getBBox] xMin]}]}
+        south {
+            if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain] && $chain < 4 * [llength $tiles]} {
+                set owner [[lindex $tiles [expr {$chain / 4}]] getBBox]
+                set inside [expr {$x > [$owner xMin] && $x < [$owner xMax]}]
+                foreach sram $snapshots {
+                    if {$x > [[$sram getBBox] xMin] && $x < [[$sram getBBox] xMax]} {
+                        set inside 0
+                    }
+                }
+            } else {
+                set inside [expr {[llength $snapshots] == 2 && $x > [[[lindex $snapshots 0] getBBox] xMax] && $x < [[[lindex $snapshots 1] getBBox] xMin]}]
+            }
+        }
         north {set inside [expr {$x > [lindex $channels 1 0] && $x < [lindex $channels 1 1]}]}
         west {set inside [expr {$y < $tile_bottom}]}
     }
@@ -154,9 +166,10 @@ foreach bterm [$block getBTerms] {
     dict set positions $name [expr {$side in {south north} ? $x : $y}]
 }
 result [expr {![llength $misplaced]}] \
-    "pins on their edges: AXI, clocks, resets, irq and scan south under the corridor, sample west in the band, candidate link north in the middle channel ([llength $misplaced] not: [lrange $misplaced 0 4])"
+    "pins on their edges: AXI, clocks, resets, irq and the top's scan south under the corridor, each tile's scan south under that tile clear of the SRAMs, sample west in the band, candidate link north in the middle channel ([llength $misplaced] not: [lrange $misplaced 0 4])"
+# The scan pins are one to a chain and sit with the chain's owner, so they are no bus.
 set disordered {}
-foreach bus {s_axi_awaddr s_axi_wdata s_axi_wstrb s_axi_araddr s_axi_rdata scan_in scan_out sample_data cand_data} {
+foreach bus {s_axi_awaddr s_axi_wdata s_axi_wstrb s_axi_araddr s_axi_rdata sample_data cand_data} {
     set bits {}
     dict for {name position} $positions {
         if {[regexp "^${bus}\\\[(\\d+)\\\]$" $name -> bit]} {

@@ -235,14 +235,26 @@ proc place_port {name layer x y width height} {
     lappend placed $name
 }
 
+# Chains by owner: four to each tile, in tile order, and the top's own after them
+set top_chain_first [expr {4 * [llength $tiles]}]
+proc chain_pins {base first last} {
+    set names {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend names "$base\[$chain\]"
+    }
+    return $names
+}
+set top_scan_in [chain_pins scan_in $top_chain_first 19]
+set top_scan_out [chain_pins scan_out $top_chain_first 19]
+
 # South edge, under the corridor: clk in the centre, the AXI write side with
-# axi_aclk to the west, the read side with rst_n and irq to the east, and scan at
-# both ends, each bus in bit order.
-set south_west [ports_in_order {scan_in* scan_mode scan_en
+# axi_aclk to the west, the read side with rst_n and irq to the east, and the top's
+# scan pins at both ends, each bus in bit order.
+set south_west [concat $top_scan_in [ports_in_order {scan_mode scan_en
     s_axi_awaddr* s_axi_awvalid s_axi_awready s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_wready
-    s_axi_bresp* s_axi_bvalid s_axi_bready axi_aresetn axi_aclk}]
-set south_east [ports_in_order {rst_n irq
-    s_axi_araddr* s_axi_arvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid s_axi_rready scan_out*}]
+    s_axi_bresp* s_axi_bvalid s_axi_bready axi_aresetn axi_aclk}]]
+set south_east [concat [ports_in_order {rst_n irq
+    s_axi_araddr* s_axi_arvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid s_axi_rready}] $top_scan_out]
 set pin_y [expr {$pin_depth / 2}]
 place_port clk Metal2 $middle $pin_y $pin_width $pin_depth
 foreach name [lreverse $south_west] index [lsearch -all $south_west *] {
@@ -254,6 +266,50 @@ foreach name $south_east index [lsearch -all $south_east *] {
 if {$middle - [llength $south_west] * $south_pin_pitch < $corridor_west ||
     $middle + [llength $south_east] * $south_pin_pitch > $corridor_east} {
     error "south pins overrun the corridor"
+}
+
+# South edge, under each tile: that tile's chains
+# A tile's scan pins are timed at 40% of clk in both modes, like the top's, so each
+# tile's chains enter and leave the block right under it, on the same sides as the
+# tile's own scan pins, and clear of the snapshot SRAMs, whose bodies reach the edge.
+set blocked {}
+foreach inst $snapshots {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box xMax]] + $macro_halo}]]
+}
+proc clear_of {x span blocked} {
+    foreach range $blocked {
+        lassign $range left right
+        if {$x + $span > $left && $x - $span < $right} {
+            set x [expr {abs($x - $left) < abs($x - $right) ? $left - $span : $right + $span}]
+        }
+    }
+    return $x
+}
+set tile_scan_offset 120.0
+foreach inst $tiles index {0 1 2 3} {
+    set box [$inst getBBox]
+    set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    set first [expr {4 * $index}]
+    set last [expr {$first + 3}]
+    set group_span [expr {4 * $south_pin_pitch}]
+    set west_x [clear_of [expr {$centre - $tile_scan_offset}] $group_span $blocked]
+    set east_x [clear_of [expr {$centre + $tile_scan_offset}] $group_span $blocked]
+    if {$east_x - $west_x < 2 * $south_pin_pitch} {
+        if {$west_x < $centre} {
+            set west_x [expr {$east_x - 2 * $south_pin_pitch}]
+        } else {
+            set east_x [expr {$west_x + 2 * $south_pin_pitch}]
+        }
+    }
+    set west_x [expr {round($west_x / $site_width) * $site_width}]
+    set east_x [expr {round($east_x / $site_width) * $site_width}]
+    foreach name [chain_pins scan_in $first $last] offset {-3 -2 -1 0} {
+        place_port $name Metal2 [expr {$west_x + $offset * $south_pin_pitch}] $pin_y $pin_width $pin_depth
+    }
+    foreach name [chain_pins scan_out $first $last] offset {0 1 2 3} {
+        place_port $name Metal2 [expr {$east_x + $offset * $south_pin_pitch}] $pin_y $pin_width $pin_depth
+    }
 }
 
 # West edge, halfway up the band rows: the sample port, sample_clk in the middle

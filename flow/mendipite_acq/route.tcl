@@ -11,10 +11,13 @@ open_design $build/5_cts.odb $::env(SDC) {slow fast}
 # Functional constraints, with scan_en timed in the flow
 # Functional mode holds scan_en low, and shift mode times it against each clock at
 # 40 ns, so the flow sets up its setup paths into clk's registers alone.
+# The SDC is read at global level, where the sign-off helpers expect it.
 proc flow_constraints {} {
-    read_constraints $::env(SDC)
-    free_scan_enable
-    set_false_path -setup -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
+    uplevel #0 {
+        read_constraints $::env(SDC)
+        free_scan_enable
+        set_false_path -setup -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
+    }
 }
 flow_constraints
 set block [ord::get_db_block]
@@ -34,6 +37,16 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # Global route
+# After each repair the whole design is routed again, which takes under a minute
+# here. The incremental route hung in its maze router after a repair of 143
+# buffers, for over 15 minutes, on a few gcells at the top of the corridor that
+# stay one track over. Those are left to the detailed router, and the overflow is
+# reported.
+proc route_again {report} {
+    global reports
+    global_route -congestion_iterations 50 -congestion_report_file $reports/$report.rpt -allow_congestion
+    estimate_parasitics -global_routing
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -42,38 +55,39 @@ report_stage global_route
 # Repair with global-route parasitics
 # scan_mode is held in both sign-off modes, and repair leaves a held input alone, yet
 # its net reaches every reset bypass across the band, so repair_design sees it free.
-# Wires are split at 400 um and setup keeps 0.2 ns in hand, because extraction reads
-# the band's long wires slower than the global route does.
+# Setup keeps 0.2 ns in hand, because extraction reads the band's long wires slower
+# than the global route does. The clock tree stage has split wires at 400 um; here
+# the limit is 800 um, since global-route lengths split at 400 um gave 624 buffers
+# whose incremental route did not finish in 17 minutes.
 proc repair_electrical {} {
     unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 400
+    repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 800
     set_case_analysis 0 [get_ports scan_mode]
 }
 repair_electrical
-global_route -start_incremental
 detailed_placement -max_displacement {1500 1300}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
+route_again congestion_repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 
 # Scan shift holds scan_mode high, which takes each reset pin straight to its
 # registers' reset inputs, and times the pins from the mean clock arrival. For one
-# hold repair the session takes that view of the three reset pins.
+# hold repair the session takes that view of the three reset pins. Their late
+# arrival is left at the clock edge, because shift's 16 ns would not fit the
+# functional periods and repair would then refuse to add delay.
 set_case_analysis 1 [get_ports scan_mode]
 foreach {pin clock} {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk} {
     unset_path_exceptions -hold -from [get_ports $pin]
     unset_input_delay -clock [get_clocks $clock] [get_ports $pin]
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $pin]
-    set_input_delay {*}[at_mean_arrival $clock] -max 16.0 [get_ports $pin]
+    set_input_delay {*}[at_mean_arrival $clock] -max 0.0 [get_ports $pin]
 }
 repair_timing -hold -hold_margin 0.05
 flow_constraints
 
 repair_electrical
-global_route -start_incremental
 detailed_placement -max_displacement {1500 1300}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+route_again congestion_repair_timing
 
 # Diodes at the tile boundary
 # The tile's abstract carries no antenna areas, so check_antennas cannot see the
@@ -90,7 +104,6 @@ proc add_diode {net x y} {
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
 }
-global_route -start_incremental
 foreach tile [$block getInsts] {
     if {[[$tile getMaster] getName] ni $block_masters} continue
     set band_top [expr {[[$tile getBBox] yMin] - [dbu $macro_halo] - [$diode getHeight]}]
@@ -114,8 +127,7 @@ puts "tile antennas: $diodes diodes"
 detailed_placement -max_displacement {1500 1300}
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
-estimate_parasitics -global_routing
+route_again congestion_diodes
 report_sram_clocks $reports/route_sram_clocks.rpt
 report_stage repaired_route
 

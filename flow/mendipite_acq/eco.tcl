@@ -1,0 +1,87 @@
+# mendipite_acq ECO on the routed database: timing repair with extracted parasitics
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/timing.tcl
+source flow/mendipite_acq/settings.tcl
+set_thread_count 8
+
+set ::clock_tree_built 1
+open_design $build/6_route.odb $::env(SDC) {slow fast}
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Functional constraints, with scan_en's setup timed into clk's registers alone, as
+# in the routing stage
+proc flow_constraints {} {
+    uplevel #0 {
+        read_constraints $::env(SDC)
+        free_scan_enable
+        set_false_path -setup -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
+    }
+}
+flow_constraints
+
+# Parasitics of the routed layout, extracted in a session of their own
+read_spef $build/6_route.spef
+report_stage eco_before
+
+# What each signal net connects, to find the nets that the repair touches
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+
+# Repair
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# The reset pins' shift-mode removal paths, as in the routing stage
+set_case_analysis 1 [get_ports scan_mode]
+foreach {pin clock} {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk} {
+    unset_path_exceptions -hold -from [get_ports $pin]
+    unset_input_delay -clock [get_clocks $clock] [get_ports $pin]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $pin]
+    set_input_delay {*}[at_mean_arrival $clock] -max 0.0 [get_ports $pin]
+}
+repair_timing -hold -hold_margin 0.05
+flow_constraints
+
+# Legalization moves what it must, and every net of a moved cell is routed again.
+# With the unchanged cells locked, upsized cells found no room beside them.
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Routes of the touched nets are removed and routed again.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO route"
+}
+
+save_stage 6_eco

@@ -78,7 +78,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log -verbose 1
+set drc_report $reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/eco_antennas.rpt]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log -verbose 1
+}
 check_antennas -report_file $reports/eco_antennas.rpt
 if {![design_is_routed]} {
     error "unrouted nets remain after the ECO route"

@@ -170,9 +170,12 @@ module acq_corner_turn #(
 
   // No bank is read and written in the same cycle (design review DR-4). A
   // millisecond's read ends before the next swap, and a flush frame is never cut.
+  // Both wait until the tile has been in reset (acq_tile.reset_seen).
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) (bank_write & bank_read) == 2'b00);
-  assert property (@(posedge clk) disable iff (!rst_n) !start_read || read_done || !(reading | flushing));
+  assert property (@(posedge clk) disable iff (!rst_n || !acq_tile.reset_seen)
+    (bank_write & bank_read) == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n || !acq_tile.reset_seen)
+    !start_read || read_done || !(reading | flushing));
   /* verilator lint_on SYNCASYNCNET */
 
   // Feed pipeline: counter (stage 0), SRAM data register (stage 1), mux (stage 2)

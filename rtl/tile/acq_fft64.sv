@@ -260,9 +260,11 @@ module acq_fft64 #(
   end
 
   // The tile feeds whole frames, so in_first only confirms the count. The check is
-  // off during reset, which is not a synchronous use of rst_n.
+  // off during reset, which is not a synchronous use of rst_n, and until the tile
+  // has been in reset (acq_tile.reset_seen).
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !advance || in_first == (count == 6'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !acq_tile.reset_seen)
+    !advance || in_first == (count == 6'd0));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -85,6 +85,13 @@ module acq_tile #(
 
   assign tile_rst_n = scan_mode ? rst_n : reset_stage;
 
+  // Checks start once the pin has been low. In the top the pin comes from a reset
+  // pipeline that starts at random, so it can be high before any reset. The flag is
+  // set by an assertion's action, which keeps it out of synthesis.
+  bit reset_seen = 1'b0;
+
+  reset_watch: assert property (@(posedge clk) 1'b1) if (!rst_n) reset_seen = 1'b1;
+
   // Pin registers
   always_ff @(posedge clk or negedge tile_rst_n) begin
     if (!tile_rst_n) begin
@@ -190,7 +197,8 @@ module acq_tile #(
 
   // Bins leave in output order, bin 0 first
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!tile_rst_n) !fft_valid || fft_first == (fft_bin == 6'd0));
+  assert property (@(posedge clk) disable iff (!tile_rst_n || !reset_seen)
+    !fft_valid || fft_first == (fft_bin == 6'd0));
   /* verilator lint_on SYNCASYNCNET */
 
   // Accumulator and readout
@@ -229,7 +237,7 @@ module acq_tile #(
   endfunction
 
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!tile_rst_n)
+  assert property (@(posedge clk) disable iff (!tile_rst_n || !reset_seen)
     !$past(bc_valid, 2)
     || 2 * int'(u_correlator.g_lane[0].sum_i)
        == $past(u_correlator.restart ? 32 : 2 * int'(u_correlator.g_lane[0].sum_i))

@@ -47,8 +47,10 @@ module acq_broadcast #(
     assign bc_sample[8*tile +: 8] = head_sample;
     assign bc_replica[2*tile +: 2] = head_replica;
 
+    // The checks also wait for the top's reset pin, because the unit's own reset
+    // comes out of a delay line with no reset and is random until the pin reaches it.
     // Every tile gets the serializer's pair exactly one cycle later
-    head_delay: assert property (@(posedge clk) disable iff (!rst_n)
+    head_delay: assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
       head_valid == $past(sample_valid) && head_pass_start == $past(pass_start)
       && head_sample == $past(sample));
   end

@@ -120,8 +120,10 @@ module acq_front_end (
     end
   end
 
+  // The checks also wait for the top's reset pin, because the unit's own reset
+  // comes out of a delay line with no reset and is random until the pin reaches it.
   // A word arrives only after the previous one has been worked through
-  word_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  word_spacing: assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
     !(word_valid && samples_left != 3'd0));
 
 endmodule

@@ -174,12 +174,14 @@ module acq_pass_engine #(
     .bc_replica    (bc_replica)
   );
 
+  // The checks also wait for the top's reset pin, because the unit's own reset
+  // comes out of a delay line with no reset and is random until the pin reaches it.
   // The first pair of a pass meets the replica after exactly LEAD_IN lead-in cycles
-  lead_in_length: assert property (@(posedge clk) disable iff (!rst_n)
+  lead_in_length: assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
     !(replay_first) || (pass_active && pass_cycle == FIRST_PAIR_CYCLE));
 
   // replay_start reaches the SRAM address in 1 cycle and every head 3 cycles after that
-  replay_to_heads: assert property (@(posedge clk) disable iff (!rst_n)
+  replay_to_heads: assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
     !($past(replay_start, 5)) || (bc_pass_start == 4'hF));
 
 endmodule

@@ -129,7 +129,10 @@ module acq_ratio_divider (
 
   assign ratio = zero ? 26'd0 : quotient;
 
+  // The checks also wait for the top's reset pin, because the unit's own reset
+  // comes out of a delay line with no reset and is random until the pin reaches it.
   // A remainder that fits is below the divisor, so bit 19 of the upper half is 0
-  assert property (@(posedge clk) disable iff (!rst_n) state != SUBTRACT_HIGH || !fits || !high_difference[19]);
+  assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
+    state != SUBTRACT_HIGH || !fits || !high_difference[19]);
 
 endmodule

@@ -267,8 +267,12 @@ module acq_sequencer (
   assign cell_close = tag_last_block[read_pointer[1:0]] && readout_count == 10'd1023;
   assign cell_final = tag_final[read_pointer[1:0]];
 
+  // The checks also wait for the top's reset pin, because the unit's own reset
+  // comes out of a delay line with no reset and is random until the pin reaches it.
   // Queue checks
-  assert property (@(posedge clk) disable iff (!rst_n) !readout_valid || write_pointer != read_pointer);
-  assert property (@(posedge clk) disable iff (!rst_n) !push || (write_pointer ^ read_pointer) != 3'b100);
+  assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
+    !readout_valid || write_pointer != read_pointer);
+  assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
+    !push || (write_pointer ^ read_pointer) != 3'b100);
 
 endmodule

@@ -282,11 +282,13 @@ module acq_snapshot (
 
   assign sram_pair = bank_read[1] ? sram_read_data1[7:0] : sram_read_data0[7:0];
 
-  capture_replay_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks also wait for the top's reset pin, because the unit's own reset
+  // comes out of a delay line with no reset and is random until the pin reaches it.
+  capture_replay_apart: assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
     !(capture_write && replay_issue));
 
   // The SRAM takes a replay address in cycle 0 and the serializer shows its first pair in cycle 2
-  replay_sram_to_serializer: assert property (@(posedge clk) disable iff (!rst_n)
+  replay_sram_to_serializer: assert property (@(posedge clk) disable iff (!mendipite_acq.rst_n || !rst_n)
     !($past(address_replay, 3)) || (replay_valid && replay_sample == $past(sram_pair, 2)));
 
 endmodule

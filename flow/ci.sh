@@ -27,7 +27,7 @@ signoff_step() {
 }
 
 step lock signoff lock
-step function-mendipite_acq signoff_step build/signoff/ci-function-mendipite_acq signoff/mendipite_acq.toml --only lock,design,bench,mutants
+step function-mendipite_acq signoff_step build/signoff/ci-function-mendipite_acq signoff/mendipite_acq.toml --only lock,design,bench,mutants,coverage
 step function-acq_tile signoff_step build/signoff/ci-function-acq_tile signoff/acq_tile.toml --only lock,design,bench
 step flow-acq_tile make ci-flow
 step views-acq_tile make views-acq_tile

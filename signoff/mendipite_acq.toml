@@ -36,6 +36,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement"
 
+# Coverage: arms that no input reaches
+[[coverage.exclude]]
+module = "acq_axi_slave"
+text = ["default: begin"]
+reason = "the state register is loaded only with its six enumerated states, so the default arm, which recovers from the two unused codes, is never taken"
+
+[[coverage.exclude]]
+module = "acq_sequencer"
+text = ["default: begin"]
+reason = "the state register is loaded only with its five enumerated states, so the default arm, which recovers from the three unused codes, is never taken"
+
+[[coverage.exclude]]
+module = "acq_sequencer"
+text = ["end else if (handshake) begin"]
+reason = "REQUEST is entered on a search start or a pass start with the pass engine's slot free, so its request is always taken in its first cycle and the arm without a handshake is never reached"
+
 # IR drop feed points: both ends of every TopMetal2 strap, since the chip feeds each
 # strap from both ends. Generated from the final database by flow/mendipite_acq/power_sources.tcl.
 [power]

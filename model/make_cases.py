@@ -38,6 +38,9 @@ SNAPSHOTS = {
     "multi": (1, 106, [satellite(2, 4, 0, 1000, 0.5), satellite(3, 4, 15, -5000, 0.45),
                        satellite(5, 4, 31, 3000, 0.4), satellite(8, 4, 62, -12000, 0.6)]),
     "snap2ms": (2, 107, [satellite(17, 7, 11, 3000, 0.3)]),
+    # almost no noise, so bin 0 of lane 20 reaches 64 x 96 in both components and the
+    # squarers see their top bits
+    "full_scale": (1, 108, [satellite(11, 5, 20, 0, 4.0)], 0.05),
 }
 
 # search name: snapshot, PRN_RANGE, BLOCK_RANGE, READOUT_SHIFT, THRESHOLD, CODE_STEP
@@ -55,6 +58,7 @@ SEARCHES = {
     "list_zero": ("list", 0x1210, 0x0909, 15, 0x20000, model.DEFAULT_CODE_STEP),
     "multi": ("multi", 0x0700, 0x0404, 4, 0x1000, model.DEFAULT_CODE_STEP),
     "snap2ms": ("snap2ms", 0x1110, 0x0706, 4, 0x600, model.DEFAULT_CODE_STEP),
+    "full_scale": ("full_scale", 0x0A0A, 0x0505, 7, 0x600, model.DEFAULT_CODE_STEP),
 }
 
 # capture: input codes from one seed, front end at the first input sample

@@ -190,7 +190,7 @@ Verification
 The reference model (model/acq_model.py) follows the interface specification
 bit for bit, and model/make_cases.py writes the cases in tests/cases from it.
 The self-checking testbench drives the top level from its ports only, in ten
-runs that take 9.5 s together on the RTL:
+runs that take about 9 s together on the RTL:
 
 =================== ============================================================
 Run                 What it checks
@@ -199,8 +199,12 @@ Run                 What it checks
                     list and link against the model, and the pass time
                     (8,256 cycles) from two searches that start at one block
 ``capture``         a 1 ms capture through the front end, a sample reset in a
-                    capture, an aborted capture
-``snapshots``       8, 2 and 1 ms snapshots and a code step off nominal
+                    capture, an aborted capture, and a sample reset in scan
+                    mode, after which the groups of four start two samples
+                    earlier against the release
+``snapshots``       8, 2 and 1 ms snapshots, a code step off nominal, and a
+                    nearly noise-free snapshot whose bin 0 reaches 64 x 96 in
+                    both components
 ``reset_traffic``   each reset alone in mid-traffic, and an access in the
                     first cycle after it
 ``reset_min``       every reset at its minimum length, alone and together, at
@@ -209,14 +213,99 @@ Run                 What it checks
 ``dr2_dr3``         a satellite in block 31 before another PRN, lane 63 and
                     slots 0 and 1 of a 1 ms snapshot
 ``collide``         every collision of the specification's table
-``link``            back-pressure on a full list, ties, abort while sending
+``link``            back-pressure on a full list, ties, abort while sending,
+                    list reads while candidates go out, and an abort swept
+                    across the link's fetch of its next entry
 ``axi``             register widths, strobes, DECERR, W1C, data after or before
                     its address
 =================== ============================================================
 
-Mutants pass the bars (26 of 30 overall, 17 of 20 in control logic in the
-bench's own run), but seven survivors still want a better test: the sample
-packing count in acq_sample_interface, the serializer's write_readout, the
-FFT's held_tag reset and first_frame_in, the corner turn's flush marker, and
-the scan-mode select of two reset synchronizers, which only a scan-mode test
-reaches.
+Assertions in the RTL check the units' own rules (no corner-turn bank read and
+written in one cycle, the five-cycle broadcast, the divider's range, the tag
+queue). The core reset comes out of a delay line that has no reset, so from a
+random start the units see a random ``rst_n`` for a few cycles while the pin
+is already low. The top's checks are therefore also off while the ``rst_n``
+pin is low, and the tile's wait until the tile's own pin has been low once,
+because in the top that pin comes out of the same pipeline.
+
+The figures below were measured at commit d975cdc.
+
+Gate-level simulation of the tile runs the bench on the tile's netlist inside
+the top's RTL, from three random starts and from all ones. On the synthesized
+netlist every one of the 40 runs failed in its first cycle on the divider's
+check, and all 40 pass now. The routed tile's netlist has not been simulated
+with this change. The top's own gate-level check needs the tile's views, so its
+synthesized netlist was run with the tiles' RTL in Verilator instead, with the
+same random starts. One of them (``dr1``, seed 2) stopped on the tile's
+bin-order check in the first cycle before the change, and all 40 pass after it.
+
+Coverage counts all ten runs:
+
+=================== ======================= =======================
+Level               Lines                   Branches
+=================== ======================= =======================
+``mendipite_acq``   99.7% (1,314 of 1,318)  99.6% (567 of 569)
+``acq_tile``        100% (376 of 376)       100% (129 of 129)
+=================== ======================= =======================
+
+Three arms of the top are excluded because no input reaches them: the default
+arms of the AXI slave's and the sequencer's state machines, and the sequencer's
+REQUEST state without a handshake, since the pass engine's slot is always free
+when REQUEST is entered. Two arms stay counted as misses. An abort can land in
+the one cycle in which the sequencer presents a request, but the bench does
+not aim for it. A pass start in that same cycle cannot happen, since passes
+start more than 1,000 cycles apart, but its line reads exactly like two lines
+that are covered, so an exclusion would take them too.
+
+Mutants, against the bars of 26 of 30 over all modules and 14 of 20 in control
+logic:
+
+=================== ======================= =======================
+Configuration       All modules             Control logic
+=================== ======================= =======================
+``mendipite_acq``   27 of 30 (26 before)    18 of 20 (17 before)
+``acq_tile``        27 of 30 (26 before)    18 of 20 (18 before)
+=================== ======================= =======================
+
+The scan-mode sample reset catches the two reset synchronizer mutants (the
+bypass of the sample domain's synchronizer stuck on the synchronizer, and its
+scan arm stuck at 1), and the full-scale snapshot catches a lost cross term of
+the accumulator's squarer. The other survivors change nothing that the ports
+show, so no test can catch them. The prover does not settle them within its
+time on the whole design.
+
+======================================== ==================================================
+Survivor                                 Why no output changes
+======================================== ==================================================
+``filled`` compare (sample interface)    with ``count == 2'd3`` read as 2, ``filled`` is
+                                         set a sample earlier, but it is only read with
+                                         ``count == 0``, and after a reset the count
+                                         passes both 2 and 3 before it is 0 again
+``write_readout`` stuck at 1 (tile 2)    tile 2 also reads out in the first pass of a
+                                         search, but the top takes readout timing from
+                                         tile 0 alone and compares the four valids only
+                                         in an assertion
+``held_tag`` without reset (tile 1)      the reset value labels only the first output
+                                         frame after reset, which leaves with
+                                         ``out_valid`` low
+``first_frame_in`` inverted (tile 2)     one part frame leaves early after reset, tagged
+                                         as flush data, so the accumulator skips it, and
+                                         the end of the first read clears the flush
+                                         marker that it sets
+``output_real`` index test (tile level)  ``output_index == 0`` stuck at 1 behind
+                                         ``first_frame_in``, with the same effect
+flush marker stuck off (tile 1)          the corner turn keeps feeding flush frames until
+                                         the next pass writes, instead of stopping after
+                                         the last real bin, and flush frames are never
+                                         accumulated and always whole
+``~drained`` stuck at 1 (tile level)     the same as the flush marker stuck off
+``busy`` without reset (tile level)      after a reset in a pass the serializer writes
+                                         one dump to slot 0 of the first bank, which the
+                                         next pass overwrites before that bank is read
+``count`` without reset (tile level)     every corner-turn read and flush starts from a
+                                         count of 0, and the count is unused in between
+squarer bits 2 and 13 (tile level)       with their cross term stuck at 0, a difference
+                                         needs bit 13 of a component's magnitude, that is
+                                         a component of 8,192, and partials of at most 96
+                                         give at most about 7,820
+======================================== ==================================================

@@ -214,8 +214,8 @@ Run                 What it checks
                     slots 0 and 1 of a 1 ms snapshot
 ``collide``         every collision of the specification's table
 ``link``            back-pressure on a full list, ties, abort while sending,
-                    list reads while candidates go out, and an abort swept
-                    across the link's fetch of its next entry
+                    list reads and aborts swept across the link's fetch of its
+                    next entry by the cycle in which ``cand_ready`` rises
 ``axi``             register widths, strobes, DECERR, W1C, data after or before
                     its address
 =================== ============================================================
@@ -228,7 +228,17 @@ is already low. The top's checks are therefore also off while the ``rst_n``
 pin is low, and the tile's wait until the tile's own pin has been low once,
 because in the top that pin comes out of the same pipeline.
 
-The figures below were measured at commit d975cdc.
+The link run meets the link's fetch of an entry with a list read and with an
+abort, each started a swept number of cycles before ``cand_ready`` lets the
+link go on. The read asks for another entry than the one fetched, so it fails
+when the register file does not wait for the list's read port. The ports do
+not show in which cycle the abort lands, but a later ``cand_ready`` always
+means an earlier point of the sending, so the count of transfers must never
+grow with the delay. That fails when the list ignores an abort in
+``LINK_READ`` or ``LINK_CHECK``. Both faults were put into a copy of the RTL
+and made the run fail.
+
+The figures below were measured at commit 60761ce.
 
 Gate-level simulation of the tile runs the bench on the tile's netlist inside
 the top's RTL, from three random starts and from all ones. On the synthesized

@@ -126,13 +126,13 @@ Size
 The first synthesis of each level, mapped to the slow corner's cells with
 area recovery, gave these counts (logic cells, buffers and tie cells apart):
 
-================ ============ ============ ==========================================
-Level            Planned      Counted      Note
-================ ============ ============ ==========================================
-``acq_tile``     17,000       19,898       ``LANES`` = 16; the FFT alone is 12,000
-``acq_tile``                  18,100       ``LANES`` = 8, the same RTL
-``mendipite_acq`` 13,000      14,019       the candidate list is 4,400 of it
-================ ============ ============ ==========================================
+================== ============ ============ ==========================================
+Level              Planned      Counted      Note
+================== ============ ============ ==========================================
+``acq_tile``       17,000       19,898       ``LANES`` = 16; the FFT alone is 12,000
+``acq_tile``                    18,100       ``LANES`` = 8, the same RTL
+``mendipite_acq``  13,000       14,019       the candidate list is 4,400 of it
+================== ============ ============ ==========================================
 
 ``LANES`` = 8 comes nearer the plan, but only by 1,800 cells, because the FFT
 does not shrink with the lanes. It would halve the code phases per pass to 32,
@@ -202,6 +202,15 @@ Synthesized top cells          14% of the band's free rows
 The die is 8.90 mm2, 8% more than the narrow tile's 8.24 mm2. A wider tile
 would add area at every step, while this one already gives the corridor and
 the space above the SRAMs room for the tree and repair.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 03c5f01, with the outline of 6,327.84 x
+1,406.16 um above, which the floorplan check holds the placed top to. The
+frozen RTL differs from that of the runs a-route-4 and t-route-4 only in
+assertion code, which synthesis removes. Any later RTL change needs a reason
+from a report, a review case or a failing test.
 
 Power
 -----

@@ -2,6 +2,10 @@ include = "signoff/mendipite_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk and axi_aclk come from one divider outside the block, and the AXI-to-core
+# transfer between them is timed as synchronous.
+related_clocks = [["clk", "axi_aclk"]]
+
 [files]
 synth = "build/mendipite_acq/1_synth.v"
 odb = "build/mendipite_acq/7_final.odb"
@@ -14,6 +18,54 @@ sdc = ["constraints/mendipite_acq.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mendipite_acq.shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits at word-aligned addresses, and the interface specification has the low two address bits ignored"
+
+# Clock-domain crossings: the sample FIFO and the reset synchronizers between
+# sample_clk and clk
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "axi_aresetn", "sample_rst_n"]
+reason = "in scan mode every reset synchronizer is bypassed after its last stage, so the reset pins reach the registers directly; the tester holds them inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_path.u_sample_fifo.u_write_pointer_sync.async_in"]
+reason = "the FIFO's Gray-coded write pointer, one bit changing a word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_path.u_sample_fifo.storage"]
+to = ["u_sample_path.u_front_end.word_samples"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+to = ["u_sample_path.u_sample_reset.stage", "u_sample_path.u_sample_reset_core.stage"]
+reason = "the sample reset pin, synchronized into both sample_clk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage"]
+reason = "the core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_reset.u_axi_sync.stage"]
+reason = "the AXI reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_delay[2]"]
+to = ["u_sample_path.u_sample_reset.stage"]
+reason = "the core reset, carried into sample_clk by the sample domain's reset synchronizer so that both sides of the FIFO are reset together"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -31,6 +31,11 @@ proc overlaps {a b} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect - 4.5) <= 0.005 * 4.5}] "die [um [$die dx]] x [um [$die dy]] um, aspect [format %.4f $aspect] (4.5)"
 
+# The outline frozen with the RTL
+set frozen_outline {6327.84 1406.16}
+result [expr {[um [$die dx]] == [lindex $frozen_outline 0] && [um [$die dy]] == [lindex $frozen_outline 1]}] \
+    "die [um [$die dx]] x [um [$die dy]] um, as frozen ([join $frozen_outline { x }] um)"
+
 # Tile row
 set tiles {}
 set snapshots {}

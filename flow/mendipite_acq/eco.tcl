@@ -42,8 +42,12 @@ foreach net [$block getNets] {
 }
 
 # Repair
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, so setup
+# keeps 0.3 ns in hand here. A repair_design pass here put in buffers whose
+# legalization pushed a buf_1 far from its load (0.93 pF, WNS -4.99 ns), so the
+# ECO repairs timing alone.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 
 # The reset pins' shift-mode removal paths, as in the routing stage

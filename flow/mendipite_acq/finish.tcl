@@ -51,3 +51,7 @@ exec klayout -b -r flow/common/stream_gds.py -rd design=$level -rd routed=$build
 # Layout picture
 exec klayout -b -r flow/common/layout_image.py -rd layout=$build/7_final.def -rd lefs=$lefs \
     -rd gds=$layouts -rd layers=$platform/sg13g2.lyp -rd image=$reports/final.png >@ stdout 2>@ stderr
+
+# The same from the GDS, which shows the tiles' own layout
+exec klayout -b -r flow/common/layout_image.py -rd layout=$build/$level.gds -rd lefs= -rd gds= \
+    -rd layers=$platform/sg13g2.lyp -rd image=$reports/final_gds.png >@ stdout 2>@ stderr

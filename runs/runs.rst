@@ -7,24 +7,37 @@ uncertainty, with ideal clocks before the clock tree. Hold is not repaired
 before the clock tree, so its figure at placement only shows the size of the
 later repair. Area is the placed standard-cell area, macros apart.
 
-========== ========================== ========== ========= ========= ========= ========== ====== ==========
-Run        Level and stage reached    WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC        Cells  Area (um2)
-========== ========================== ========== ========= ========= ========= ========== ====== ==========
-a-place-1  tile, placement            +0.037     0         -0.457    n/a       not run    n/r    n/r
-a-place-2  tile, placement            +0.257     0         -0.462    n/a       not run    27,873 397,174
-a-place-a  tile, placement, area map  +0.009     0         -0.481    n/a       not run    22,291 358,734
-a-route-1  tile, GDS and sign-off      +0.264     0         +0.038    0         0          29,200 442,250
-a-route-2  tile, GDS and sign-off      +0.144     0         +0.026    0         0          29,414 442,450
-a-route-3  tile, GDS and sign-off      +0.278     0         +0.045    0         0          29,615 443,650
-a-route-4  tile, GDS and sign-off      +0.244     0         +0.082    0         0          29,795 446,199
-t-place-1  top, detailed placement    stopped    (DPL-0036 on two repair buffers in the middle channel)
-t-place-2  top, placement             -0.002     -0.002    -0.369    n/a       not run    18,581 303,468
-t-place-3  top, placement             -0.993     -44.728   -0.471    n/a       not run    n/r    326,535
-t-place-4  top, placement             +0.008     0         -0.471    n/a       not run    19,571 325,883
-========== ========================== ========== ========= ========= ========= ========== ====== ==========
+=========== ========================== ========== ========= ========= ========= ========== ====== ==========
+Run         Level and stage reached    WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC        Cells  Area (um2)
+=========== ========================== ========== ========= ========= ========= ========== ====== ==========
+a-place-1   tile, placement            +0.037     0         -0.457    n/a       not run    n/r    n/r
+a-place-2   tile, placement            +0.257     0         -0.462    n/a       not run    27,873 397,174
+a-place-a   tile, placement, area map  +0.009     0         -0.481    n/a       not run    22,291 358,734
+a-route-1   tile, GDS and sign-off     +0.264     0         +0.038    0         0          29,200 442,250
+a-route-2   tile, GDS and sign-off     +0.144     0         +0.026    0         0          29,414 442,450
+a-route-3   tile, GDS and sign-off     +0.278     0         +0.045    0         0          29,615 443,650
+a-route-4   tile, GDS and sign-off     +0.244     0         +0.082    0         0          29,795 446,199
+t-place-1   top, detailed placement    stopped    n/r       n/r       n/a       not run    n/r    n/r
+t-place-2   top, placement             -0.002     -0.002    -0.369    n/a       not run    18,581 303,468
+t-place-3   top, placement             -0.993     -44.728   -0.471    n/a       not run    n/r    326,535
+t-place-4   top, placement             +0.008     0         -0.471    n/a       not run    19,571 325,883
+t-place-6   top, placement             +0.097     0         -0.619    n/a       not run    18,624 303,798
+t-place-7   top, placement             +0.088     0         -0.549    n/a       not run    18,661 304,583
+t-cts-6     top, clock tree            -1.344     -173.6    +0.043    n/a       not run    n/r    n/r
+t-cts-7     top, clock tree            -0.018     -0.102    +0.050    n/a       not run    n/r    n/r
+t-cts-8     top, clock tree            -0.057     -0.208    +0.045    n/a       not run    n/r    n/r
+t-route-3   top, GDS and sign-off      -0.807     -6.157    -1.921    0         0          n/r    348,024
+t-route-4   top, ECO, GDS and sign-off -0.268     -1.348    +0.009    0         0          22,463 369,361
+=========== ========================== ========== ========= ========= ========= ========== ====== ==========
+
+t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
+middle channel). The tile runs up to a-route-2 and the top runs up to
+t-place-4, with the clock tree and route runs of t-route.rst, are on the
+narrower tile and the old outline; a-route-3, t-place-6 and later runs are on
+the frozen outline.
 
 n/a: global routing not reached. a-place-a is a-place-2 with an area-recovering
 ABC script (19,723 logic cells against 25,013), kept as a measured alternative. n/r: not recorded. The records are
-a-place.rst, a-route.rst and t-place.rst. From a-route-1 on, slack is sign-off's,
+a-place.rst, a-route.rst, t-place.rst, t-route.rst and t-signoff.rst. From a-route-1 on, slack is sign-off's,
 after extraction, worst over both modes and both corners, and DRC is the
 kit's KLayout deck.

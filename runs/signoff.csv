@@ -12,3 +12,17 @@ acq_tile,setup_slack_ns,0.243634
 acq_tile,synth_cells,25738
 acq_tile,timed_endpoints,19469
 acq_tile,wire_length_um,1.33464e+06
+mendipite_acq,bench_pass_cycles,8256
+mendipite_acq,cell_area_um2,369361
+mendipite_acq,core_area_um2,8.83669e+06
+mendipite_acq,die_area_um2,8.89796e+06
+mendipite_acq,excepted_endpoints,5194
+mendipite_acq,exceptions,17
+mendipite_acq,hold_slack_ns,0.008519
+mendipite_acq,max_delays_ns,48.333
+mendipite_acq,period_ns,8.333
+mendipite_acq,power_mw,161.9
+mendipite_acq,setup_slack_ns,-0.267613
+mendipite_acq,synth_cells,16160
+mendipite_acq,timed_endpoints,16122
+mendipite_acq,wire_length_um,1.70536e+06

@@ -78,3 +78,81 @@ Each has its own cause:
 
 LVS, routing, antennas, grid, placement, bench, coverage and mutants passed on
 t-route-3.
+
+Tile scan pins, whole re-routes and the ECO (t-route-4)
+--------------------------------------------------------
+
+With the changes above, the next route stage repaired setup at global route
+to -0.577 ns and stopped on the tile chains' inputs::
+
+    final | ... | -0.577 | -52.4 | -0.6 | 4 | u_tile0/scan_in[3]
+
+Every scan pin sat at the middle of the south edge, and the path from there to
+tile 0's chain inputs, 2.4 mm away, does not fit in the 60% of clk that the
+40% port budget leaves. Each tile's chains now enter and leave under that tile
+(doc/plan.rst, Floorplan). The incremental global route after repair also hung
+in its maze router for over 15 minutes, on a few gcells at the top of the
+corridor that stay one track over, so the stage now routes the whole top again
+after each repair, in under a minute each.
+
+The routed top read -0.668 ns at its last global route and +0.021 ns after
+extraction, but sign-off read the slow corner with 1.12 times that
+capacitance. A new ECO stage on the routed database (eco.tcl) reads the
+layout's own parasitics, extracted in a session of its own because extraction
+alters the router's patches, repairs setup with 0.3 ns in hand and hold, and
+routes the touched nets again with antenna repair. A first version that also
+ran repair_design ended at -4.99 ns, because legalization pushed a buf_1 far
+from its load (0.93 pF), so the ECO repairs timing alone.
+
+The sign-off run of t-route-4 (at commit 190b32f, on the layout built at
+3887caf) passed 27 checks, DRC with the kit's deck and LVS among them::
+
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.26761 ns, s_axi_awvalid to access_write_data[9]/D; 21 of 5547 endpoints miss
+    FAIL  gatesim      acq_fft64.sv:266: Assertion failed in tb_mendipite_acq.dut.u_u_tile1.u_fft (from seed1 and seed3)
+    FAIL  levels       acq_tile: build/signoff/acq_tile/report.json says FAIL
+    SIGNOFF FAIL mendipite_acq (not signed off): 27 passed; failed: gatesim, slack, levels
+
+=================================== ============ ============
+Figure (sign-off, extracted)        t-route-3    t-route-4
+=================================== ============ ============
+Setup slack, worst mode and corner  -0.807 ns    -0.268 ns
+Hold slack, worst mode and corner   -1.921 ns    +0.009 ns
+Global-route overflow               0            0
+KLayout DRC markers, LVS            0, clean     0, clean
+Static IR drop, worst net           no figure    0.539% (VSS)
+Power, workload, typical corner     no figure    161.9 mW
+Lines and branches covered          n/r          99.7%, 99.6%
+Mutants caught, all and control     n/r          90%, 90%
+Standard-cell area                  348,024 um2  369,361 um2
+Wire length                         1.683 m      1.705 m
+=================================== ============ ============
+
+The setup miss is on the AXI write inputs: hold repair put three delay cells
+(2.5 ns) on the path that s_axi_awvalid shares with the transfer registers,
+and a nor2_1 drives 154 fF after it. The levels check read the tile's run as
+FAIL only because its gate-simulation row in the pending list no longer
+failed. The gate simulation fails on a tile assertion deep into the runs, from
+two of the four starts, and its cause is not found yet. Power is mostly the
+four tiles' (35.8 mW each). DRC ran without the density rules.
+
+The project's own checks on t-route-4: the scan shift passes through all 20
+chains, the tiles' included, and current density passes (Metal1 at 48% of its
+DC limit). Flat timing (``make check-flat``) ran at both corners in both modes
+and fails::
+
+    func   slow_1p08V_125C     -0.356    -0.494     -1.762  u_tile1/scan_in[3] input max 5.095 against 3.333
+    func   fast_1p32V_m40C      3.175    -0.183     -0.614  u_tile1/scan_in[3] input max 3.947 against 3.333
+    shift  slow_1p08V_125C     11.076    -0.494     -6.663  u_tile3/rst_n input max 22.663 against 16
+    shift  fast_1p32V_m40C     18.366    -0.183     -2.456  u_tile3/rst_n input max 18.456 against 16
+
+The hold miss is a readout path from tile 0, whose capture register in the top
+sees its clock 1.7 ns after the tile's register, more than the tile's Liberty
+view gives the top to see. The budget misses come from the tile's own
+constraints, which give its scan ports 40% of clk and its rst_n and scan_en
+40% of the shift period, the same as the block's pins, and so leave no time
+for the top's wire between them. The next tile run needs those budgets split
+like the other tile ports.
+
+.. image:: images/top_final.png

@@ -10,47 +10,58 @@ adds bin power over the snapshot. The top estimates the noise floor, ranks the
 best cell of every PRN by its peak-to-floor ratio and sends the candidates above
 a threshold to the tracking channels.
 
-![Placed top level](runs/images/top_place.png)
+![The routed block](runs/images/top_final.png)
 
-*The placed top level (run `t-place-4`): the four tile abstracts along the
-north, the band with the two snapshot SRAMs either side of the central
-corridor along the south.*
+*The block from its GDS (run `t-route-4`): the four tiles along the north,
+each with its accumulator SRAMs at the top and corner-turn SRAMs in the
+middle, and the band with the two snapshot SRAMs along the south.*
 
-**Status: not signed off.** The partition `acq_tile` has been taken to GDS and
-through a whole sign-off run: timing after extraction at both corners in both
-modes, DRC with the kit's deck, LVS, routing and antennas pass, and the items
-that remain open are listed in `signoff/pending`. The top level has been taken
-through placement on the tile's views; its clock tree, routing, GDS and
-sign-off run, the flat timing of the assembled block, and static IR drop at
-either level are still to come. The top's global route does not converge
-on the present floorplan, whose band is too short for the clock tree and
-repair (runs/t-route.rst), so the outline is not frozen and RTL freeze is not
-declared.
+**Status: not signed off.** Both levels have been taken to GDS and through a
+whole `signoff run`. The tile (`a-route-4`) passes every check but gate
+simulation. The top (`t-route-4`) passes DRC, LVS, IR drop, power, routing,
+crossings, coverage and mutants, and misses setup at the slow corner by
+0.268 ns on its AXI inputs, gate simulation, and the levels check, which needs
+the tile signed off. The flat timing of the assembled block fails on the tile
+scan and shift-mode budgets and on one readout hold path. Every open item is
+listed with its figure in `signoff/pending` and in the table below.
+
+RTL freeze is declared at commit 03c5f01, with the outline
+6,327.84 x 1,406.16 um (doc/plan.rst, RTL freeze). The runs of this table were
+made on the RTL before it, which differs only in assertion code.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload` |
-| Bench runs on the RTL | all pass | 10 of 10, 9.5 s in all | `signoff run --only bench` |
-| Tile setup slack, extracted, both corners and modes | not negative | +0.144 ns | `a-route-2` |
-| Tile hold slack, extracted, both corners and modes | not negative | +0.026 ns | `a-route-2` |
-| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-2` |
-| Tile static IR drop | at most 1.5% | not judged yet | |
-| Top placed setup slack, slow corner, ideal clocks | | +0.008 ns | `t-place-4` |
-| Top routed timing, DRC, LVS, IR drop | | not run | |
-| Flat timing of the block, both corners | setup and hold met | not run | |
+| Bench runs on the RTL | all pass | 10 of 10 | `signoff run --only bench` |
+| Coverage, lines and branches | at least 90% | top 99.7% and 99.6%, tile 100% | `t-route-4`, `a-route-4` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, tile 27 and 18 | doc/plan.rst, Verification |
+| Tile setup and hold, extracted, both corners and modes | not negative | +0.244 ns, +0.082 ns | `a-route-4` |
+| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-4` |
+| Tile static IR drop | at most 1.5% | 0.451% (VSS) | `a-route-4` |
+| Tile power, workload, typical corner | | 35.8 mW | `a-route-4` |
+| Tile gate simulation | all runs pass | fails (top assertion before reset; fixed in the frozen RTL, not rerun on the routed tile) | `a-route-4` |
+| Top setup, extracted, slow corner | not negative | -0.268 ns (21 endpoints, AXI inputs) | `t-route-4` |
+| Top hold, extracted, both corners and modes | not negative | met | `t-route-4` |
+| Top DRC (kit deck), LVS | clean | 0 markers, clean, clean | `t-route-4` |
+| Top static IR drop | at most 1.5% | 0.539% (VSS) | `t-route-4` |
+| Top gate simulation | all runs pass | fails: a tile FFT assertion at 287.8 us from two of four starts | `t-route-4` |
+| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | fails: setup -0.356 ns, hold -0.494 ns, tile scan and shift budgets | `make check-flat` on `t-route-4` |
+| Scan shift through every chain, tiles included | intact | 20 chains intact (top), 4 (tile) | `make check-scan-mendipite_acq` |
+| Current density of the supplies | within the DC limits | Metal1 at 48% of its limit, the rest below 15% | `make check-current` |
 | Four-state simulation, no unknown control output | none | none | `make check-fourstate` |
-| Scan shift through every chain | intact | tile's 4 chains intact, top not routed | `make check-scan-acq_tile` |
-| Outline | 4.5 : 1 | 6,089.76 x 1,353.24 um (4.50) | `t-place-4` |
-| Channels between tiles | at most 30 um | 29.76 um | `t-place-4` |
-| Tile utilization at floorplan | 54% | 53.9% | `a-place-2` |
-| Tile cells, synthesis | planned 17,000 | 25,013 (19,898 area-mapped) | `a-place-2` |
-| Top cells, synthesis | planned 13,000 | 14,019 | `t-place-4` |
+| Outline | 4.5 : 1, frozen | 6,327.84 x 1,406.16 um (4.50) | `t-route-4` |
+| Channels between tiles | at most 30 um | 29.76 um | `t-route-4` |
+| Tile utilization at floorplan | 54% | 54.0% | `a-route-4` |
+| Tile cells, synthesis | planned 17,000 | 24,887 logic cells | `a-route-4` |
+| Top cells, synthesis | planned 13,000 | 14,031 logic cells | `t-route-4` |
 
 Cell counts leave out buffers and tie cells. The tile is over its planned size
 because the FFT alone is about 12,000 cells; doc/plan.rst gives the figures and
 why the lane count stays at 16. The runs are listed in `runs/runs.rst`.
+The `signoff` command is the sign-off; only its SIGNOFF PASS signs a level off.
+The project's own checks (`make checks`) cover what it does not measure.
 
 ## Building
 
@@ -64,6 +75,7 @@ sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make place-acq_tile` | the tile through synthesis, floorplan, grid and placement |
 | `make views-acq_tile` | the tile's abstract and its slow, typical and fast Liberty views |
 | `make top-place` | the top through placement on the tile's views |
+| `make finish-mendipite_acq` | the top's clock tree, routing, ECO and GDS with the tiles inside |
 | `make ci-flow` | the tile through placement with the flow's own checks |
 | `make cts-acq_tile route-acq_tile finish-acq_tile` | the tile's clock tree, routing and GDS |
 | `make checks` | the project's own checks: four-state simulation, scan shift, flat timing, current density |

@@ -285,11 +285,14 @@ The figures below were measured at commit 60761ce.
 Gate-level simulation of the tile runs the bench on the tile's netlist inside
 the top's RTL, from three random starts and from all ones. On the synthesized
 netlist every one of the 40 runs failed in its first cycle on the divider's
-check, and all 40 pass now. The routed tile's netlist has not been simulated
-with this change. The top's own gate-level check needs the tile's views, so its
-synthesized netlist was run with the tiles' RTL in Verilator instead, with the
-same random starts. One of them (``dr1``, seed 2) stopped on the tile's
-bin-order check in the first cycle before the change, and all 40 pass after it.
+check, and all 40 pass now. Sign-off's gate simulation of the routed tile
+(a-route-4, at commit 190b32f) passes as well. In a Verilator run of the top's
+synthesized netlist with the tiles' RTL, one start (``dr1``, seed 2) stopped on
+the tile's bin-order check in the first cycle before the change, and all 40
+pass after it. Sign-off's own gate simulation of the top (t-route-4) still
+fails from two of its four starts, on the tile's FFT frame check in tile 1 at
+287.8 us, on both the synthesized and the final netlist, and the cause is not
+found yet (signoff/pending).
 
 Coverage counts all ten runs:
 

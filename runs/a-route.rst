@@ -100,8 +100,14 @@ From a-route-4's run::
 power, ir and parasitics failed only on their pending rows, which nothing
 failed under any more; the rows are removed. The own checks on a-route-4 pass:
 current density (Metal1 at 45% of its DC limit, every other layer under 7%)
-and the scan shift through all four chains of 684 flops. What is left is gate
-simulation, where a top RTL assertion fires before reset (signoff/pending).
-DRC ran without the density rules.
+and the scan shift through all four chains of 684 flops. What was left was
+gate simulation, where a top RTL assertion fired before reset. DRC ran without
+the density rules.
+
+The same layout was run again at commit 190b32f, on the frozen RTL, whose
+assertions wait for reset to have acted. Gate simulation then passed all 20
+items, and with its pending row removed the run ended::
+
+    SIGNOFF PASS acq_tile: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 .. image:: images/tile_final.png

@@ -133,7 +133,8 @@ The setup miss is on the AXI write inputs: hold repair put three delay cells
 (2.5 ns) on the path that s_axi_awvalid shares with the transfer registers,
 and a nor2_1 drives 154 fF after it. The levels check read the tile's run as
 FAIL only because its gate-simulation row in the pending list no longer
-failed. The gate simulation fails on a tile assertion deep into the runs, from
+failed; after the tile's run ended in SIGNOFF PASS, ``signoff run --only
+levels`` on the top passed. The gate simulation fails on a tile assertion deep into the runs, from
 two of the four starts, and its cause is not found yet. Power is mostly the
 four tiles' (35.8 mW each). DRC ran without the density rules.
 

@@ -16,18 +16,21 @@ a threshold to the tracking channels.
 each with its accumulator SRAMs at the top and corner-turn SRAMs in the
 middle, and the band with the two snapshot SRAMs along the south.*
 
-**Status: not signed off.** Both levels have been taken to GDS and through a
-whole `signoff run`. The tile (`a-route-4`) passes every check but gate
-simulation. The top (`t-route-4`) passes DRC, LVS, IR drop, power, routing,
-crossings, coverage and mutants, and misses setup at the slow corner by
-0.268 ns on its AXI inputs, gate simulation, and the levels check, which needs
-the tile signed off. The flat timing of the assembled block fails on the tile
-scan and shift-mode budgets and on one readout hold path. Every open item is
-listed with its figure in `signoff/pending` and in the table below.
+**Status: the tile is signed off, the top is not.** Both levels have been taken
+to GDS and through a whole `signoff run`. The tile (`a-route-4`) ends in
+SIGNOFF PASS on the frozen RTL. The top (`t-route-4`) passes 27 checks, DRC,
+LVS, IR drop, power, routing, crossings, coverage and mutants among them, and
+misses setup at the slow corner by 0.268 ns on its AXI inputs and gate
+simulation. Its levels check failed in that run because the tile's run then
+still said FAIL; against the tile's passing run it passes (`signoff run
+--only levels`). The flat timing of the assembled block fails on the tile scan
+and shift-mode budgets and on one readout hold path. Every open item is listed
+with its figure in `signoff/pending` and in the table below.
 
 RTL freeze is declared at commit 03c5f01, with the outline
-6,327.84 x 1,406.16 um (doc/plan.rst, RTL freeze). The runs of this table were
-made on the RTL before it, which differs only in assertion code.
+6,327.84 x 1,406.16 um (doc/plan.rst, RTL freeze). The layouts of this table
+were built from the RTL before it, which differs only in assertion code; the
+sign-off runs judged them against the frozen RTL.
 
 ## Targets and results
 
@@ -41,7 +44,8 @@ made on the RTL before it, which differs only in assertion code.
 | Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-4` |
 | Tile static IR drop | at most 1.5% | 0.451% (VSS) | `a-route-4` |
 | Tile power, workload, typical corner | | 35.8 mW | `a-route-4` |
-| Tile gate simulation | all runs pass | fails (top assertion before reset; fixed in the frozen RTL, not rerun on the routed tile) | `a-route-4` |
+| Tile gate simulation | all runs pass | 20 of 20, on the frozen RTL | `a-route-4` |
+| Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `a-route-4` |
 | Top setup, extracted, slow corner | not negative | -0.268 ns (21 endpoints, AXI inputs) | `t-route-4` |
 | Top hold, extracted, both corners and modes | not negative | met | `t-route-4` |
 | Top DRC (kit deck), LVS | clean | 0 markers, clean, clean | `t-route-4` |

@@ -41,6 +41,37 @@ foreach net [$block getNets] {
     }
 }
 
+# Each cell's master, to find the cells that a repair adds or resizes
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+# Legalization of the added and resized cells alone, with every other cell locked
+proc legalize_changed {masters} {
+    set changed 0
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
+        }
+    }
+    puts "eco: $changed cells added or resized, [llength $locked] locked"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+set masters_before [cell_masters]
+
 # Repair
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance, so setup
 # keeps 0.3 ns in hand here. A repair_design pass here put in buffers whose
@@ -68,12 +99,13 @@ proc repair_around_bad_routes {args} {
     }
     error "repair stopped on 20 nets"
 }
-# The global router is set up first and closed at once: its callbacks crash a pin
-# swap in a session where it has never run. After the repair the whole design is
-# routed globally again, since the incremental route of the changed nets ran for
-# over 18 minutes on t-route-8 (4,395 nets).
+# The global router keeps its routes of the whole design through the repair, so
+# that it afterwards routes only the nets whose wires are removed. (A whole new
+# global route after the repair, on t-route-9, sent the detailed router round the
+# wires that stayed: nets of cells that had moved by 3 um came back six times as
+# long, 0.06 to 0.36 pF on s_axi_awvalid's nor2_1, and gave the sign-off's setup
+# and electrical misses.)
 global_route -start_incremental
-global_route -end_incremental
 repair_around_bad_routes -setup -repair_tns 100 -setup_margin 0.3 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 repair_around_bad_routes -hold -hold_margin 0.05
@@ -89,13 +121,15 @@ foreach {pin clock} {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk} {
 repair_around_bad_routes -hold -hold_margin 0.05
 flow_constraints
 
-# Legalization moves what it must, and every net of a moved cell is routed again.
-# With the unchanged cells locked, upsized cells found no room beside them.
-detailed_placement
+# Legalization moves only the cells that the repair added or resized: every other
+# cell is locked while it runs. Unlocked, it had shifted 3,473 nets' cells by up to
+# 77 um (t-route-9), and each of those nets had to be routed again.
+legalize_changed $masters_before
 check_placement -verbose
 global_connect
 
-# Routes of the touched nets are removed and routed again.
+# Routes of the touched nets are removed, and the incremental route gives them
+# new global routes around the wires that stay.
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -109,12 +143,13 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets to route again"
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 set drc_report $reports/eco_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/eco_antennas.rpt]} {incr round} {
+    set masters [cell_masters]
     repair_antennas sg13g2_antennanp
-    detailed_placement
+    legalize_changed $masters
     global_connect
     detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log -verbose 1
 }

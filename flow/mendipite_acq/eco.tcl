@@ -49,22 +49,61 @@ proc cell_masters {} {
     }
     return $masters
 }
-# Legalization of the added and resized cells alone, with every other cell locked
+# Legalization of the added and resized cells and of the cells around each added
+# one, with every other cell locked. Each added cell frees the cells within
+# window_um of it, so that a delay cell finds room beside its load: with only the
+# added cells free, hold delay cells landed up to 110 um from their loads in the
+# crowded middle of the band, and their longer wires cost list_word[4] 1 ns of setup.
+set window_um 12
 proc legalize_changed {masters} {
-    set changed 0
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            incr changed
+    global window_um
+    set block [ord::get_db_block]
+    set window [dbu $window_um]
+    set bin_size [expr {2 * $window}]
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            dict lappend added "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" [list $x $y]
         }
     }
-    puts "eco: $changed cells added or resized, [llength $locked] locked"
+    set changed 0
+    set freed 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {!([dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName])} {
+            incr changed
+            continue
+        }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        set near 0
+        set bx [expr {$x / $bin_size}]
+        set by [expr {$y / $bin_size}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+                if {![dict exists $added $key]} continue
+                foreach point [dict get $added $key] {
+                    lassign $point ax ay
+                    if {abs($ax - $x) <= $window && abs($ay - $y) <= $window} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} break
+            }
+            if {$near} break
+        }
+        if {$near} {
+            incr freed
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: $changed cells added or resized, $freed cells beside added ones free, [llength $locked] locked"
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -121,9 +160,9 @@ foreach {pin clock} {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk} {
 repair_around_bad_routes -hold -hold_margin 0.05
 flow_constraints
 
-# Legalization moves only the cells that the repair added or resized: every other
-# cell is locked while it runs. Unlocked, it had shifted 3,473 nets' cells by up to
-# 77 um (t-route-9), and each of those nets had to be routed again.
+# Legalization moves only the cells that the repair added or resized and their
+# near neighbours. Unlocked, it had shifted 3,473 nets' cells by up to 77 um
+# (t-route-9), and each of those nets had to be routed again.
 legalize_changed $masters_before
 check_placement -verbose
 global_connect

@@ -199,3 +199,48 @@ block arcs over 0.1 ns.
 t-route-10 split wires at 400 um and added scan-output delay cells in the ECO.
 It read -1.208 ns after the routing stage's repair against -0.764 ns on
 t-route-9 and was stopped before its ECO; both changes were taken back.
+
+ECO routing of the changed nets alone (t-route-11 to t-route-13)
+----------------------------------------------------------------
+
+These runs restart from t-route-9's routed database (its ``6_route.odb``, built
+from a clean checkout at 84c52e9; the stages up to routing are unchanged
+since), so only the ECO and the stages after it ran again.
+
+Cause of t-route-9's misses. The extracted capacitance of each net before the
+ECO (``6_route.spef``) and after it (``7_final.spef``) shows 25 nets grown by
+more than 0.05 pF, among them s_axi_awvalid's ``nor2_1`` output (``_10065_``,
+0.061 to 0.357 pF) and ``net4887`` (0.073 to 0.457 pF). The ``nor2_1`` had
+moved by 3.4 um in legalization; the other end of the net had not moved. After
+the repair the ECO routed the whole design globally again, and the detailed
+router, which kept the wires of untouched nets, took the 3,473 re-routed nets
+round them. The earlier reading in this record (long nets of cells that
+legalization had moved far) was wrong in that part: legalization moved no
+cell of these nets far.
+
+t-route-11: the ECO now keeps the global router open from before the repair
+(``global_route -start_incremental``), locks every cell that the repair did not
+add or resize while ``detailed_placement`` runs, removes the wires of the nets
+whose pins changed or moved, and routes those alone
+(``global_route -end_incremental``). 459 nets were routed again, and no net
+grew by more than 0.025 pF. Sign-off (run without ``--record``, stopped in DRC
+once slack and electrical had been read)::
+
+    setup func slow   -0.838 ns  u_candidates.u_list.link_state[0]/Q to u_registers.list_word[4]/D
+    hold              +0.042 ns  (readout_power[44], fast)
+    slew              place5102/A 3.273 ns (at most 2.507), 8 pins
+    capacitance       place5106/X 508.9 fF (at most 300), 1 driver
+
+The ECO's hold repair had put 202 delay cells in; with every other cell locked,
+three on list_word[4]'s input cone landed up to 110 um from their loads, whose
+wires rose from 0.004-0.009 pF to 0.015-0.030 pF and each ``dlygate4sd3_1``
+from 0.65-0.72 ns to 0.75-0.98 ns at the slow corner (t-route-9 read +0.417 ns
+on this endpoint). The electrical misses are on ``net5106`` (0.44 pF) and
+``net3996`` (0.37 pF), which were that long already in the routing stage's
+extraction: its wire repair judges global routes.
+
+t-route-12: in legalization the cells within 12 um of each added cell are free
+too (3,839 cells), so that a delay cell finds room beside its load. 2,323 nets
+were routed again, incrementally, with no overflow and no DRC marker left. The
+flow's own extraction reads setup -0.167 ns (list_word[6]) and hold -0.158 ns
+(the candidate list's shift entries at the fast corner).

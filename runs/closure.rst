@@ -244,3 +244,24 @@ too (3,839 cells), so that a delay cell finds room beside its load. 2,323 nets
 were routed again, incrementally, with no overflow and no DRC marker left. The
 flow's own extraction reads setup -0.167 ns (list_word[6]) and hold -0.158 ns
 (the candidate list's shift entries at the fast corner).
+
+Sign-off of t-route-12 (commit a73b457, recorded)::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.39493 ns, u_candidates.u_list.link_state[0]/Q to u_registers.list_word[6]/D; 6 of 5548 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.11303 ns, u_candidates.u_list.entry[171]/Q to u_candidates.u_list.entry[219]/SCD; 8 of 5538 endpoints miss
+    OPEN  electrical   slew/func/slow_1p08V_125C: 7 pins over; worst place5102/A 2.782 ns (at most 2.507)
+                       capacitance/func/slow_1p08V_125C: 1 pins over; worst place5106/X 432.3 fF (at most 300)
+
+Setup is 0.71 ns better than t-route-9 and the electrical misses fall from 38
+to 8, all on the two nets that the routing stage left long. Hold now misses:
+the ECO repairs hold before legalization, and legalization then moves the
+freed neighbours of each delay cell and their nets are routed again. The
+setup miss is list_word's input cone again, whose three delay cells drive
+loads that legalization moved by up to 48 um (``_18421_``, 0.026 pF). Both
+call for a second ECO round, repairing on the extraction of the first one,
+which the session's time did not allow.
+
+t-route-13 tried a ``repair_design`` pass in the ECO before the timing repair,
+on the extracted parasitics (53 buffers in 57 nets, 51 of them long wires).
+Its detailed route of the 2,445 changed nets stayed at 14 violations and was
+stopped by its one-hour limit; the change was not taken into the flow.

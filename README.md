@@ -12,15 +12,23 @@ a threshold to the tracking channels.
 
 ![The routed block](runs/images/top_final.png)
 
-*The block from its GDS (run `t-route-9`): the four tiles along the north, each
+*The block from its GDS (run `t-route-12`): the four tiles along the north, each
 with its accumulator SRAMs at the top and corner-turn SRAMs in the middle, and
 the band with the two snapshot SRAMs along the south.*
 
 **Status: the tile is signed off, the block is not.** Both levels were built
 from an empty build folder at commit 84c52e9 with `make signoff`. The tile
 (`a-route-8`) ends in SIGNOFF PASS and passes sign-off's release bars. The top
-(`t-route-9`) passes 29 checks, DRC, LVS, IR drop, power, gate simulation, crossings, coverage, mutants and levels among them, and fails slack (setup -1.108 ns at the slow corner on the AXI write valid) and electrical (28 pins over the slew limit and 10 drivers over 300 fF, all on nets that the ECO routed again). Every open item is listed with its figure in
-`signoff/pending` and in the table below.
+of that build (`t-route-9`) passed 29 checks and failed slack (setup -1.108 ns)
+and electrical (38 pins). The top's latest run, `t-route-12` at commit a73b457,
+redid the ECO and the stages after it from `t-route-9`'s routed database (the
+stages before are unchanged since 84c52e9), with an ECO that routes only the
+nets that it changed. It passes DRC (0 markers), LVS, IR drop, power, gate
+simulation, crossings, coverage, mutants and levels, and fails slack (setup
+-0.395 ns at the slow corner on the candidate list's read-out, hold -0.113 ns at
+the fast corner inside the candidate list) and electrical (7 slew pins and one
+driver over 300 fF, on two nets that the routing stage left long). Every open
+item is listed with its figure in `signoff/pending` and in the table below.
 
 RTL freeze is declared at commit 03c5f01, with the outline
 6,327.84 x 1,406.16 um (doc/plan.rst, RTL freeze). One RTL change has been made
@@ -30,7 +38,7 @@ gives the reason.
 ## Targets and results
 
 Every figure below comes from the runs of commit 84c52e9 unless the row says
-otherwise; `runs/runs.rst` lists every run.
+otherwise; the own checks (flat timing, views, scan, current) were not run on t-route-12 and stand for t-route-9; `runs/runs.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,13 +52,13 @@ otherwise; `runs/runs.rst` lists every run.
 | Tile power, workload, typical corner | | 36.2 mW | `a-route-8` |
 | Tile gate simulation | all runs pass | 22 of 22 | `a-route-8` |
 | Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed (30) | `a-route-8` |
-| Top setup, extracted, slow corner | not negative | -1.108 ns (5 endpoints, s_axi_awvalid to access_write_strobe[0]) | `t-route-9` |
-| Top hold, extracted, both corners and modes | not negative | +0.038 ns | `t-route-9` |
-| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-9` |
+| Top setup, extracted, slow corner | not negative | -0.395 ns (6 endpoints, link_state[0] to list_word[6]); t-route-9: -1.108 ns | `t-route-12` (a73b457) |
+| Top hold, extracted, both corners and modes | not negative | -0.113 ns (8 endpoints, fast, candidate list shift entries); t-route-9: +0.038 ns | `t-route-12` (a73b457) |
+| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-12` (a73b457) |
 | Top static IR drop | at most 1.5% | 0.544% (6.53 mV) | `t-route-9` |
-| Top power, workload, typical corner | | 163.6 mW | `t-route-9` |
-| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-9` |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, slack and electrical failed (both in signoff/pending) | `t-route-9` |
+| Top power, workload, typical corner | | 163.4 mW | `t-route-12` (a73b457) |
+| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-12` (a73b457) |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, slack failed, electrical open (both in signoff/pending) | `t-route-12` (a73b457) |
 | Flat timing of the block, both corners and modes | setup, hold and tile budgets met | fails: setup -1.222 ns (the AXI path), hold -0.018 ns inside tile 1 at the fast corner; every tile port within its budget (worst margin 0.029 ns) | `make check-flat` on `t-route-9` |
 | Tile views against flat timing | within 0.1 ns | fails: within 0.10 ns at the fast corner, up to 0.20 ns at the slow one (scan, readout setup); in shift the view has no reset-bypass arcs | `make check-flat` on `t-route-9` |
 | Block views against flat timing | within 0.1 ns | fails: 42 arcs over 0.1 ns, the tiles' scan paths and the AXI ready outputs' early arrival | `make check-views` on `t-route-9` |

@@ -89,8 +89,8 @@ The block does not: its recorded run fails slack and electrical after several
 attempts (runs/closure.rst gives each), so the release goes ahead from the best
 routed database, t-route-9, with both items in `signoff/pending`, and the
 block is not signed off. The release bars were not run at the top, since its
-recorded run already fails. The hand-off views in `views/` and the pin tables
-in `doc/` are those of that run. The block's Liberty views miss flat timing by
+recorded run already fails. The hand-off views in `views/` are now those of t-route-12, and the pin
+tables in `doc/`, which it left unchanged, those of both runs. The block's Liberty views miss flat timing by
 more than 0.1 ns on the scan paths and on the early arrival at the AXI ready
 outputs (`make check-views`), which the integration notes state.
 

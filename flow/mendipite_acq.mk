@@ -30,21 +30,35 @@ top_dir := $(BUILD)/mendipite_acq
 $(top_dir)/5_cts.stamp: $(top_dir)/4_place.odb $(acq_tile_VIEWS) FORCE
 	$(call stamp,$< $(acq_tile_VIEWS) flow/mendipite_acq/cts.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/clock_tree.tcl constraints/mendipite_acq.func.sdc,)
 
-# ECO on the routed database: timing repair with the layout's own parasitics
-$(top_dir)/6_eco.stamp: $(top_dir)/6_route.odb FORCE
-	$(call stamp,$< flow/mendipite_acq/eco.tcl flow/common/extract.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc,)
+# ECO on the routed database in two rounds, each a timing and electrical repair
+# with its input's own extracted parasitics: round 1 on the routing stage's
+# database, round 2 on round 1's, since round 1's own legalization and routes move
+# slacks by up to 0.2 ns (t-route-12).
+eco_inputs := flow/mendipite_acq/eco.tcl flow/common/extract.tcl flow/common/parasitics.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc
+eco_env = LEVEL=mendipite_acq BUILD_DIR=$(top_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)"
+
+$(top_dir)/6_eco1.stamp: $(top_dir)/6_route.odb FORCE
+	$(call stamp,$< $(eco_inputs),)
+
+$(top_dir)/6_eco.stamp: $(top_dir)/6_eco1.odb FORCE
+	$(call stamp,$< $(eco_inputs),)
+
+$(top_dir)/6_eco1.odb: $(top_dir)/6_eco1.stamp
+	$(eco_env) EXTRACT_DB=$(top_dir)/6_route.odb EXTRACT_SPEF=$(top_dir)/6_route.spef $(OPENROAD) flow/common/extract.tcl \
+	    > $(top_dir)/logs/6_extract.log 2>&1 || { tail -20 $(top_dir)/logs/6_extract.log; exit 1; }
+	$(eco_env) ECO_IN=6_route ECO_OUT=6_eco1 SDC=constraints/mendipite_acq.func.sdc $(OPENROAD) flow/mendipite_acq/eco.tcl \
+	    2>&1 | tee $(top_dir)/logs/6_eco1.log
 
 $(top_dir)/6_eco.odb: $(top_dir)/6_eco.stamp
-	LEVEL=mendipite_acq BUILD_DIR=$(top_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)" \
-	EXTRACT_DB=$(top_dir)/6_route.odb EXTRACT_SPEF=$(top_dir)/6_route.spef $(OPENROAD) flow/common/extract.tcl \
-	    > $(top_dir)/logs/6_extract.log 2>&1 || { tail -20 $(top_dir)/logs/6_extract.log; exit 1; }
-	LEVEL=mendipite_acq BUILD_DIR=$(top_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)" \
-	SDC=constraints/mendipite_acq.func.sdc $(OPENROAD) flow/mendipite_acq/eco.tcl 2>&1 | tee $(top_dir)/logs/6_eco.log
+	$(eco_env) EXTRACT_DB=$(top_dir)/6_eco1.odb EXTRACT_SPEF=$(top_dir)/6_eco1.spef $(OPENROAD) flow/common/extract.tcl \
+	    > $(top_dir)/logs/6_eco1_extract.log 2>&1 || { tail -20 $(top_dir)/logs/6_eco1_extract.log; exit 1; }
+	$(eco_env) ECO_IN=6_eco1 ECO_OUT=6_eco SDC=constraints/mendipite_acq.func.sdc $(OPENROAD) flow/mendipite_acq/eco.tcl \
+	    2>&1 | tee $(top_dir)/logs/6_eco.log
 
 eco-mendipite_acq: $(top_dir)/6_eco.odb ;
 
 $(top_dir)/7_final.stamp: $(top_dir)/6_eco.odb $(BUILD)/acq_tile/acq_tile.gds FORCE
-	$(call stamp,$< $(BUILD)/acq_tile/acq_tile.gds $(BUILD)/acq_tile/acq_tile.lef flow/mendipite_acq/finish.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/stream_gds.py flow/common/layout_image.py constraints/mendipite_acq.func.sdc,$(mendipite_acq_SRAMS))
+	$(call stamp,$< $(BUILD)/acq_tile/acq_tile.gds $(BUILD)/acq_tile/acq_tile.lef flow/mendipite_acq/finish.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/parasitics.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/stream_gds.py flow/common/layout_image.py constraints/mendipite_acq.func.sdc,$(mendipite_acq_SRAMS))
 
 $(top_dir)/mendipite_acq.gds: $(top_dir)/7_final.odb ;
 

@@ -1,12 +1,16 @@
-# mendipite_acq ECO on the routed database: timing repair with extracted parasitics
+# mendipite_acq ECO on a routed database: timing and electrical repair with the
+# layout's extracted parasitics. The flow runs it twice: round 1 on the routing
+# stage's database, round 2 on round 1's, each on its input's own extraction.
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/timing.tcl
 source flow/mendipite_acq/settings.tcl
 set_thread_count 8
 
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
 set ::clock_tree_built 1
-open_design $build/6_route.odb $::env(SDC) {slow fast}
+open_design $build/$eco_in.odb $::env(SDC) {slow fast}
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -22,9 +26,18 @@ proc flow_constraints {} {
 }
 flow_constraints
 
-# Parasitics of the routed layout, extracted in a session of their own
-read_spef $build/6_route.spef
-report_stage eco_before
+# Parasitics of the routed layout, extracted in a session of their own, with each
+# corner's wire capacitance as sign-off reads it (1.12 times the extraction at the
+# slow corner, 0.88 at the fast one). Read unscaled, the slow corner hid the slew and
+# capacitance misses that sign-off found on t-route-12.
+# Nets that the repair adds or changes are estimated from their placement; without
+# an estimate they had no wire at all (EST-0027) and read far too fast.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    scaled_parasitics $build/$eco_in.spef $build/${eco_out}_$corner.spef $corner
+    read_spef -corner $corner $build/${eco_out}_$corner.spef
+}
+report_stage ${eco_out}_before
 
 # What each signal net connects, to find the nets that the repair touches
 proc net_signature {net} {
@@ -54,7 +67,18 @@ proc cell_masters {} {
 # window_um of it, so that a delay cell finds room beside its load: with only the
 # added cells free, hold delay cells landed up to 110 um from their loads in the
 # crowded middle of the band, and their longer wires cost list_word[4] 1 ns of setup.
+# Registers, clock gates and clock buffers never move, so that no clock net is
+# routed again and the tree keeps the skew that the repair was judged on.
 set window_um 12
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
 proc legalize_changed {masters} {
     global window_um
     set block [ord::get_db_block]
@@ -77,6 +101,11 @@ proc legalize_changed {masters} {
             continue
         }
         if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[on_clock_net $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            continue
+        }
         lassign [$inst getLocation] x y
         set near 0
         set bx [expr {$x / $bin_size}]
@@ -112,15 +141,20 @@ proc legalize_changed {masters} {
 set masters_before [cell_masters]
 
 # Repair
-# Sign-off reads the slow corner with 1.12 times the extracted capacitance, so setup
-# keeps 0.3 ns in hand here. A repair_design pass here put in buffers whose
-# legalization pushed a buf_1 far from its load (0.93 pF, WNS -4.99 ns), so the
-# ECO repairs timing alone.
+# The parasitics are sign-off's corners. Setup keeps 0.25 ns in hand: a net that
+# the repair changes is timed on its placement estimate until the next extraction,
+# which read a pin-swapped net at 0.078 pF where the routed one had 0.107 (t-route-14
+# trials). A repair_design pass with 20% slew and 25% capacitance margins
+# (t-route-13) put 53 buffers into 57 nets whose route did not converge; without
+# margins it mends only the pins over their limits.
 # Repair estimates the nets that it changes from their global routes, and it stopped
 # on a net whose three pins share one gcell (RSZ-0074, found route to 1 pins,
-# expected 3), also with buffering skipped. Setup repair therefore only sizes and
-# swaps pins, which never stopped, and a net that still stops it is left alone with
-# its cells while the repair runs again; the log names each one.
+# expected 3), also with buffering skipped. A net that stops it is left alone with
+# its cells while the repair runs again; the log names each one. Setup repair may
+# buffer: the band's long nets have drivers such as o21ai_1 with no larger size in
+# the kit, and sizing alone left g_entry[11].shift at -0.395 ns (t-route-14 trial).
+# It removes no buffers, since a removed buffer breaks the incremental global route
+# (GRT-0703).
 proc repair_around_bad_routes {args} {
     for {set round 1} {$round <= 20} {incr round} {
         utl::teeStringBegin
@@ -138,15 +172,56 @@ proc repair_around_bad_routes {args} {
     }
     error "repair stopped on 20 nets"
 }
+# Hold delay cells that an earlier repair put on a path that now misses setup, and
+# that the path's hold no longer needs: on t-route-12, three dlygate4sd3_1 on
+# list_word[6]'s input cone cost 2.3 ns at the slow corner while the hold slack
+# through them was 0.73 ns at the fast one. A cell goes when the hold slack through
+# its output, at every corner, exceeds its own fast delay by the hold margin; the
+# slacks are read again after each change. The cell becomes a buf_1 in place, since
+# remove_buffers breaks the incremental global route (GRT-0703 on the merged net).
+proc recover_hold_cells {setup_margin hold_margin} {
+    set changed 0
+    set cells [get_cells -quiet -filter "ref_name=~sg13g2_dlygate*" *]
+    puts "eco: [llength $cells] hold delay cells"
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        set input [get_pins -of_objects $cell -filter "direction==input"]
+        set setup [get_property $output slack_max]
+        if {$setup eq "" || $setup >= $setup_margin} continue
+        set delay 0.0
+        foreach edge {rise fall} {
+            set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+        }
+        set hold [get_property $output slack_min]
+        if {$hold > $delay + $hold_margin} {
+            puts "eco: hold cell $name becomes a buffer: setup slack [format %.3f $setup], hold slack [format %.3f $hold] through it, [format %.3f $delay] ns of its own"
+            replace_cell $name sg13g2_buf_1
+            incr changed
+        }
+    }
+    puts "eco: $changed hold cells on paths within $setup_margin ns of setup become buffers"
+    return $changed
+}
+
 # The global router keeps its routes of the whole design through the repair, so
 # that it afterwards routes only the nets whose wires are removed. (A whole new
 # global route after the repair, on t-route-9, sent the detailed router round the
 # wires that stayed: nets of cells that had moved by 3 um came back six times as
 # long, 0.06 to 0.36 pF on s_axi_awvalid's nor2_1, and gave the sign-off's setup
 # and electrical misses.)
+# Setup is repaired in the functional mode as sign-off times it, with scan_en held
+# low: left free, its paths into the tiles' scan_en pins (which sign-off times in
+# the shift mode only) stayed the worst endpoint, and the repair gave up on the
+# design's own paths behind them (t-route-14 trial). Hold is repaired with scan_en
+# free, so that the shift paths are covered too.
 global_route -start_incremental
-repair_around_bad_routes -setup -repair_tns 100 -setup_margin 0.3 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+set_case_analysis 0 [get_ports scan_en]
+while {[recover_hold_cells 0.2 0.1]} {}
+repair_design
+repair_around_bad_routes -setup -repair_tns 100 -setup_margin 0.25 \
+    -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+free_scan_enable
 repair_around_bad_routes -hold -hold_margin 0.05
 
 # The reset pins' shift-mode removal paths, as in the routing stage
@@ -197,4 +272,4 @@ if {![design_is_routed]} {
     error "unrouted nets remain after the ECO route"
 }
 
-save_stage 6_eco
+save_stage $eco_out

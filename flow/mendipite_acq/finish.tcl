@@ -28,7 +28,11 @@ write_verilog $build/7_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_final.spef
-read_spef $build/7_final.spef
+# Each corner's wire capacitance as sign-off reads it
+foreach corner {slow fast} {
+    scaled_parasitics $build/7_final.spef $build/final_$corner.spef $corner
+    read_spef -corner $corner $build/final_$corner.spef
+}
 report_stage final
 report_sram_clocks $reports/final_sram_clocks.rpt
 

@@ -265,3 +265,72 @@ t-route-13 tried a ``repair_design`` pass in the ECO before the timing repair,
 on the extracted parasitics (53 buffers in 57 nets, 51 of them long wires).
 Its detailed route of the 2,445 changed nets stayed at 14 violations and was
 stopped by its one-hour limit; the change was not taken into the flow.
+
+Two ECO rounds, sign-off's corner capacitance and tile clock pin buffers (t-route-14 and later)
+------------------------------------------------------------------------------------------------
+
+Reading t-route-12 again (its ``6_eco.odb`` with the flow's extraction
+``7_final.spef``) corrected two parts of the record above:
+
+- The hold miss was not made by the ECO's legalization. The capture clock of
+  ``entry[219]`` passes ``clknet_0_u_candidates.u_list.g_entry[11].u_gate.gated_clk``
+  (0.362 pF in ``6_route.spef``, 0.346 pF after the ECO): the clock tree's own
+  skew between two gated branches, present before the ECO. The ECO's first hold
+  repair stopped at -0.069 ns on the flow's reading (RSZ-0064, unable to
+  repair all hold checks within margin) and left those endpoints; a second
+  ``repair_timing -hold`` on the ECO's own result mended all nine at once.
+- The ECO read the extraction unscaled at both corners, while sign-off reads
+  1.12 times the wire capacitance at the slow corner and 0.88 at the fast one.
+  With the same scaling, the flow's timing of t-route-12 reads the same seven
+  slew pins and the 0.433 pF of ``place5106/X`` that sign-off read, which the
+  ECO had never seen.
+
+On the setup miss, the three ``dlygate4sd3_1`` on ``list_word[6]``'s input cone
+(``hold9190`` to ``hold9192``) add 2.3 ns at the slow corner while the hold slack
+through them is 0.73 to 0.76 ns at the fast one: they were not needed any more.
+
+Changes (commit c52843e):
+
+- The ECO runs twice, round 2 on round 1's database and extraction.
+- Each round reads its input's extraction per corner with sign-off's scaling,
+  and estimates the nets that it changes from placement (without an estimate
+  they had no wire at all, EST-0027).
+- Hold delay cells on paths within 0.2 ns of setup whose hold slack exceeds
+  their own fast delay by 0.1 ns become ``buf_1`` in place.
+  (``remove_buffers`` broke the incremental global route with GRT-0703, and a
+  loop over timing path objects crashed after the first change.)
+- ``repair_design`` without margins mends the pins over their limits.
+- Setup repair runs with ``scan_en`` held low as in sign-off's functional mode
+  (left free, the tiles' ``scan_en`` pins stayed the worst endpoint), keeps
+  0.25 ns in hand, and may buffer: the long band nets have drivers such as
+  ``o21ai_1`` that the kit has in no larger size.
+- Registers, clock gates and clock buffers stay locked in legalization, so no
+  clock net is routed again.
+- The clock tree stage puts a ``buf_8`` beside each tile's ``clk`` pin. The tree
+  had reached the pins over up to 1.1 mm of wire, and tile 1's edge arrived
+  with a 0.45 ns slew at the slow corner (0.22, 0.10 and 0.16 ns at tiles 0, 2
+  and 3), where the tile's view gives its insertion delay for a sharp edge.
+  On t-route-9's placement, the clock tree stage then reads the tiles'
+  registers 0.13 to 0.20 ns ahead of the top's mean at the slow corner, against
+  0.25 to 0.35 ns without the buffers, and setup +0.182 ns against +0.066.
+
+Trials of round 2 on t-route-12's ECO database (flow extraction, sign-off's
+scaling, slow setup and fast hold, worst over the design):
+
+============================= ========= ======== ==================================
+Trial                         Setup ns  Hold ns  Electrical
+============================= ========= ======== ==================================
+t-route-12 as it stands       -0.521    -0.133   6 slew pins, 1 capacitance, 2 fanout
+round 2, sizing only          -0.358    +0.051   none but an SRAM pin (0.013 ns)
+round 2, ``scan_en`` held     -0.395    +0.051   none but an SRAM pin (0.014 ns)
+============================= ========= ======== ==================================
+
+The second trial put ``list_word[6]`` at +0.500 ns; its worst endpoint was
+``u_candidates.u_list.g_entry[11].shift/D`` at -0.395 ns, a path whose
+``o21ai_1`` and ``a22oi_1`` drive 0.10 to 0.12 pF each across the band
+(1.17 and 1.73 ns). The repair read it at +0.187 ns before routing; the nets of
+resized and neighbouring cells came back about 10% longer from the detailed
+router (``_20107_``, 0.096 to 0.107 pF). Setup repair with buffering allowed
+and the placement estimate read +0.328 ns on this path without routing, which
+led to the last two changes of the list above. Each trial's ECO took about
+seven minutes and routed 100 to 111 nets again with no violation left.

@@ -154,26 +154,3 @@ proc split_clock_fanout {limit} {
     }
     puts "clock tree: $split nets split to a fanout of $limit"
 }
-
-# A buffer beside each hardened block's clock pin, fed by the net that reached the
-# pin. The block's Liberty view gives its insertion delay for a sharp edge at the
-# pin, while the tree reached some pins over a millimetre of wire: tile 1's edge
-# arrived with a 0.45 ns slew at the slow corner (t-route-12), and flat timing put
-# its registers up to 0.2 ns from where the view said. With the buffer, the view's
-# edge is what the pin gets, and the top's timing sees the wire's cost.
-proc buffer_block_clock_pins {pins master_name distance_um} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    foreach name $pins {
-        lassign [split $name /] inst_name pin_name
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {[$box yMin] - [dbu $distance_um] - [$master getHeight]}]
-        set net [$iterm getNet]
-        set feed [add_clock_buffer $master $net $x $y]
-        $iterm disconnect
-        $iterm connect $feed
-    }
-    puts "clock tree: [llength $pins] block clock pins buffered"
-}

@@ -289,7 +289,7 @@ On the setup miss, the three ``dlygate4sd3_1`` on ``list_word[6]``'s input cone
 (``hold9190`` to ``hold9192``) add 2.3 ns at the slow corner while the hold slack
 through them is 0.73 to 0.76 ns at the fast one: they were not needed any more.
 
-Changes (commit c52843e):
+Changes of the ECO (commit c52843e):
 
 - The ECO runs twice, round 2 on round 1's database and extraction.
 - Each round reads its input's extraction per corner with sign-off's scaling,
@@ -306,13 +306,20 @@ Changes (commit c52843e):
   ``o21ai_1`` that the kit has in no larger size.
 - Registers, clock gates and clock buffers stay locked in legalization, so no
   clock net is routed again.
-- The clock tree stage puts a ``buf_8`` beside each tile's ``clk`` pin. The tree
-  had reached the pins over up to 1.1 mm of wire, and tile 1's edge arrived
-  with a 0.45 ns slew at the slow corner (0.22, 0.10 and 0.16 ns at tiles 0, 2
-  and 3), where the tile's view gives its insertion delay for a sharp edge.
-  On t-route-9's placement, the clock tree stage then reads the tiles'
-  registers 0.13 to 0.20 ns ahead of the top's mean at the slow corner, against
-  0.25 to 0.35 ns without the buffers, and setup +0.182 ns against +0.066.
+
+A ``buf_8`` beside each tile's ``clk`` pin was tried in the clock tree stage
+(commit c52843e, taken out at a7ea32e). The tree reaches the pins over up to
+1.1 mm of wire, and tile 1's edge arrives with a 0.45 ns slew at the slow corner
+(0.22, 0.10 and 0.16 ns at tiles 0, 2 and 3), where the tile's view gives its
+insertion delay for a sharp edge; that is the likely part of the 0.2 ns by which
+flat timing and the views differ at the slow corner. The clock tree stage
+itself looked better (tiles' registers 0.13 to 0.20 ns ahead of the top's mean
+at the slow corner against 0.25 to 0.35, setup +0.182 ns against +0.066), but
+the routing stage on its global routes read tile 1's buffer at 4.31 ns at the
+fast corner, fed by the 1.15 mm wire from ``max_length6510``, and setup
+-4.743 ns and hold -3.819 ns (``cfg_shift[0]`` into ``u_tile1``) after its
+repair. t-route-14 was stopped there. The cause was not found in the time;
+the tile clock pins stay as they were, and the difference is listed.
 
 Trials of round 2 on t-route-12's ECO database (flow extraction, sign-off's
 scaling, slow setup and fast hold, worst over the design):

@@ -30,9 +30,17 @@ flow_constraints
 # corner's wire capacitance as sign-off reads it (1.12 times the extraction at the
 # slow corner, 0.88 at the fast one). Read unscaled, the slow corner hid the slew and
 # capacitance misses that sign-off found on t-route-12.
-# Nets that the repair adds or changes are estimated from their placement; without
-# an estimate they had no wire at all (EST-0027) and read far too fast.
-estimate_parasitics -placement
+# The global router keeps its routes of the whole design through the repair, so
+# that it afterwards routes only the nets whose wires are removed. (A whole new
+# global route after the repair, on t-route-9, sent the detailed router round the
+# wires that stayed: nets of cells that had moved by 3 um came back six times as
+# long, 0.06 to 0.36 pF on s_axi_awvalid's nor2_1, and gave the sign-off's setup
+# and electrical misses.) Nets that the repair adds or changes are estimated from
+# their global routes; without an estimate they had no wire at all (EST-0027) and
+# read far too fast, and with placement estimates repair_design stopped with
+# EST-0104 (inconsistent parasitics state, t-route-15's first start).
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     scaled_parasitics $build/$eco_in.spef $build/${eco_out}_$corner.spef $corner
     read_spef -corner $corner $build/${eco_out}_$corner.spef
@@ -142,7 +150,7 @@ set masters_before [cell_masters]
 
 # Repair
 # The parasitics are sign-off's corners. Setup keeps 0.25 ns in hand: a net that
-# the repair changes is timed on its placement estimate until the next extraction,
+# the repair changes is timed on its global route until the next extraction,
 # which read a pin-swapped net at 0.078 pF where the routed one had 0.107 (t-route-14
 # trials). A repair_design pass with 20% slew and 25% capacitance margins
 # (t-route-13) put 53 buffers into 57 nets whose route did not converge; without
@@ -204,18 +212,11 @@ proc recover_hold_cells {setup_margin hold_margin} {
     return $changed
 }
 
-# The global router keeps its routes of the whole design through the repair, so
-# that it afterwards routes only the nets whose wires are removed. (A whole new
-# global route after the repair, on t-route-9, sent the detailed router round the
-# wires that stayed: nets of cells that had moved by 3 um came back six times as
-# long, 0.06 to 0.36 pF on s_axi_awvalid's nor2_1, and gave the sign-off's setup
-# and electrical misses.)
 # Setup is repaired in the functional mode as sign-off times it, with scan_en held
 # low: left free, its paths into the tiles' scan_en pins (which sign-off times in
 # the shift mode only) stayed the worst endpoint, and the repair gave up on the
 # design's own paths behind them (t-route-14 trial). Hold is repaired with scan_en
 # free, so that the shift paths are covered too.
-global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 while {[recover_hold_cells 0.2 0.1]} {}
 repair_design

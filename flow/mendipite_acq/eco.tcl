@@ -37,14 +37,18 @@ flow_constraints
 # long, 0.06 to 0.36 pF on s_axi_awvalid's nor2_1, and gave the sign-off's setup
 # and electrical misses.) Nets that the repair adds or changes are estimated from
 # their global routes; without an estimate they had no wire at all (EST-0027) and
-# read far too fast, and with placement estimates repair_design stopped with
-# EST-0104 (inconsistent parasitics state, t-route-15's first start).
+# read far too fast.
 global_route -start_incremental
-estimate_parasitics -global_routing
 foreach corner {slow fast} {
     scaled_parasitics $build/$eco_in.spef $build/${eco_out}_$corner.spef $corner
-    read_spef -corner $corner $build/${eco_out}_$corner.spef
 }
+proc read_extracted {} {
+    global build eco_out
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${eco_out}_$corner.spef
+    }
+}
+read_extracted
 report_stage ${eco_out}_before
 
 # What each signal net connects, to find the nets that the repair touches
@@ -219,6 +223,11 @@ proc recover_hold_cells {setup_margin hold_margin} {
 # free, so that the shift paths are covered too.
 set_case_analysis 0 [get_ports scan_en]
 while {[recover_hold_cells 0.2 0.1]} {}
+# The cells changed above are swapped by the timer, which the estimator does not
+# follow (repair_design then stopped with EST-0104), so the estimate comes after
+# them, and the extraction is read over it again.
+estimate_parasitics -global_routing
+read_extracted
 repair_design
 repair_around_bad_routes -setup -repair_tns 100 -setup_margin 0.25 \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp

@@ -41,6 +41,7 @@ t-route-10  top, routing (stopped)     -1.208     -5.654    -0.193    n/r       
 t-route-11  top, ECO, sign-off stopped -0.838     n/r       +0.042    0         not run    n/r    n/r
 t-route-12  top, ECO, GDS and sign-off -0.395     -1.277    -0.113    0         0          n/r    n/r
 t-route-13  top, ECO (stopped)         n/r        n/r       n/r       n/r       not run    n/r    n/r
+t-route-14  top, routing (stopped)     -4.743     -177.836  -3.819    n/r       not run    n/r    n/r
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the

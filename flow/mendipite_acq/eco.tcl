@@ -161,16 +161,17 @@ set masters_before [cell_masters]
 # margins it mends only the pins over their limits.
 # Repair estimates the nets that it changes from their global routes, and it stopped
 # on a net whose three pins share one gcell (RSZ-0074, found route to 1 pins,
-# expected 3), also with buffering skipped. A net that stops it is left alone with
+# expected 3), also with buffering skipped; repair_design stopped so in round 2 of
+# t-route-15 (net3892, 6 of 7 pins). A net that stops either is left alone with
 # its cells while the repair runs again; the log names each one. Setup repair may
 # buffer: the band's long nets have drivers such as o21ai_1 with no larger size in
 # the kit, and sizing alone left g_entry[11].shift at -0.395 ns (t-route-14 trial).
 # It removes no buffers, since a removed buffer breaks the incremental global route
 # (GRT-0703).
-proc repair_around_bad_routes {args} {
-    for {set round 1} {$round <= 20} {incr round} {
+proc repair_around_bad_routes {command args} {
+    for {set round 1} {$round <= 50} {incr round} {
         utl::teeStringBegin
-        set failed [catch {repair_timing {*}$args} message]
+        set failed [catch {$command {*}$args} message]
         set output [utl::teeStringEnd]
         if {!$failed} {
             return
@@ -182,7 +183,7 @@ proc repair_around_bad_routes {args} {
         set_dont_touch [get_nets $name]
         set_dont_touch [get_cells -of_objects [get_nets $name]]
     }
-    error "repair stopped on 20 nets"
+    error "repair stopped on 50 nets"
 }
 # Hold delay cells that an earlier repair put on a path that now misses setup, and
 # that the path's hold no longer needs: on t-route-12, three dlygate4sd3_1 on
@@ -228,11 +229,11 @@ while {[recover_hold_cells 0.2 0.1]} {}
 # them, and the extraction is read over it again.
 estimate_parasitics -global_routing
 read_extracted
-repair_design
-repair_around_bad_routes -setup -repair_tns 100 -setup_margin 0.25 \
+repair_around_bad_routes repair_design
+repair_around_bad_routes repair_timing -setup -repair_tns 100 -setup_margin 0.25 \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 free_scan_enable
-repair_around_bad_routes -hold -hold_margin 0.05
+repair_around_bad_routes repair_timing -hold -hold_margin 0.05
 
 # The reset pins' shift-mode removal paths, as in the routing stage
 set_case_analysis 1 [get_ports scan_mode]
@@ -242,7 +243,7 @@ foreach {pin clock} {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $pin]
     set_input_delay {*}[at_mean_arrival $clock] -max 0.0 [get_ports $pin]
 }
-repair_around_bad_routes -hold -hold_margin 0.05
+repair_around_bad_routes repair_timing -hold -hold_margin 0.05
 flow_constraints
 
 # Legalization moves only the cells that the repair added or resized and their

@@ -30,30 +30,27 @@ top_dir := $(BUILD)/mendipite_acq
 $(top_dir)/5_cts.stamp: $(top_dir)/4_place.odb $(acq_tile_VIEWS) FORCE
 	$(call stamp,$< $(acq_tile_VIEWS) flow/mendipite_acq/cts.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/clock_tree.tcl constraints/mendipite_acq.func.sdc,)
 
-# ECO on the routed database in two rounds, each a timing and electrical repair
+# ECO on the routed database in three rounds, each a timing and electrical repair
 # with its input's own extracted parasitics: round 1 on the routing stage's
-# database, round 2 on round 1's, since round 1's own legalization and routes move
-# slacks by up to 0.2 ns (t-route-12).
+# database, each later round on the one before, since a round's own legalization
+# and routes move slacks by up to 0.4 ns (t-route-12, t-route-15).
 eco_inputs := flow/mendipite_acq/eco.tcl flow/common/extract.tcl flow/common/parasitics.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc
 eco_env = LEVEL=mendipite_acq BUILD_DIR=$(top_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)"
 
-$(top_dir)/6_eco1.stamp: $(top_dir)/6_route.odb FORCE
-	$(call stamp,$< $(eco_inputs),)
+# One round: $(1) input stage, $(2) output stage
+define eco_round
+$(top_dir)/$(2).stamp: $(top_dir)/$(1).odb FORCE
+	$$(call stamp,$$< $$(eco_inputs),)
 
-$(top_dir)/6_eco.stamp: $(top_dir)/6_eco1.odb FORCE
-	$(call stamp,$< $(eco_inputs),)
-
-$(top_dir)/6_eco1.odb: $(top_dir)/6_eco1.stamp
-	$(eco_env) EXTRACT_DB=$(top_dir)/6_route.odb EXTRACT_SPEF=$(top_dir)/6_route.spef $(OPENROAD) flow/common/extract.tcl \
-	    > $(top_dir)/logs/6_extract.log 2>&1 || { tail -20 $(top_dir)/logs/6_extract.log; exit 1; }
-	$(eco_env) ECO_IN=6_route ECO_OUT=6_eco1 SDC=constraints/mendipite_acq.func.sdc $(OPENROAD) flow/mendipite_acq/eco.tcl \
-	    2>&1 | tee $(top_dir)/logs/6_eco1.log
-
-$(top_dir)/6_eco.odb: $(top_dir)/6_eco.stamp
-	$(eco_env) EXTRACT_DB=$(top_dir)/6_eco1.odb EXTRACT_SPEF=$(top_dir)/6_eco1.spef $(OPENROAD) flow/common/extract.tcl \
-	    > $(top_dir)/logs/6_eco1_extract.log 2>&1 || { tail -20 $(top_dir)/logs/6_eco1_extract.log; exit 1; }
-	$(eco_env) ECO_IN=6_eco1 ECO_OUT=6_eco SDC=constraints/mendipite_acq.func.sdc $(OPENROAD) flow/mendipite_acq/eco.tcl \
-	    2>&1 | tee $(top_dir)/logs/6_eco.log
+$(top_dir)/$(2).odb: $(top_dir)/$(2).stamp
+	$$(eco_env) EXTRACT_DB=$(top_dir)/$(1).odb EXTRACT_SPEF=$(top_dir)/$(1).spef $$(OPENROAD) flow/common/extract.tcl \
+	    > $(top_dir)/logs/$(1)_extract.log 2>&1 || { tail -20 $(top_dir)/logs/$(1)_extract.log; exit 1; }
+	$$(eco_env) ECO_IN=$(1) ECO_OUT=$(2) SDC=constraints/mendipite_acq.func.sdc $$(OPENROAD) flow/mendipite_acq/eco.tcl \
+	    2>&1 | tee $(top_dir)/logs/$(2).log
+endef
+$(eval $(call eco_round,6_route,6_eco1))
+$(eval $(call eco_round,6_eco1,6_eco2))
+$(eval $(call eco_round,6_eco2,6_eco))
 
 eco-mendipite_acq: $(top_dir)/6_eco.odb ;
 

@@ -217,6 +217,32 @@ proc recover_hold_cells {setup_margin hold_margin} {
     return $changed
 }
 
+# Drivers of pins over their slew limit, sized up one step. repair_design leaves
+# an SRAM data pin alone: u_sram1's A_DIN[31] read 0.603 ns against 0.595 at the
+# slow corner on t-route-15, behind a buf_2 whose net also runs 350 um the other
+# way. Only buffers are sized here; any other driver is left to repair_design.
+proc size_up_slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set sized 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
+            set larger sg13g2_buf_[expr {$size * 2}]
+            puts "eco: [get_full_name $cell] $master becomes $larger, for $name"
+            replace_cell [get_full_name $cell] $larger
+            incr sized
+        }
+    }
+    puts "eco: $sized drivers of pins over their slew limit sized up"
+}
+
 # Setup is repaired in the functional mode as sign-off times it, with scan_en held
 # low: left free, its paths into the tiles' scan_en pins (which sign-off times in
 # the shift mode only) stayed the worst endpoint, and the repair gave up on the
@@ -224,6 +250,7 @@ proc recover_hold_cells {setup_margin hold_margin} {
 # free, so that the shift paths are covered too.
 set_case_analysis 0 [get_ports scan_en]
 while {[recover_hold_cells 0.2 0.1]} {}
+size_up_slew_drivers
 # The cells changed above are swapped by the timer, which the estimator does not
 # follow (repair_design then stopped with EST-0104), so the estimate comes after
 # them, and the extraction is read over it again.

@@ -35,9 +35,12 @@ flow_constraints
 # global route after the repair, on t-route-9, sent the detailed router round the
 # wires that stayed: nets of cells that had moved by 3 um came back six times as
 # long, 0.06 to 0.36 pF on s_axi_awvalid's nor2_1, and gave the sign-off's setup
-# and electrical misses.) Nets that the repair adds or changes are estimated from
-# their global routes; without an estimate they had no wire at all (EST-0027) and
-# read far too fast.
+# and electrical misses.) The repair runs on the extraction alone, and the nets that
+# it adds have no wire until the next round's extraction (EST-0027). With an
+# estimate from the global routes (t-route-15 and t-route-16) the repair timed every
+# net on it, not on the extraction: it read g_entry[8].shift at +0.251 ns and left
+# it alone where the extraction read -0.281, and it came out at -0.252. A placement
+# estimate stopped repair_design with EST-0104 once hold cells had been swapped.
 global_route -start_incremental
 foreach corner {slow fast} {
     scaled_parasitics $build/$eco_in.spef $build/${eco_out}_$corner.spef $corner
@@ -153,9 +156,9 @@ proc legalize_changed {masters} {
 set masters_before [cell_masters]
 
 # Repair
-# The parasitics are sign-off's corners. Setup keeps 0.25 ns in hand: a net that
-# the repair changes is timed on its global route until the next extraction,
-# which read a pin-swapped net at 0.078 pF where the routed one had 0.107 (t-route-14
+# The parasitics are sign-off's corners. Setup keeps 0.25 ns in hand, since a net
+# that the repair adds has no wire until the next extraction and the detailed
+# router brings the nets that it routes again back about 10% longer (t-route-14
 # trials). A repair_design pass with 20% slew and 25% capacitance margins
 # (t-route-13) put 53 buffers into 57 nets whose route did not converge; without
 # margins it mends only the pins over their limits.
@@ -251,11 +254,6 @@ proc size_up_slew_drivers {} {
 set_case_analysis 0 [get_ports scan_en]
 while {[recover_hold_cells 0.2 0.1]} {}
 size_up_slew_drivers
-# The cells changed above are swapped by the timer, which the estimator does not
-# follow (repair_design then stopped with EST-0104), so the estimate comes after
-# them, and the extraction is read over it again.
-estimate_parasitics -global_routing
-read_extracted
 repair_around_bad_routes repair_design
 repair_around_bad_routes repair_timing -setup -repair_tns 100 -setup_margin 0.25 \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp

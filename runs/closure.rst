@@ -341,3 +341,72 @@ router (``_20107_``, 0.096 to 0.107 pF). Setup repair with buffering allowed
 and the placement estimate read +0.328 ns on this path without routing, which
 led to the last two changes of the list above. Each trial's ECO took about
 seven minutes and routed 100 to 111 nets again with no violation left.
+
+t-route-15: the two-round ECO from t-route-9's routed database (commit b2566bb
+for round 1, 66f1b8f for round 2). Its first two starts stopped in round 1's
+``repair_design`` with EST-0104 (inconsistent parasitics state): the hold cells
+that the timer had swapped left the parasitic estimator behind. Round 1 then
+turned six hold cells into buffers, mended 3 slew, 2 fanout and 1 capacitance
+pins, resized 15 cells and inserted 3 buffers for setup and 112 hold buffers,
+and routed 2,252 nets again with no violation left. Round 2 stopped on
+``net3892`` (RSZ-0074, its global route reached 6 of 7 pins after round 1's
+changes) until ``repair_design`` got the same way round such nets as the timing
+repair; it then changed 20 cells and routed 174 nets. Sign-off's slack,
+electrical and clock checks alone (``--only``, not a sign-off run)::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.16417 ns, u_candidates.u_list.new_entry[4]/Q to u_candidates.u_list.g_entry[8].shift/D; 1 of 5548 endpoints miss
+                       pending/hold/*: nothing fails under the pending row mendipite_acq:slack:hold/*: remove the row
+    OPEN  electrical   slew/func/slow_1p08V_125C: 1 pins over; worst u_sample_path.u_snapshot.u_sram1.u_macro/A_DIN[31] 0.6029 ns (at most 0.5952)
+    PASS  clocks       22 of 22 items passed
+    figures: setup_slack_ns=-0.16417 hold_slack_ns=0.072441
+
+Hold passes (+0.072 ns), the seven slew pins and the 0.43 pF driver of
+t-route-12 are gone, and one setup endpoint is left: the candidate list's
+``g_entry[8].shift``, whose path crosses the band through an ``o21ai_1``
+(0.105 pF, 0.84 ns), an ``a221oi_1`` (0.061 pF, 1.47 ns) and another
+``o21ai_1`` (0.068 pF, 0.95 ns). The SRAM data pin is behind a ``buf_2``
+(``place4823``) whose net also runs 350 um the other way; ``repair_design``
+leaves it.
+
+t-route-16: a third round (commit 3efa64d) on t-route-15's round 2, which also
+sizes up buffers that drive pins over their slew limit (``place4823`` became a
+``buf_4``). Its setup repair read ``g_entry[8].shift`` within its 0.25 ns margin
+and changed nothing on the path; the flow's final timing read it at -0.252 ns
+and hold at -0.068 ns. The repair reported no endpoint under its margin while
+the extraction, read just before it, put this path at -0.281 ns and the path
+came out unchanged: the repair's timing cannot have been the extraction's, and
+the global-route estimate that the ECO loaded is the likely cause (not proven).
+The sign-off run was stopped, and the ECO runs without an estimate again
+(commit fe5feaf).
+
+Clean build of ``make signoff`` (a-route-9 and t-route-15)
+----------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from an empty build folder from 18:58
+to 21:12. It was started at commit b2566bb; while the tile and the top's stages
+up to routing ran, the checkout was moved to 66f1b8f, which changes only the ECO
+script (and records) and so none of the stages that had run; the ECO stages ran
+at 66f1b8f. The stages are the same as those of the t-route-15 ECO run above,
+and so is the outcome: the top's committed views, written from that run, equal
+the clean build's (the ``views-committed`` step passed), and sign-off reads the
+same slacks to the picosecond. The tile came out equal to a-route-8.
+
+::
+
+    SIGNOFF PASS acq_tile: 29 passed (setup +0.149 ns, hold +0.043 ns)
+    SIGNOFF FAIL mendipite_acq (not signed off): 28 passed; failed: slack; open: electrical
+        setup -0.16417 ns (g_entry[8].shift, 1 endpoint), hold +0.072 ns; the pending hold row now matches nothing
+        slew: u_sram1 A_DIN[31] 0.6029 ns against 0.5952
+        DRC 0 (2992 s), LVS clean, IR drop and power (163.5 mW) pass, gate simulation 22 of 22
+    own checks: floorplan (both levels), four-state, scan shift (tile; top, 20 chains), current density pass
+    check-flat FAIL: setup -0.281 ns at g_entry[8].shift/D (slow), hold -0.014 ns inside tile 1 at
+        u_accumulator.g_bank[1].u_sram A_DIN[21] (fast), and the view-against-flat differences below
+    check-views FAIL: 37 block arcs over 0.1 ns (AXI ready outputs early, scan ports, cand_data[0])
+    11 passed, 3 failed: signoff-mendipite_acq, flat, views
+
+The tile views differ from flat timing by up to 0.18 ns at the slow corner
+(tile 1's readout and scan ports; the top's tree reaches tile 1's clock pin over
+1.1 mm of wire with a 0.45 ns slew, which the view does not model), and in shift
+by 5.2 ns on ``rst_n`` into tile 3, whose reset bypass the functional view has no
+arc for. Every tile port is within its budget; the tightest is
+``u_tile1/bc_sample[4]``, 0.017 ns over its minimum at the fast corner.

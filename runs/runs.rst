@@ -42,6 +42,9 @@ t-route-11  top, ECO, sign-off stopped -0.838     n/r       +0.042    0         
 t-route-12  top, ECO, GDS and sign-off -0.395     -1.277    -0.113    0         0          n/r    n/r
 t-route-13  top, ECO (stopped)         n/r        n/r       n/r       n/r       not run    n/r    n/r
 t-route-14  top, routing (stopped)     -4.743     -177.836  -3.819    n/r       not run    n/r    n/r
+a-route-9   tile, GDS and sign-off     +0.149     0         +0.043    0         0          n/r    444,920
+t-route-15  top, ECO, GDS and sign-off -0.164     -0.164    +0.072    0         0          n/r    373,900
+t-route-16  top, ECO round 3 (stopped) -0.252     -0.252    -0.068    0         not run    n/r    n/r
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -55,3 +58,8 @@ ABC script (19,723 logic cells against 25,013), kept as a measured alternative. 
 a-place.rst, a-route.rst, t-place.rst, t-route.rst and t-signoff.rst. From a-route-1 on, slack is sign-off's,
 after extraction, worst over both modes and both corners, and DRC is the
 kit's KLayout deck.
+t-route-14 and t-route-16 were stopped before sign-off, and their figures are
+the flow's own (the routing stage's after its repair, and the finish stage's
+on its extraction). a-route-9 and t-route-15 are the clean build of
+``make signoff`` (runs/closure.rst gives its commits); t-route-15's layout is
+the same as that of its ECO run from t-route-9's routed database.

@@ -410,3 +410,44 @@ The tile views differ from flat timing by up to 0.18 ns at the slow corner
 by 5.2 ns on ``rst_n`` into tile 3, whose reset bypass the functional view has no
 arc for. Every tile port is within its budget; the tightest is
 ``u_tile1/bc_sample[4]``, 0.017 ns over its minimum at the fast corner.
+
+t-route-17: round 3 again, on the extraction alone (commit fe5feaf), from
+t-route-15's round 2. It sized up ``place4823`` (``buf_2`` to ``buf_4``) for the
+SRAM pin, resized 5 cells and swapped pins on 10 for setup, mended 2 hold
+endpoints, and routed 24 nets again. The flow's own final timing read
+``g_entry[8].shift`` at -0.042 ns and ``scan_out[13]`` hold at -0.069 ns; its
+first sign-off run (not recorded, stopped in DRC) read slack and electrical
+clean, with only the three pending rows left matching nothing, so they were
+removed and the run was repeated with ``--record``::
+
+    setup func slow   +0.0687 ns  u_candidates.u_list.g_entry[8].shift (then g_entry[11].shift +0.160)
+    hold              +0.0718 ns  fast corner, both modes
+    electrical        no pin over its limit
+
+Own checks on t-route-17 (run from its sign-off folders): scan shift of the
+top (20 chains) and current density pass; ``make check-views`` lists 37 block
+arcs over 0.1 ns, as on t-route-15; flat timing fails inside tile 1::
+
+    func slow: setup -0.089 ns at u_tile1/u_fft.u_twiddle_16.im_sine_high[15]/D
+    func fast: hold  -0.014 ns at u_tile1/u_accumulator.g_bank[1].u_sram.u_macro/A_DIN[21]
+    shift fast: hold -0.001 ns at u_tile1/u_accumulator.a_magnitude_re[11]/D
+
+The tile alone signs off at +0.149 and +0.043 ns, so flat timing costs tile 1's
+own paths 0.24 ns of setup and 0.06 ns of hold. Tile 1 is the one whose clock
+pin the top's tree reaches over 1.1 mm of wire (0.45 ns slew at the slow
+corner); the buffer tried at the pin in t-route-14 did not route, and the cause
+inside the tile (which of its paths the slower edge shifts) was not traced in
+the time. The view differences of the tile ports (up to 0.18 ns at the slow
+corner) and the shift-mode reset arc are the same as on t-route-15.
+
+Recorded sign-off of t-route-17 (commit 77d7dfd, ``signoff run --record``,
+signoff/pending empty)::
+
+    SIGNOFF PASS mendipite_acq: 30 passed; not applicable: lock, frozen, faults, record
+    figures: setup_slack_ns=0.068686 hold_slack_ns=0.071815 power_mw=163.51 cell_area_um2=3.7393e+05
+    drc: 862 KLayout rules, 0 markers (3068 s); lvs clean; ir 0.542% (6.50 mV); gatesim 22 of 22
+
+The sign-off release bars were not run at the top. The layout came from
+t-route-15's first two ECO rounds and a third round at fe5feaf, not from one
+clean ``make signoff``. A clean build at fe5feaf would run all three rounds with
+the final script, and its first two rounds could differ from t-route-15's.

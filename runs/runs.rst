@@ -45,6 +45,7 @@ t-route-14  top, routing (stopped)     -4.743     -177.836  -3.819    n/r       
 a-route-9   tile, GDS and sign-off     +0.149     0         +0.043    0         0          n/r    444,920
 t-route-15  top, ECO, GDS and sign-off -0.164     -0.164    +0.072    0         0          n/r    373,900
 t-route-16  top, ECO round 3 (stopped) -0.252     -0.252    -0.068    0         not run    n/r    n/r
+t-route-17  top, ECO round 3, sign-off +0.069     0         +0.072    0         0          n/r    373,930
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the

@@ -13,16 +13,16 @@ acq_tile,synth_cells,25405
 acq_tile,timed_endpoints,19469
 acq_tile,wire_length_um,1.32223e+06
 mendipite_acq,bench_pass_cycles,8256
-mendipite_acq,cell_area_um2,374242
+mendipite_acq,cell_area_um2,373930
 mendipite_acq,core_area_um2,8.83669e+06
 mendipite_acq,die_area_um2,8.89796e+06
 mendipite_acq,excepted_endpoints,5204
 mendipite_acq,exceptions,17
-mendipite_acq,hold_slack_ns,-0.113038
+mendipite_acq,hold_slack_ns,0.071815
 mendipite_acq,max_delays_ns,48.333
 mendipite_acq,period_ns,8.333
-mendipite_acq,power_mw,163.449
-mendipite_acq,setup_slack_ns,-0.394934
+mendipite_acq,power_mw,163.508
+mendipite_acq,setup_slack_ns,0.068686
 mendipite_acq,synth_cells,16224
 mendipite_acq,timed_endpoints,16127
-mendipite_acq,wire_length_um,1.75074e+06
+mendipite_acq,wire_length_um,1.76344e+06

@@ -12,23 +12,21 @@ a threshold to the tracking channels.
 
 ![The routed block](runs/images/top_final.png)
 
-*The block from its GDS (run `t-route-12`): the four tiles along the north, each
-with its accumulator SRAMs at the top and corner-turn SRAMs in the middle, and
-the band with the two snapshot SRAMs along the south.*
+*The block's routed layout (run `t-route-17`): the four tiles, drawn as blocks,
+along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status: the tile is signed off, the block is not.** Both levels were built
-from an empty build folder at commit 84c52e9 with `make signoff`. The tile
-(`a-route-8`) ends in SIGNOFF PASS and passes sign-off's release bars. The top
-of that build (`t-route-9`) passed 29 checks and failed slack (setup -1.108 ns)
-and electrical (38 pins). The top's latest run, `t-route-12` at commit a73b457,
-redid the ECO and the stages after it from `t-route-9`'s routed database (the
-stages before are unchanged since 84c52e9), with an ECO that routes only the
-nets that it changed. It passes DRC (0 markers), LVS, IR drop, power, gate
-simulation, crossings, coverage, mutants and levels, and fails slack (setup
--0.395 ns at the slow corner on the candidate list's read-out, hold -0.113 ns at
-the fast corner inside the candidate list) and electrical (7 slew pins and one
-driver over 300 fF, on two nets that the routing stage left long). Every open
-item is listed with its figure in `signoff/pending` and in the table below.
+**Status: both levels end in SIGNOFF PASS (tile `a-route-9`, top `t-route-17`); the project's flat-timing and view checks still fail, and the top's pass came from an incremental ECO round, not from one clean build.** `make signoff`
+from an empty build folder (commits b2566bb and 66f1b8f, runs/closure.rst gives
+the details) rebuilt both levels: the tile (`a-route-9`, equal to `a-route-8`)
+ends in SIGNOFF PASS, and the top (`t-route-15`, an ECO of two rounds) failed
+only slack (setup -0.164 ns on one endpoint) and electrical (one SRAM data pin
+0.008 ns over its slew limit), with 28 checks passing. A third ECO round on
+t-route-15's database, which repairs on the extraction alone and sizes up the
+SRAM pin's driver (`t-route-17`, commit fe5feaf), reads setup +0.069 ns and hold
++0.072 ns at sign-off with no electrical miss. t-route-17 was not built by one
+clean `make signoff`: its first two ECO rounds are t-route-15's, made by the
+script before fe5feaf. The project's own flat timing check still fails inside
+tile 1 (below).
 
 RTL freeze is declared at commit 03c5f01, with the outline
 6,327.84 x 1,406.16 um (doc/plan.rst, RTL freeze). One RTL change has been made
@@ -37,8 +35,9 @@ gives the reason.
 
 ## Targets and results
 
-Every figure below comes from the runs of commit 84c52e9 unless the row says
-otherwise; the own checks (flat timing, views, scan, current) were not run on t-route-12 and stand for t-route-9; `runs/runs.rst` lists every run.
+Every figure below names its run; `runs/runs.rst` lists every run and
+`runs/closure.rst` gives the records of the latest ones (a-route-9, t-route-15
+and t-route-17).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,28 +45,28 @@ otherwise; the own checks (flat timing, views, scan, current) were not run on t-
 | Bench runs on the RTL | all pass | 11 of 11 | `a-route-8`, `t-route-9` |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.6%, tile 100% and 100% | `t-route-9`, `a-route-8` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, tile 27 and 18 | `t-route-9`, `a-route-8` |
-| Tile setup and hold, extracted, both corners and modes | not negative | +0.149 ns, +0.043 ns | `a-route-8` |
-| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-8` |
-| Tile static IR drop | at most 1.5% | 0.465% (5.58 mV) | `a-route-8` |
-| Tile power, workload, typical corner | | 36.2 mW | `a-route-8` |
-| Tile gate simulation | all runs pass | 22 of 22 | `a-route-8` |
-| Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed (30) | `a-route-8` |
-| Top setup, extracted, slow corner | not negative | -0.395 ns (6 endpoints, link_state[0] to list_word[6]); t-route-9: -1.108 ns | `t-route-12` (a73b457) |
-| Top hold, extracted, both corners and modes | not negative | -0.113 ns (8 endpoints, fast, candidate list shift entries); t-route-9: +0.038 ns | `t-route-12` (a73b457) |
-| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-12` (a73b457) |
-| Top static IR drop | at most 1.5% | 0.544% (6.53 mV) | `t-route-9` |
-| Top power, workload, typical corner | | 163.4 mW | `t-route-12` (a73b457) |
-| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-12` (a73b457) |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, slack failed, electrical open (both in signoff/pending) | `t-route-12` (a73b457) |
-| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | fails: setup -1.222 ns (the AXI path), hold -0.018 ns inside tile 1 at the fast corner; every tile port within its budget (worst margin 0.029 ns) | `make check-flat` on `t-route-9` |
-| Tile views against flat timing | within 0.1 ns | fails: within 0.10 ns at the fast corner, up to 0.20 ns at the slow one (scan, readout setup); in shift the view has no reset-bypass arcs | `make check-flat` on `t-route-9` |
-| Block views against flat timing | within 0.1 ns | fails: 42 arcs over 0.1 ns, the tiles' scan paths and the AXI ready outputs' early arrival | `make check-views` on `t-route-9` |
-| Scan shift through every chain, tiles included | intact | 20 chains intact (top), 4 (tile) | `make check-scan-*` |
-| Current density of the supplies | within the DC limits | passes at both levels | `make check-current` |
+| Tile setup and hold, extracted, both corners and modes | not negative | +0.149 ns, +0.043 ns | `a-route-8`, `a-route-9` |
+| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-8`, `a-route-9` |
+| Tile static IR drop | at most 1.5% | 0.465% (5.58 mV) | `a-route-8`, `a-route-9` |
+| Tile power, workload, typical corner | | 36.2 mW | `a-route-8`, `a-route-9` |
+| Tile gate simulation | all runs pass | 22 of 22 | `a-route-8`, `a-route-9` |
+| Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed (30, a-route-8 only) | `a-route-8`, `a-route-9` |
+| Top setup, extracted, slow corner | not negative | +0.069 ns (g_entry[8].shift); clean build t-route-15: -0.164 ns | `t-route-17` (fe5feaf) |
+| Top hold, extracted, both corners and modes | not negative | +0.072 ns (fast corner) | `t-route-17` (fe5feaf) |
+| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-17` (fe5feaf) |
+| Top static IR drop | at most 1.5% | 0.542% (6.50 mV) | `t-route-17` (fe5feaf) |
+| Top power, workload, typical corner | | 163.5 mW | `t-route-17` (fe5feaf) |
+| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-17` (fe5feaf) |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded; signoff/pending empty; release bars not run. Clean build t-route-15: SIGNOFF FAIL (28 passed; slack -0.164 ns, one SRAM pin 0.008 ns over its slew limit) | `t-route-17` (fe5feaf) |
+| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | fails inside tile 1: setup -0.089 ns (slow), hold -0.014 ns (fast), -0.001 ns (shift); every tile port within its budget (worst margin 0.017 ns) | `check-flat` on `t-route-17` |
+| Tile views against flat timing | within 0.1 ns | fails: up to 0.18 ns at the slow corner (tile 1 ports); in shift the view has no reset-bypass arcs (5.2 ns) | `check-flat` on `t-route-17` |
+| Block views against flat timing | within 0.1 ns | fails: 37 arcs over 0.1 ns, the tiles' scan paths, cand_data[0] and the AXI ready outputs' early arrival | `make check-views` on `t-route-17` |
+| Scan shift through every chain, tiles included | intact | 20 chains intact (top), 4 (tile) | `check-scan-*` on `t-route-17`, `a-route-9` |
+| Current density of the supplies | within the DC limits | passes at both levels | `check-current` on `t-route-17`, `a-route-9` |
 | Four-state simulation, no unknown control output | none | none | `make check-fourstate` |
 | Outline | 4.5 : 1, frozen | 6,327.84 x 1,406.16 um; tile 1,550.40 x 1,020.60 um | `t-route-9`, `a-route-8` |
-| Tile utilization at floorplan | 54% | 53.7% | `a-route-8` |
-| Tile cells, synthesis | planned 17,000 | 24,539 logic cells | `a-route-8` |
+| Tile utilization at floorplan | 54% | 53.7% | `a-route-8`, `a-route-9` |
+| Tile cells, synthesis | planned 17,000 | 24,539 logic cells | `a-route-8`, `a-route-9` |
 | Top cells, synthesis | planned 13,000 | 14,099 logic cells | `t-route-9` |
 
 Cell counts leave out buffers and tie cells. The tile is over its planned size
@@ -89,10 +88,11 @@ The block does not: its recorded run fails slack and electrical after several
 attempts (runs/closure.rst gives each), so the release goes ahead from the best
 routed database, t-route-9, with both items in `signoff/pending`, and the
 block is not signed off. The release bars were not run at the top, since its
-recorded run already fails. The hand-off views in `views/` are now those of t-route-12, and the pin
-tables in `doc/`, which it left unchanged, those of both runs. The block's Liberty views miss flat timing by
-more than 0.1 ns on the scan paths and on the early arrival at the AXI ready
-outputs (`make check-views`), which the integration notes state.
+recorded run already fails. The hand-off views in `views/` are now those of t-route-17, and the pin
+tables in `doc/`, which it left unchanged, those of every run since. The
+block's Liberty views miss flat timing by more than 0.1 ns on the scan paths,
+on `cand_data[0]` and on the early arrival at the AXI ready outputs
+(`make check-views`, 37 arcs on t-route-17), which the integration notes state.
 
 ## Building
 

@@ -88,7 +88,7 @@ The block does not: its recorded run fails slack and electrical after several
 attempts (runs/closure.rst gives each), so the release goes ahead from the best
 routed database, t-route-9, with both items in `signoff/pending`, and the
 block is not signed off. The release bars were not run at the top, since its
-recorded run already fails. The hand-off views in `views/` are now those of t-route-17, and the pin
+recorded run already fails. Since the release, t-route-17 ends in SIGNOFF PASS at the top (recorded); no new release is declared, and its release bars were not run. The hand-off views in `views/` are now those of t-route-17, and the pin
 tables in `doc/`, which it left unchanged, those of every run since. The
 block's Liberty views miss flat timing by more than 0.1 ns on the scan paths,
 on `cand_data[0]` and on the early arrival at the AXI ready outputs

@@ -26,6 +26,7 @@ mendipite_acq_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
 mendipite_acq_BLOCKS := acq_tile
 mendipite_acq_PERIOD_PS := 8333
 
+-include flow/acq_tile.mk
 -include flow/mendipite_acq.mk
 -include flow/checks.mk
 -include flow/handoff.mk

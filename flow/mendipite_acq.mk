@@ -34,7 +34,7 @@ $(top_dir)/5_cts.stamp: $(top_dir)/4_place.odb $(acq_tile_VIEWS) FORCE
 # with its input's own extracted parasitics: round 1 on the routing stage's
 # database, each later round on the one before, since a round's own legalization
 # and routes move slacks by up to 0.4 ns (t-route-12, t-route-15).
-eco_inputs := flow/mendipite_acq/eco.tcl flow/common/extract.tcl flow/common/parasitics.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc
+eco_inputs := flow/common/eco.tcl flow/common/extract.tcl flow/common/parasitics.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc
 eco_env = LEVEL=mendipite_acq BUILD_DIR=$(top_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)"
 
 # One round: $(1) input stage, $(2) output stage
@@ -45,7 +45,7 @@ $(top_dir)/$(2).stamp: $(top_dir)/$(1).odb FORCE
 $(top_dir)/$(2).odb: $(top_dir)/$(2).stamp
 	$$(eco_env) EXTRACT_DB=$(top_dir)/$(1).odb EXTRACT_SPEF=$(top_dir)/$(1).spef $$(OPENROAD) flow/common/extract.tcl \
 	    > $(top_dir)/logs/$(1)_extract.log 2>&1 || { tail -20 $(top_dir)/logs/$(1)_extract.log; exit 1; }
-	$$(eco_env) ECO_IN=$(1) ECO_OUT=$(2) SDC=constraints/mendipite_acq.func.sdc $$(OPENROAD) flow/mendipite_acq/eco.tcl \
+	$$(eco_env) ECO_IN=$(1) ECO_OUT=$(2) SDC=constraints/mendipite_acq.func.sdc $$(OPENROAD) flow/common/eco.tcl \
 	    2>&1 | tee $(top_dir)/logs/$(2).log
 endef
 $(eval $(call eco_round,6_route,6_eco1))

@@ -7,6 +7,25 @@ synth = "build/acq_tile/1_synth.v"
 odb = "build/acq_tile/7_final.odb"
 gds = "build/acq_tile/acq_tile.gds"
 
+# Corners: the kit's own standard-cell Liberty at each corner. Without these lines
+# sign-off reads the copy in the flow's platform folder, an older revision (0.1.3
+# against the kit's 0.1.4, whose tables are characterized anew), while synthesis,
+# every flow stage, the timing views and the project's own checks read the kit's.
+# On a-route-8 the two differed by 0.24 ns of setup on one path of 7.7 ns, and the
+# flat timing of the assembled block missed inside the tile where the tile's
+# sign-off had passed.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_tile.func.sdc"]

@@ -6,7 +6,7 @@ source flow/acq_tile/settings.tcl
 set_thread_count 8
 
 set ::clock_tree_built 1
-open_design $build/6_route.odb $::env(SDC) {slow fast}
+open_design $build/6_eco.odb $::env(SDC) {slow fast}
 set reports $build/reports
 file mkdir $reports
 

@@ -30,3 +30,9 @@ set signal_layers {Metal1 Metal5}
 
 # Scan: chain number and clock
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
+
+# ECO (flow/common/eco.tcl)
+# The tile has one clock, and its reset pin's shift-mode paths need no repair of
+# their own: the tile's shift-mode sign-off times them from its SDC.
+set eco_scan_en_unclocked {}
+set eco_shift_resets {}

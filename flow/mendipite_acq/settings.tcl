@@ -37,3 +37,9 @@ set signal_layers {Metal1 TopMetal1}
 
 # Scan: chain number and clock (chains 0 to 15 belong to the tiles)
 set scan_chains {16 clk 17 clk 18 axi_aclk 19 sample_clk}
+
+# ECO (flow/common/eco.tcl)
+# scan_en's setup is timed into clk's registers alone, as in the routing stage, and
+# each reset pin's shift-mode removal paths get a hold repair of their own.
+set eco_scan_en_unclocked {axi_aclk sample_clk}
+set eco_shift_resets {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk}

@@ -1,10 +1,13 @@
-# mendipite_acq ECO on a routed database: timing and electrical repair with the
-# layout's extracted parasitics. The flow runs it twice: round 1 on the routing
-# stage's database, round 2 on round 1's, each on its input's own extraction.
+# ECO on a routed database: timing and electrical repair with the layout's
+# extracted parasitics. The top runs three rounds, the tile one, each round on its
+# input's own extraction. What differs between the levels is in their settings:
+# eco_scan_en_unclocked, the clocks whose registers scan_en's setup is not timed
+# into, and eco_shift_resets, the reset pins (with their clocks) whose shift-mode
+# removal paths get a hold repair of their own.
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/timing.tcl
-source flow/mendipite_acq/settings.tcl
+source flow/$level/settings.tcl
 set_thread_count 8
 
 set eco_in $::env(ECO_IN)
@@ -21,7 +24,9 @@ proc flow_constraints {} {
     uplevel #0 {
         read_constraints $::env(SDC)
         free_scan_enable
-        set_false_path -setup -from [get_ports scan_en] -to [get_clocks {axi_aclk sample_clk}]
+        if {[llength $eco_scan_en_unclocked]} {
+            set_false_path -setup -from [get_ports scan_en] -to [get_clocks $eco_scan_en_unclocked]
+        }
     }
 }
 flow_constraints
@@ -260,16 +265,18 @@ repair_around_bad_routes repair_timing -setup -repair_tns 100 -setup_margin 0.25
 free_scan_enable
 repair_around_bad_routes repair_timing -hold -hold_margin 0.05
 
-# The reset pins' shift-mode removal paths, as in the routing stage
-set_case_analysis 1 [get_ports scan_mode]
-foreach {pin clock} {rst_n clk axi_aresetn axi_aclk sample_rst_n sample_clk} {
-    unset_path_exceptions -hold -from [get_ports $pin]
-    unset_input_delay -clock [get_clocks $clock] [get_ports $pin]
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $pin]
-    set_input_delay {*}[at_mean_arrival $clock] -max 0.0 [get_ports $pin]
+# The reset pins' shift-mode removal paths, as in the top's routing stage
+if {[llength $eco_shift_resets]} {
+    set_case_analysis 1 [get_ports scan_mode]
+    foreach {pin clock} $eco_shift_resets {
+        unset_path_exceptions -hold -from [get_ports $pin]
+        unset_input_delay -clock [get_clocks $clock] [get_ports $pin]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $pin]
+        set_input_delay {*}[at_mean_arrival $clock] -max 0.0 [get_ports $pin]
+    }
+    repair_around_bad_routes repair_timing -hold -hold_margin 0.05
+    flow_constraints
 }
-repair_around_bad_routes repair_timing -hold -hold_margin 0.05
-flow_constraints
 
 # Legalization moves only the cells that the repair added or resized and their
 # near neighbours. Unlocked, it had shifted 3,473 nets' cells by up to 77 um

@@ -154,3 +154,55 @@ proc split_clock_fanout {limit} {
     }
     puts "clock tree: $split nets split to a fanout of $limit"
 }
+
+# Hardened blocks' clock pins, fed by repeaters from their driver
+# The tree builder takes a block's clock pin as one sink among others and can put
+# its driver a millimetre away: on t-route-17 tile 1's pin hung on 1.15 mm of wire
+# from max_length6510 and saw a 0.45 ns slew at the slow corner. The block's Liberty
+# view gives its insertion delay and clock-to-output arcs for a sharp edge at the pin
+# (they are not tables of the pin's slew), so flat timing put that tile's registers
+# 0.1 to 0.18 ns later than the view did. A pin farther than a limit from its driver
+# gets a chain of buffers from the driver, spaced at most so far apart, the last one
+# just below the pin, so that the pin sees a buffer's edge.
+proc feed_block_clock_pins {pins limit spacing gap} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set limit [dbu $limit]
+    set spacing [dbu $spacing]
+    set fed 0
+    foreach name $pins {
+        lassign [split $name /] inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock tree: $name has no driver"
+        }
+        lassign [instance_centre $driver] driver_x driver_y
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {[$box yMin] - [dbu $gap] - [$master getHeight]}]
+        set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+        if {$distance <= $limit} {
+            puts [format "clock tree: %s %.0f um from its driver, left as it is" $name [microns $distance]]
+            continue
+        }
+        set steps [expr {max(1, int(ceil(double($distance) / $spacing)))}]
+        set feed $net
+        for {set step 1} {$step <= $steps} {incr step} {
+            set x [expr {round($driver_x + ($pin_x - $driver_x) * $step / double($steps))}]
+            set y [expr {round($driver_y + ($pin_y - $driver_y) * $step / double($steps))}]
+            set feed [add_clock_buffer $master $feed $x $y]
+        }
+        $iterm disconnect
+        $iterm connect $feed
+        puts [format "clock tree: %s %.0f um from [$driver getName], fed by %d buffers" $name [microns $distance] $steps]
+        incr fed
+    }
+    puts "clock tree: $fed block clock pins fed by repeaters"
+}

@@ -106,9 +106,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8
     -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Leaf buffers far from their registers, and nets over the fanout limit
+# Leaf buffers far from their registers, nets over the fanout limit, and repeaters
+# to the tiles' clock pins
 rebuffer_far_clock_sinks 150 400
 split_clock_fanout 8
+feed_block_clock_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk} 150 400 4.0
 estimate_parasitics -placement
 
 # axi_aclk and sample_clk follow clk

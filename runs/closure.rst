@@ -451,3 +451,76 @@ The sign-off release bars were not run at the top. The layout came from
 t-route-15's first two ECO rounds and a third round at fe5feaf, not from one
 clean ``make signoff``. A clean build at fe5feaf would run all three rounds with
 the final script, and its first two rounds could differ from t-route-15's.
+
+Sign-off's cell Liberty, the tile's ECO and the tiles' clock pins (a-route-10, t-route-18)
+------------------------------------------------------------------------------------------
+
+Reading tile 1's flat setup miss again showed that it has nothing to do with the
+top. The tile alone, timed on a-route-8's sign-off netlist and extraction,
+reads the same path at the same figure once it uses the kit's own cell
+Liberty::
+
+    sign-off's cell Liberty     u_fft.u_twiddle_16.sine[1] -> im_sine_high[15]   +0.187 ns (tile worst +0.149)
+    kit's cell Liberty          same path                                        -0.089 ns (4 endpoints)
+    flat timing of t-route-17   u_tile1/..., same path                           -0.089 ns
+
+Without a ``[[corner]]`` entry, sign-off reads the cell Liberty in the flow's
+platform folder (revision 0.1.3), while the kit's ``libs.ref`` holds revision
+0.1.4, whose delay tables are characterized anew (1,820 table lines differ) and
+whose pins carry capacitance ranges. Synthesis, every flow stage, the tile's
+views and the project's own flat and view checks read the kit's revision, so
+the tile had been closed by sign-off against tables that nothing else used.
+Tile 1 only came first in the flat report; all four copies carry the path.
+The explanation in the previous section (tile 1's slow clock edge) was wrong
+for this miss.
+
+Sign-off at both levels now names the kit's Liberty for each corner in
+signoff/*.toml (commit c80b56e). Timed that way, the recorded layouts read::
+
+    acq_tile  (a-route-8)   setup -0.0886 ns  im_sine_high[15], 4 of 5728 endpoints; hold passes
+    top       (t-route-17)  setup -0.0416 ns  g_entry[8].shift, 1 endpoint; hold and electrical pass
+
+The tile's last repair ran on global-route estimates with 0.3 ns in hand, and
+its finish stage read its own extraction unscaled (+0.280 ns). It now gets one
+ECO round on its extraction at sign-off's corner capacitance, with the top's ECO
+script (now flow/common/eco.tcl, the level's differences in its settings). On
+a-route-8's routed database (trial a-route-10, 8 minutes)::
+
+    before   setup -0.089 ns  hold +0.013 ns (flow's reading, sign-off's scaling)
+    repair   3 cells sized up: setup +0.354 ns; 9 hold buffers: hold +0.050 ns
+    route    42 nets again, 0 DRC violations, 0 antenna violations
+
+The tiles' clock pins were the other part of the flat differences. The tree
+builder hangs each pin on a net with other sinks, and three of the four drivers
+stood far from their pins on t-route-17::
+
+    u_tile0/clk  1,120 um from clkbuf_leaf_6_clk
+    u_tile1/clk  1,162 um from max_length6510   (0.45 ns slew at the slow corner)
+    u_tile2/clk     89 um
+    u_tile3/clk    755 um from wire6509
+
+The tile's views give its clock-to-output and check arcs for a sharp edge at
+the pin (the tables follow the output load only), so a slow edge moves the
+tile's registers where the top's sign-off cannot see it. The clock tree stage
+now feeds a pin more than 150 um from its driver with ``buf_8`` repeaters at most
+400 um apart, the last just below the pin (commit 4700db9). t-route-18 is
+that stage on t-route-17's placement and tile views, taken to routing::
+
+    tile clocks (slow, late)   registers inside against the top's mean: -0.136, -0.053, -0.250, -0.072 ns
+                               t-route-17: -0.349, -0.286, -0.253, -0.272 ns
+    clock tree stage           setup +0.085 ns, hold +0.037 ns (t-route-17: +0.066, +0.037)
+    routing stage, global      setup -0.361 ns before repair, +0.039 ns after; hold -0.280 ns
+                               t-route-17: -0.236 before, -0.764 after; hold -0.576 ns
+
+The buffer tried at the pin in t-route-14 had been fed over the whole 1.15 mm
+of wire and read 4.31 ns at the routing stage; with repeaters the routing stage
+shows no such delay.
+
+The shift-mode reset arc stays open. In shift the tile's ``rst_n`` reaches every
+register through the scan bypass, while the views are written in functional
+mode, where it reaches only the reset synchronizer. A single Liberty arc can
+carry one or the other: with ``scan_mode`` left free the view would charge the
+functional path into ``rst_n`` with about 5 ns of reset tree, and sign-off takes
+one view for both modes. Flat timing covers the shift-mode path and meets it
+(+9.1 ns on t-route-17 at the slow corner), and ``check-flat`` keeps reporting the
+difference.

@@ -179,6 +179,7 @@ File                              Content
 ``mendipite_acq_slow.lib``        timing view at 1.08 V and 125 C
 ``mendipite_acq_typ.lib``         timing view at 1.20 V and 25 C
 ``mendipite_acq_fast.lib``        timing view at 1.32 V and -40 C
+``mendipite_acq_*_early.lib``     early timing view at each corner, for min analysis
 ``mendipite_acq.func.sdc``        the block's constraints in functional mode
 ``mendipite_acq.shift.sdc``       the block's constraints in scan shift
 ``mendipite_acq.v``               the final netlist, with the tiles as instances
@@ -200,18 +201,27 @@ and the difference is added to the arc. The SPEF is sign-off's extraction at
 each corner when the sign-off run read the same database, and otherwise the
 flow's own extraction at every corner. The README says which.
 
+A clock-to-output arc from write_timing_model holds only the latest arrival
+at its port. The AXI ready outputs have a long path from
+``u_axi_slave.core_in_reset``, which holds them low during a core reset, and
+a short one from their own flop (``u_axi_slave.write_ready`` and two gates
+for ``s_axi_awready``), so their earliest arrival is 0.64 to 0.76 ns (t-route-17) before
+the latest at the slow corner. Each corner therefore has an early
+view, the same view with every clock-to-output arc moved to the earliest
+arrival, measured on the same database in the same session. The chip must
+read it for min analysis (in OpenSTA, ``read_liberty -min``) and the plain
+view for max analysis, or its hold checks on those outputs are optimistic
+by that much.
+
 ``make check-views`` holds the slow and fast views to flat timing of both
 levels' final netlists and parasitics, and fails when an arc is more than
 0.1 ns away. Each input's setup and hold arcs are compared with the flat
 requirement from a zero input delay at the port, and each output's
-clock-to-output arc, derated by 5%, with the flat latest and earliest arrival
-at the load that the constraints give the port. The worst difference of every
-port group and corner is in build/handoff/views_flat.result. Note that a
-clock-to-output arc holds only the latest arrival at its port, and the chip
-reads it for hold as well. Where an output also has a shorter path, as the
-AXI ready outputs do, its earliest arrival is before the one that the view
-gives, and the chip's hold check on that output is optimistic by the
-difference that the result file lists.
+clock-to-output arc, derated by 5%, with the flat latest arrival at the load
+that the constraints give the port, and the early view's arc with the
+earliest. The early view's setup and hold arcs must equal the plain view's.
+The worst difference of every port group and corner is in
+build/handoff/views_flat.result.
 
 The committed SDC sources the sign-off tool's own Tcl (/opt/signoff/sdc.tcl)
 to find, on the layout, the register nearest each clock's mean arrival, and

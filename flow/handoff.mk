@@ -30,7 +30,11 @@ $(HANDOFF)/work/views.sdc: constraints/mendipite_acq.func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 # Each gets the on-chip variation of its check arcs, as the tile's views do.
-$(HANDOFF)/mendipite_acq/mendipite_acq_%.lib: $(top_dir)/7_final.odb $(top_dir)/7_final.spef $(HANDOFF)/work/views.sdc \
+view_corners := slow typ fast
+liberty_views := $(foreach corner,$(view_corners),$(HANDOFF)/mendipite_acq/mendipite_acq_$(corner).lib)
+early_views := $(foreach corner,$(view_corners),$(HANDOFF)/mendipite_acq/mendipite_acq_$(corner)_early.lib)
+
+$(liberty_views): $(HANDOFF)/mendipite_acq/mendipite_acq_%.lib: $(top_dir)/7_final.odb $(top_dir)/7_final.spef $(HANDOFF)/work/views.sdc \
         $(acq_tile_VIEWS) flow/handoff/liberty.tcl flow/common/view_derate.tcl flow/common/view_derate.py \
         flow/common/parasitics.tcl flow/common/open.tcl
 	@mkdir -p $(@D)
@@ -40,11 +44,19 @@ $(HANDOFF)/mendipite_acq/mendipite_acq_%.lib: $(top_dir)/7_final.odb $(top_dir)/
 	    > $(HANDOFF)/work/$(@F).derate.log 2>&1 || { tail -20 $(HANDOFF)/work/$(@F).derate.log; exit 1; }
 	python3 flow/common/view_derate.py $@ $(HANDOFF)/work/mendipite_acq_$*.derate
 
+# A clock-to-output arc holds the latest arrival alone. The chip reads the early view
+# for min analysis, where each of these arcs is at the earliest arrival that
+# liberty.tcl measured in the same session.
+$(early_views): $(HANDOFF)/mendipite_acq/mendipite_acq_%_early.lib: $(HANDOFF)/mendipite_acq/mendipite_acq_%.lib \
+        flow/handoff/early_view.py
+	python3 flow/handoff/early_view.py $< $(HANDOFF)/work/mendipite_acq_$*.arrivals $@
+
 # The slow and fast views against flat timing of both levels' final netlists, run
 # with the project's own checks
 check-views: $(HANDOFF)/work/views_checked ;
 
-$(HANDOFF)/work/views_checked: $(HANDOFF)/mendipite_acq/mendipite_acq_slow.lib $(HANDOFF)/mendipite_acq/mendipite_acq_fast.lib \
+$(HANDOFF)/work/views_checked: $(foreach corner,slow fast,$(HANDOFF)/mendipite_acq/mendipite_acq_$(corner).lib \
+            $(HANDOFF)/mendipite_acq/mendipite_acq_$(corner)_early.lib) \
         $(HANDOFF)/work/views.sdc $(foreach level,acq_tile mendipite_acq,$(BUILD)/$(level)/7_final.v $(BUILD)/$(level)/7_final.spef) \
         flow/handoff/check_views.py flow/handoff/check_views.tcl signoff/checks/flat_ports.tcl flow/common/parasitics.tcl
 	python3 flow/handoff/check_views.py --build $(BUILD) --views $(HANDOFF)/mendipite_acq --sdc $(HANDOFF)/work/views.sdc \
@@ -80,7 +92,7 @@ $(HANDOFF)/%_pins.csv: $(BUILD)/$$(*F)/7_final.odb flow/handoff/pins.tcl flow/co
 	@grep "^pins:" $(handoff_log)
 
 handoff_pins := $(HANDOFF)/mendipite_acq/mendipite_acq_pins.csv $(HANDOFF)/acq_tile/acq_tile_pins.csv
-handoff_views := $(HANDOFF)/mendipite_acq/mendipite_acq.lef $(foreach corner,slow typ fast,$(HANDOFF)/mendipite_acq/mendipite_acq_$(corner).lib)
+handoff_views := $(HANDOFF)/mendipite_acq/mendipite_acq.lef $(liberty_views) $(early_views)
 handoff_sdcs := $(foreach level,mendipite_acq acq_tile,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc))
 
 pins: $(handoff_pins) ;

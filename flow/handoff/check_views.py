@@ -73,6 +73,10 @@ def read_view(path):
     for line in path.read_text().splitlines():
         if match := re.match(r'\s*pin\("?([^")]+)"?\)', line):
             pin = match.group(1)
+        elif re.match(r"\s*bus\(", line):
+            # A bus group's own capacitance of 0 follows the last bit of the bus
+            # before, and would replace that bit's.
+            pin = None
         elif match := re.match(r"\s*capacitance\s*:\s*([-0-9.eE]+)\s*;", line):
             if pin:
                 capacitances[pin] = float(match.group(1))
@@ -134,8 +138,11 @@ def read_flat(path):
     return requirements, arrivals
 
 
-def compare(corner, arcs, capacitances, requirements, arrivals):
-    """Each arc against flat timing: rows of (group, check, flat - view, flat, view, what) and the misses."""
+def compare(corner, arcs, capacitances, requirements, arrivals, early_arcs):
+    """Each arc against flat timing: rows of (group, check, flat - view, flat, view, what) and the misses.
+
+    The early arrival at an output is held to the early view's arc, the late one to the view's.
+    """
     rows = []
     misses = []
     seen = set()
@@ -152,9 +159,13 @@ def compare(corner, arcs, capacitances, requirements, arrivals):
                 flat, endpoint = requirements[key]
                 rows.append((group, kind, flat - table, flat, table, f"{pin} {transition} to {clock} at {endpoint}"))
             else:
-                for side, derate in (("late", LATE_DERATE), ("early", EARLY_DERATE)):
+                early = early_arcs.get((pin, clock, kind), {}).get(transition)
+                for side, derate, source in (("late", LATE_DERATE, table), ("early", EARLY_DERATE, early)):
                     key = (pin, clock, side, transition)
                     seen.add(key)
+                    if source is None:
+                        misses.append(f"{corner}: the early view has no arc to {pin} ({transition}) from {clock}")
+                        continue
                     if key not in arrivals:
                         misses.append(f"{corner}: flat timing has no {side} arrival at {pin} ({transition}) "
                                       f"from {clock}, where the view has an arc")
@@ -162,9 +173,14 @@ def compare(corner, arcs, capacitances, requirements, arrivals):
                     # OpenSTA counts an output pin's own capacitance, which holds the
                     # block's wire on that net, into the load of the arc.
                     flat, load = arrivals[key]
-                    view = derate * at_load(table, load + capacitances.get(pin, 0.0))
+                    view = derate * at_load(source, load + capacitances.get(pin, 0.0))
                     rows.append((group, side, flat - view, flat, view,
                                  f"{pin} {transition} from {clock} at {load * 1000:.0f} fF"))
+    # The chip takes the hold arcs of min analysis from the early view too.
+    for key in sorted(set(arcs) | set(early_arcs)):
+        pin, clock, kind = key
+        if key not in arcs or (kind != "output" and early_arcs.get(key) != arcs[key]):
+            misses.append(f"{corner}: the early view's {kind} arc of {pin} from {clock} is not the view's")
     for key in sorted(set(requirements) - seen):
         pin, clock, check, transition = key
         misses.append(f"{corner}: flat timing has a {check} requirement of {requirements[key][0]:.3f} ns from {pin} "
@@ -217,7 +233,8 @@ def check(args):
         libs = [kit / "sg13g2_stdcell/lib" / cells] + [kit / "sg13g2_sram/lib" / f"{sram}_{sram_corner}.lib"
                                                         for sram in args.srams]
         view = args.views / f"{args.top}_{corner}.lib"
-        needed += libs + [view]
+        early = args.views / f"{args.top}_{corner}_early.lib"
+        needed += libs + [view, early]
         result = args.work / f"{corner}.result"
         environment = dict(
             os.environ,
@@ -231,13 +248,13 @@ def check(args):
             CHECK_SDC=str(args.sdc),
             CHECK_RESULT=str(result),
         )
-        sessions.append((corner, view, result, environment))
+        sessions.append((corner, view, early, result, environment))
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         raise CheckFailure("missing " + " ".join(missing))
 
     def run(session):
-        corner, _, result, environment = session
+        corner, _, _, result, environment = session
         result.unlink(missing_ok=True)
         with open(args.work / f"{corner}.log", "w") as log:
             return subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SESSION)], stdout=log,
@@ -250,13 +267,14 @@ def check(args):
     worst = {}
     over = {}
     counts = {}
-    for (corner, view, result, _), code in zip(sessions, codes):
+    for (corner, view, early, result, _), code in zip(sessions, codes):
         if code != 0 or not result.is_file():
             tail = (args.work / f"{corner}.log").read_text().strip().splitlines()[-3:]
             raise CheckFailure(f"the {corner} session stopped ({args.work / f'{corner}.log'}: {' / '.join(tail)})")
         arcs, capacitances = read_view(view)
+        early_arcs, _ = read_view(early)
         requirements, arrivals = read_flat(result)
-        rows, found = compare(corner, arcs, capacitances, requirements, arrivals)
+        rows, found = compare(corner, arcs, capacitances, requirements, arrivals, early_arcs)
         misses += found
         counts[corner] = len(rows)
         for group, check, difference, flat, view_value, what in rows:
@@ -279,7 +297,8 @@ def check(args):
         "",
         "Inputs compare the setup or hold arc with the flat requirement from a zero input delay.",
         "Outputs compare the clock-to-output arc, derated by 5% as the chip does, with the flat",
-        "arrival at the port's load from the constraints. For setup, hold and late arrival a",
+        "arrival at the port's load from the constraints, the late arrival with the view's arc",
+        "and the early one with the early view's. For setup, hold and late arrival a",
         "positive difference means that the view is optimistic, for early arrival a negative one.",
         "'over' counts the group's arcs beyond the limit.",
         "",
@@ -297,8 +316,8 @@ def check(args):
         for miss in misses[:20]:
             print(f"  {miss}")
         raise CheckFailure(f"{len(misses)} misses, all listed in {args.result}")
-    print(f"check-views PASS: every arc of {args.top}'s slow and fast views within {LIMIT_NS} ns of flat timing, "
-          f"in {args.result}")
+    print(f"check-views PASS: every arc of {args.top}'s slow and fast views and their early views within {LIMIT_NS} ns "
+          f"of flat timing, in {args.result}")
 
 
 if __name__ == "__main__":

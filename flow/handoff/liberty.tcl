@@ -20,6 +20,46 @@ set_clock_latency -source 0 [all_clocks]
 set model $work/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model
 
+# Earliest and latest arrival at each output
+# write_timing_model keeps only the latest arrival in a clock-to-output arc, and the
+# chip would read that arc for hold as well. Both are measured here as the model
+# times them, without derates or port loads, and early_view.py writes the early view
+# from them.
+unset_timing_derate
+set_load 0 [all_outputs]
+
+# A path iterator reads stored arrivals and finds none until a search has run.
+sta::worst_slack_cmd max
+set channel [open $work/${level}_$corner.arrivals w]
+foreach port [get_ports -filter "direction == output"] {
+    set found {}
+    foreach vertex [[sta::get_port_pin $port] vertices] {
+        foreach side {min max} {
+            foreach transition {rise fall} {
+                set paths [$vertex path_iterator $transition $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> launch mark]} continue
+                    set clock [sta::find_clock $launch]
+                    if {$clock eq "NULL"} continue
+                    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set time [expr {([$path arrival] - [$clock time $edge]) * 1e9}]
+                    set key [list $launch $edge $transition $side]
+                    if {[dict exists $found $key]} {
+                        set time [tcl::mathfunc::$side $time [dict get $found $key]]
+                    }
+                    dict set found $key $time
+                }
+                $paths finish
+            }
+        }
+    }
+    dict for {key time} $found {
+        puts $channel [format "%s %s %.5f" [get_full_name $port] $key $time]
+    }
+}
+close $channel
+
 set channel [open $model]
 set text [read $channel]
 close $channel

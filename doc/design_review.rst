@@ -175,7 +175,7 @@ test or run that covers each row, and says plainly where that is still open.
      - Every tile port takes the 70/30 split: 5.833 ns outside in func and
        28 ns outside in shift (plan, Tile port budgets).
      - Flat timing, each tile port against its budget in all four
-       placements (``make check-flat``); runs/closure.rst gives the figures.
+       placements (``make check-flat``); the closure record gives the figures.
    * - R3-2
      - Readout hold has no skew term, and the top is timed on a tile view that
        is not the routed tile: flat timing read -0.494 ns at
@@ -189,7 +189,7 @@ test or run that covers each row, and says plainly where that is still open.
        write_timing_model leaves out. Flat timing compares each tile
        interface group with the views.
      - ``make check-flat``: slack of every path through a tile pin, flat
-       against the views, at both corners (runs/closure.rst).
+       against the views, at both corners (closure record).
    * - R3-3
      - The 150 ps pin skew, given as source latency, is charged in full to
        every AXI input and output, whose launch and capture share the
@@ -199,7 +199,7 @@ test or run that covers each row, and says plainly where that is still open.
      - The skew is inter-clock uncertainty between ``clk`` and ``axi_aclk``.
        The 5% derate on the 2.5 ns balance chain, which OpenSTA does not
        credit on a path from an input delay, stays in the AXI margins.
-     - Sign-off timing at both corners; runs/closure.rst shows the path
+     - Sign-off timing at both corners; the closure record shows the path
        before and after.
    * - R3-4
      - The plan gave the route from the band to the far tile as 2.3 mm; it

@@ -10,7 +10,7 @@ with an FFT, and adds bin power over the snapshot. The top reads the sums
 back, estimates the noise floor and keeps a ranked list of candidates, which
 software reads over AXI4-Lite and the tracking channels receive on the
 candidate link. The behaviour at the ports and registers, with the exact
-arithmetic, is in the interface specification (doc/interface.rst).
+arithmetic, is in the interface specification.
 
 Numbers that set the design
 ---------------------------

@@ -46,21 +46,27 @@ a-route-9   tile, GDS and sign-off     +0.149     0         +0.043    0         
 t-route-15  top, ECO, GDS and sign-off -0.164     -0.164    +0.072    0         0          n/r    373,900
 t-route-16  top, ECO round 3 (stopped) -0.252     -0.252    -0.068    0         not run    n/r    n/r
 t-route-17  top, ECO round 3, sign-off +0.069     0         +0.072    0         0          n/r    373,930
+a-route-10  tile, ECO trial (routed)    +0.354     0         +0.050    0         not run    n/r    n/r
+t-route-18  top, routing (trial)       +0.039     0         -0.280    n/r       not run    n/r    n/r
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
 middle channel). The tile runs up to a-route-2 and the top runs up to
-t-place-4, with the clock tree and route runs of t-route.rst, are on the
+t-place-4, with the clock tree and route runs of the record of the top after placement, are on the
 narrower tile and the old outline; a-route-3, t-place-6 and later runs are on
 the frozen outline.
 
 n/a: global routing not reached. a-place-a is a-place-2 with an area-recovering
 ABC script (19,723 logic cells against 25,013), kept as a measured alternative. n/r: not recorded. The records are
-a-place.rst, a-route.rst, t-place.rst, t-route.rst and t-signoff.rst. From a-route-1 on, slack is sign-off's,
+named by level and stage; the latest is the closure record. From a-route-1 on, slack is sign-off's,
 after extraction, worst over both modes and both corners, and DRC is the
 kit's KLayout deck.
 t-route-14 and t-route-16 were stopped before sign-off, and their figures are
 the flow's own (the routing stage's after its repair, and the finish stage's
 on its extraction). a-route-9 and t-route-15 are the clean build of
-``make signoff`` (runs/closure.rst gives its commits); t-route-15's layout is
-the same as that of its ECO run from t-route-9's routed database.
+``make signoff`` (the closure record gives its commits); t-route-15's layout is
+the same as that of its ECO run from t-route-9's routed database. a-route-10
+(the tile's ECO round on a-route-8's routed database) and t-route-18 (the clock
+tree stage with repeaters to the tiles' clock pins, on t-route-17's placement,
+taken through the routing stage's repair) are trials whose figures are the
+flow's own; the closure record gives both.

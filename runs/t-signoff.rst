@@ -90,7 +90,7 @@ to -0.577 ns and stopped on the tile chains' inputs::
 Every scan pin sat at the middle of the south edge, and the path from there to
 tile 0's chain inputs, 2.4 mm away, does not fit in the 60% of clk that the
 40% port budget leaves. Each tile's chains now enter and leave under that tile
-(doc/plan.rst, Floorplan). The incremental global route after repair also hung
+(implementation plan, Floorplan). The incremental global route after repair also hung
 in its maze router for over 15 minutes, on a few gcells at the top of the
 corridor that stay one track over, so the stage now routes the whole top again
 after each repair, in under a minute each.

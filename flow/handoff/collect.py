@@ -100,7 +100,7 @@ def main():
         "mendipite-acq hand-off",
         "",
         "Built by 'make handoff' from the routed databases of both levels. The",
-        "integration notes (doc/integration.rst) say how the chip reads these files.",
+        "integration notes say how the chip reads these files.",
         "",
         "Parasitics:",
     ]

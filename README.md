@@ -16,7 +16,7 @@ a threshold to the tracking channels.
 along the north, and the band with the two snapshot SRAMs along the south.*
 
 **Status: both levels end in SIGNOFF PASS (tile `a-route-9`, top `t-route-17`); the project's flat-timing and view checks still fail, and the top's pass came from an incremental ECO round, not from one clean build.** `make signoff`
-from an empty build folder (commits b2566bb and 66f1b8f, runs/closure.rst gives
+from an empty build folder (commits b2566bb and 66f1b8f, the closure record gives
 the details) rebuilt both levels: the tile (`a-route-9`, equal to `a-route-8`)
 ends in SIGNOFF PASS, and the top (`t-route-15`, an ECO of two rounds) failed
 only slack (setup -0.164 ns on one endpoint) and electrical (one SRAM data pin
@@ -29,14 +29,14 @@ script before fe5feaf. The project's own flat timing check still fails inside
 tile 1 (below).
 
 RTL freeze is declared at commit 03c5f01, with the outline
-6,327.84 x 1,406.16 um (doc/plan.rst, RTL freeze). One RTL change has been made
+6,327.84 x 1,406.16 um (implementation plan, RTL freeze). One RTL change has been made
 since, in the tile's FFT clock gate, for a failing gate-level test; the plan
 gives the reason.
 
 ## Targets and results
 
-Every figure below names its run; `runs/runs.rst` lists every run and
-`runs/closure.rst` gives the records of the latest ones (a-route-9, t-route-15
+Every figure below names its run; the run table lists every run and
+the closure record gives the records of the latest ones (a-route-9, t-route-15
 and t-route-17).
 
 | Target | Specification | Measured | Run |
@@ -70,7 +70,7 @@ and t-route-17).
 | Top cells, synthesis | planned 13,000 | 14,099 logic cells | `t-route-9` |
 
 Cell counts leave out buffers and tie cells. The tile is over its planned size
-because the FFT alone is about 12,000 cells; doc/plan.rst gives the figures and
+because the FFT alone is about 12,000 cells; the implementation plan gives the figures and
 why the lane count stays at 16. DRC ran with the kit's deck without its density
 rules at both levels, because the layouts carry no metal fill yet and the
 density rules are a chip-level step after fill; that check was not run.
@@ -85,7 +85,7 @@ Release 1.0 is declared at commit 84c52e9, the commit from which both levels wer
 built in an empty build folder with `make signoff` and recorded (`--record`).
 The tile passes sign-off's release bars (`signoff run --release`, 30 checks).
 The block does not: its recorded run fails slack and electrical after several
-attempts (runs/closure.rst gives each), so the release goes ahead from the best
+attempts (the closure record gives each), so the release goes ahead from the best
 routed database, t-route-9, with both items in `signoff/pending`, and the
 block is not signed off. The release bars were not run at the top, since its
 recorded run already fails. Since the release, t-route-17 ends in SIGNOFF PASS at the top (recorded); no new release is declared, and its release bars were not run. The hand-off views in `views/` are now those of t-route-17, and the pin
@@ -116,7 +116,7 @@ read from `$PDK_ROOT`.
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
 content of its inputs changes. The port budgets of both levels and the pin
-assignment are in doc/integration.rst.
+assignment are in the integration notes.
 
 ## Repository
 

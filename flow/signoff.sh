@@ -44,7 +44,15 @@ step top make finish-mendipite_acq
 # copied over the committed files, and a difference left in the working tree fails
 # the run, so that a changed layout comes with its views.
 step handoff make handoff update-views
-step views-committed git diff --exit-code --stat -- views doc/mendipite_acq_pins.csv doc/acq_tile_pins.csv
+# A view that is new (untracked) fails the step as a changed one does.
+views_committed() {
+    local files=(views doc/mendipite_acq_pins.csv doc/acq_tile_pins.csv)
+    local untracked
+    untracked=$(git ls-files --others --exclude-standard -- "${files[@]}")
+    [ -z "$untracked" ] || echo "not committed: $untracked"
+    git diff --exit-code --stat -- "${files[@]}" && [ -z "$untracked" ]
+}
+step views-committed views_committed
 
 step signoff-acq_tile wait $tile_signoff
 step signoff-mendipite_acq signoff_level mendipite_acq "$@"

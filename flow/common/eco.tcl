@@ -225,13 +225,16 @@ proc recover_hold_cells {setup_margin hold_margin} {
     return $changed
 }
 
-# Drivers of pins over their slew limit, sized up one step. repair_design leaves
-# an SRAM data pin alone: u_sram1's A_DIN[31] read 0.603 ns against 0.595 at the
-# slow corner on t-route-15, behind a buf_2 whose net also runs 350 um the other
-# way. Only buffers are sized here; any other driver is left to repair_design.
-proc size_up_slew_drivers {} {
+# Drivers of pins over their slew or capacitance limit, sized up one step.
+# repair_design leaves an SRAM data pin alone: u_sram1's A_DIN[31] read 0.603 ns
+# against 0.595 at the slow corner on t-route-15, behind a buf_2 whose net also
+# runs 350 um the other way. It also left two buf_1 over their 0.3 pF limit through
+# all three rounds of t-route-19 (place4983 at 0.375 pF and place4509 at 0.353 pF at
+# the slow corner, each driving a long net to a wire buffer), which sign-off failed
+# on. Only buffers are sized here; any other driver is left to repair_design.
+proc size_up_drivers {check} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 4
+    report_check_types $check -violators -digits 4
     set text [sta::redirect_string_end]
     set sized 0
     foreach line [split $text \n] {
@@ -243,12 +246,12 @@ proc size_up_slew_drivers {} {
             set master [get_property $cell ref_name]
             if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
             set larger sg13g2_buf_[expr {$size * 2}]
-            puts "eco: [get_full_name $cell] $master becomes $larger, for $name"
+            puts "eco: [get_full_name $cell] $master becomes $larger, for $name ($check)"
             replace_cell [get_full_name $cell] $larger
             incr sized
         }
     }
-    puts "eco: $sized drivers of pins over their slew limit sized up"
+    puts "eco: $sized drivers of pins over their [string range $check 5 end] limit sized up"
 }
 
 # Setup is repaired in the functional mode as sign-off times it, with scan_en held
@@ -258,7 +261,8 @@ proc size_up_slew_drivers {} {
 # free, so that the shift paths are covered too.
 set_case_analysis 0 [get_ports scan_en]
 while {[recover_hold_cells 0.2 0.1]} {}
-size_up_slew_drivers
+size_up_drivers -max_slew
+size_up_drivers -max_capacitance
 repair_around_bad_routes repair_design
 repair_around_bad_routes repair_timing -setup -repair_tns 100 -setup_margin 0.25 \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp

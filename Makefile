@@ -20,6 +20,12 @@ acq_tile_BLOCKS :=
 acq_tile_PERIOD_PS := 8333
 # The top is built on the routed tile's views. CI makes them from the placed tile.
 acq_tile_VIEWS_FROM ?= 7_final
+# Transition limit on every data input pin of the tile's views, which the top then
+# meets (implementation plan, Tile port budgets). Not yet in use: with 0.15 ns
+# (trial t-route-22) every tile port group came within 0.052 ns of flat timing and
+# check-views passed, but sign-off read one flop output 4.6 fF over its capacitance
+# limit and a shift-mode hold miss of 0.0075 ns, which the ECO does not yet repair.
+acq_tile_VIEW_MAX_SLEW_NS :=
 
 mendipite_acq_DESIGN := design.json
 mendipite_acq_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -79,8 +85,10 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
 	$(stage_env) $(OPENROAD) flow/$*/pdn.tcl 2>&1 | tee $(stage_log)
 
 # Placement
+# Stages from placement on time the level's blocks by their Liberty views, which the
+# databases do not hold, so the views join their stamps.
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.odb FORCE
-	$(call stamp,$< $(@D)/1_synth.sync flow/$*/place.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/layout_image.py constraints/$*.func.sdc,)
+	$(call stamp,$< $(call block_views,$*) $(@D)/1_synth.sync flow/$*/place.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/layout_image.py constraints/$*.func.sdc,)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 	$(stage_env) $(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(stage_log)
@@ -94,7 +102,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 
 # Routing
 $(BUILD)/%/6_route.stamp: $(BUILD)/%/5_cts.odb FORCE
-	$(call stamp,$< flow/$*/route.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/$*.func.sdc,)
+	$(call stamp,$< $(call block_views,$*) flow/$*/route.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/$*.func.sdc,)
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.stamp
 	$(stage_env) $(OPENROAD) flow/$*/route.tcl 2>&1 | tee $(stage_log)
@@ -114,9 +122,10 @@ $(BUILD)/%/views.sdc: constraints/%.func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(BUILD)/%/5_views.stamp: $(BUILD)/$$*/$$($$*_VIEWS_FROM).odb $(BUILD)/%/views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/view_derate.tcl flow/common/view_derate.py flow/common/parasitics.tcl flow/common/open.tcl,)
+	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/view_derate.tcl flow/common/view_derate.py flow/common/view_slew.py flow/common/parasitics.tcl flow/common/open.tcl,$($*_VIEW_MAX_SLEW_NS))
 
-# A routed level's Liberty views also get the on-chip variation of their check arcs.
+# A routed level's Liberty views also get the on-chip variation of their check arcs,
+# and a level with a transition limit gets it on every input pin.
 $(BUILD)/%/views.done: $(BUILD)/%/5_views.stamp
 	for view in lef slow typ fast; do \
 	    $(stage_env) VIEW=$$view VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
@@ -126,6 +135,9 @@ $(BUILD)/%/views.done: $(BUILD)/%/5_views.stamp
 	            DERATE_OUT=$(BUILD)/$*/$*_$$view.derate $(OPENROAD) flow/common/view_derate.tcl \
 	            > $(BUILD)/$*/logs/5_views_$${view}_derate.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_$${view}_derate.log; exit 1; }; \
 	        python3 flow/common/view_derate.py $(BUILD)/$*/$*_$$view.lib $(BUILD)/$*/$*_$$view.derate; \
+	    fi; \
+	    if [ $$view != lef ] && [ -n "$($*_VIEW_MAX_SLEW_NS)" ]; then \
+	        python3 flow/common/view_slew.py $(BUILD)/$*/$*_$$view.lib $($*_VIEW_MAX_SLEW_NS); \
 	    fi; \
 	done
 	touch $@

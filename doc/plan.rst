@@ -148,6 +148,23 @@ nets are clocked from its own tree, up to about 0.3 ns from the tile's
 registers, so the top repairs the hold time that remains on its side, timed on
 the tile's views.
 
+The tile's views give each input's setup and hold as one number, for a sharp
+edge at the pin, while the first cell inside (an input buffer or a hold delay
+cell) slows by about 0.4 ns for each ns of input transition. On t-route-19 the
+top drove 70 of the 108 tile input pins with more than 0.12 ns, up to 0.32 ns on
+``u_tile0/scan_in[1]``, and flat timing read the scan inputs' setup up to
+0.123 ns worse than the views and ``u_tile1/cfg_shift[3]`` 0.109 ns worse, over
+the 0.1 ns that the views may differ by. The planned fix is a transition budget
+of 0.15 ns on every tile data input pin (the clock pin's edge is the clock
+tree's), carried in the views as ``max_transition``, so that the top's repair
+meets it and sign-off's electrical check holds it; at 0.15 ns a view's setup is
+at most about 0.06 ns optimistic, and its hold, counted from a sharp edge, is
+never so. The flow has it (``acq_tile_VIEW_MAX_SLEW_NS`` in the Makefile,
+flow/common/view_slew.py) but does not use it yet: on trial t-route-22 every
+tile port group came within 0.052 ns of flat timing, but sign-off found one
+flop output over its capacitance limit and a shift-mode hold miss, which the ECO
+does not repair yet (the closure record gives the figures).
+
 Flat timing of t-route-9 (commit 84c52e9) holds every port of every tile
 inside these budgets at both corners in both modes. The tightest margins are
 0.029 ns over the minimum at ``u_tile1/bc_sample[4]`` (fast), 0.710 ns under the

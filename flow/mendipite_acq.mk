@@ -34,7 +34,7 @@ $(top_dir)/5_cts.stamp: $(top_dir)/4_place.odb $(acq_tile_VIEWS) FORCE
 # with its input's own extracted parasitics: round 1 on the routing stage's
 # database, each later round on the one before, since a round's own legalization
 # and routes move slacks by up to 0.4 ns (t-route-12, t-route-15).
-eco_inputs := flow/common/eco.tcl flow/common/extract.tcl flow/common/parasitics.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc
+eco_inputs := $(acq_tile_VIEWS) flow/common/eco.tcl flow/common/extract.tcl flow/common/parasitics.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/mendipite_acq.func.sdc
 eco_env = LEVEL=mendipite_acq BUILD_DIR=$(top_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)"
 
 # One round: $(1) input stage, $(2) output stage

@@ -524,3 +524,178 @@ functional path into ``rst_n`` with about 5 ns of reset tree, and sign-off takes
 one view for both modes. Flat timing covers the shift-mode path and meets it
 (+9.1 ns on t-route-17 at the slow corner), and ``check-flat`` keeps reporting the
 difference.
+
+Clean build on the kit's Liberty (a-route-11, t-route-19)
+---------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from an empty build folder at commit
+da35aca, from 23:46 to 01:32. The tile (a-route-11) and the top (t-route-19)
+are the first builds with the kit's cell Liberty at sign-off, the tile's ECO
+round and the top's clock pin repeaters::
+
+    SIGNOFF PASS acq_tile: 29 passed (setup +0.313 ns, hold +0.050 ns, 36.7 mW)
+    SIGNOFF FAIL mendipite_acq (not signed off): 29 passed; failed: electrical, rebuilt
+        setup +0.130 ns (g_entry[8].shift), hold +0.051 ns; DRC 0 (2973 s), LVS clean,
+        IR drop 0.543%, 165.6 mW, gate simulation 22 of 22
+        capacitance: place4983/X 374.9 fF, place4509/X 352.7 fF (sg13g2_buf_1, at most 300)
+        rebuilt: views/mendipite_acq_*.lib, 3 committed and 6 built
+    handoff FAIL: the shift SDC's port report differs from the committed SDC's
+    own checks: floorplan (both levels), four-state, scan shift (both levels) and current pass;
+        check-flat and check-views fail (below)
+    10 passed, 4 failed: handoff, signoff-mendipite_acq, flat, views
+
+The top's ECO rounds read ``g_entry[5].shift`` at -2.166 ns before round 1: the
+detailed router had taken ``_03567_``, between two cells 285 um apart, round a
+detour of 0.352 pF, where the global route had +0.134 ns in hand. The three
+rounds brought it to +0.130 ns.
+
+Each of the failures has its own cause:
+
+- Capacitance. Both buffers drive a long net to a wire buffer, and the three ECO
+  rounds listed both before each repair, yet repair_design left them. The ECO
+  now sizes up a buffer whose own pin is over its capacitance limit, as it
+  already did for one over a slew limit (commit c9352da).
+- Hand-off SDC. Paths of equal slack at four decimals came out of the timer in
+  the order of their unrounded slacks, and the resolved SDC's rounded numbers
+  swapped three pairs; no value differed. The reports are now sorted before
+  they are compared (commit bfc1b10), and the views-committed step now also
+  fails on a view that is not tracked, such as the three early views that the
+  earlier commit added to the hand-off.
+- Rebuilt. The committed views were t-route-17's, and the early views were not
+  committed at all. Every layout change needs its views committed before a
+  clean build can pass, since the build checks that the committed views are
+  the ones it makes.
+
+Flat timing of t-route-19 met setup and hold in both modes at both corners
+(func slow +0.130 ns, func fast hold +0.050 ns, shift slow hold +0.076 ns), with
+every tile port inside its budget (tightest ``u_tile1/bc_readout_en``, 0.106 ns
+over its minimum at the fast corner). The tile clock pin repeaters closed the
+flat misses of t-route-17. What ``check-flat`` still fails on is the views:
+
+    func slow   scan setup       u_tile0/scan_in[0]     flat 1.470 ns, view 1.593 ns (0.123 optimistic)
+    func slow   scan hold        u_tile0/scan_in[1]     flat 2.105 ns, view 1.989 ns (0.116 pessimistic)
+    func slow   configuration    u_tile1/cfg_shift[3]   flat 4.985 ns, view 5.094 ns (0.109 optimistic)
+    shift slow  reset setup      u_tile3/rst_n          flat 10.444 ns, view 15.641 ns (scan bypass)
+    shift fast  reset setup      u_tile3/rst_n          flat 18.012 ns, view 20.026 ns (scan bypass)
+
+and ``check-views`` lists 12 block arcs over 0.1 ns, all scan inputs' setup at
+the slow corner, the view optimistic by 0.102 to 0.130 ns. The paths show one
+cause for the scan and configuration groups: the top drove ``u_tile0/scan_in[0]``
+from a ``buf_1`` over 49 fF, a 0.318 ns edge at the pin, into the tile's hold
+delay cell (0.734 ns on that edge), and ``u_tile1/cfg_shift[3]`` with a 0.281 ns
+edge. The tile's views give each input's check arcs as one number, for a sharp
+edge at the pin, and the delay cell slows by about 0.4 ns for each ns of input
+transition. 70 of the 108 tile input pins had edges over 0.12 ns. The block
+view's scan inputs carry the same error, since the block is timed on the tile's
+views when its own are written.
+
+ECO with capacitance sizing (t-route-20)
+----------------------------------------
+
+The ECO of commit c9352da on t-route-19's routed database: the tile's ECO round
+came out the same, so its views and the top's stages up to routing stood, and
+the top ran its three rounds again (17 minutes). Round 1 sized up ``place4983``
+and ``place4509`` to ``buf_2``; rounds 2 and 3 found no driver over a limit::
+
+    round 1  before -2.166 ns / hold -0.244 ns   after routing, the two buffers sized up
+    round 2  before -0.432 ns / hold +0.047 ns
+    round 3  before -0.174 ns / hold +0.050 ns
+    finish   setup +0.119 ns, hold +0.050 ns (flow's own extraction)
+    sign-off, electrical and slack only: PASS, setup +0.1194 ns, hold +0.0501 ns
+
+Its hand-off views were committed (18aa952), and the clean build below starts
+from that commit.
+
+A transition budget on the tile's inputs (trials t-route-21 and t-route-22)
+---------------------------------------------------------------------------
+
+The tile's views were given ``max_transition`` 0.15 ns on their input pins
+(flow/common/view_slew.py), and the top was built again from placement on the
+same tile (each about 45 minutes, not signed off in full). The Makefile change
+that came with it makes the block views inputs of the top's placement, routing
+and ECO stages too; before, only the floorplan and clock tree stamps held them,
+so a changed view left the placement as it was.
+
+t-route-21, with the limit on every input pin, the clock included::
+
+    clock tree   tile clocks against the top's mean (slow): -0.288, -0.333, -0.265, -0.419 ns
+    ECO rounds   before: -0.618 / -0.185, -0.355 / -0.100, -0.355 / -0.104 ns (setup / hold)
+    hold         readout_power[49] -0.104 ns, left by every round (RSZ-0064)
+
+That hold path runs from tile 2, whose clock pin was reached through slew
+repair's ``wire6711`` and ``load_slew6710``; its registers were clocked 0.76 ns
+before ``readout_power[49]``. The clock pin was taken out of the limit, since its
+edge is the clock tree's.
+
+t-route-22, with the limit on the data input pins only::
+
+    clock tree   setup +0.059 ns, hold +0.048 ns; tile clocks -0.127, -0.290, -0.290, -0.123 ns
+    ECO rounds   before: -0.780 / -0.226, -0.829 / +0.039, -0.829 / +0.051 ns; four scan_mode
+                 drivers sized up for the tile pins' limit
+    finish       setup +0.212 ns, hold +0.051 ns (flow's own extraction)
+    sign-off, parasitics, electrical and slack only:
+                 setup +0.2115 ns
+                 hold shift fast -0.0075 ns, scan_en to u_candidates.u_list.entry[286]/SCE, 3 endpoints
+                 capacitance u_sample_path.u_snapshot.data_word1[24]/Q 304.6 fF (at most 300)
+    check-views  PASS: every arc of the block's views within 0.1 ns (scan inputs 0.030 ns)
+    check-flat   every tile port group within 0.052 ns of the views in func mode; fails on
+                 the shift hold above and the shift-mode reset arc (5.19 ns)
+
+The budget does what it was for: the scan and configuration groups, 0.109 to
+0.130 ns apart on t-route-19, came within 0.03 ns, and the block's views pass
+``check-views``. It is not in the flow yet (``acq_tile_VIEW_MAX_SLEW_NS`` is
+empty), because its top missed sign-off on two items that the ECO does not
+repair: a flop's output over its capacitance limit (the ECO sizes up only
+buffers) and three shift-mode hold endpoints on ``scan_en`` (the ECO repairs hold
+with ``scan_en`` free under the functional constraints, not the shift ones). No
+full clean build with the budget could have been made and recorded in the time
+left, and the committed views must match the build, so the recorded run below
+is without it.
+
+Recorded clean build (a-route-12, t-route-23)
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (with ``SIGNOFF_JOBS=4``) ran from an empty
+build folder at commit 18aa952, from 02:04 to 03:54. The tile came out equal to
+a-route-11 and the top equal to t-route-20, so the committed views were the
+ones the build made, and the views-committed step and sign-off's ``rebuilt``
+check passed::
+
+    SIGNOFF PASS acq_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+        setup +0.3131 ns (scan_in[1] to rd_power_reg[8]/SCD), hold +0.0503 ns (fast),
+        DRC 0 markers of 862 rules, LVS clean, IR drop 0.470%, 36.7 mW,
+        coverage 100% and 100%, mutants 27 of 30 and 18 of 20, gate simulation 22 of 22
+    SIGNOFF PASS mendipite_acq: 31 passed; not applicable: frozen, faults, record
+        setup +0.1194 ns (new_entry[5] to g_entry[8].shift), hold +0.0501 ns (fast, both modes),
+        no pin over a slew, capacitance or fanout limit,
+        DRC 0 markers of 862 rules (2998 s), LVS clean (139,846 instances), IR drop 0.543%,
+        165.6 mW, coverage 99.7% and 99.6%, mutants 27 of 30 and 18 of 20, gate simulation 22 of 22
+    own checks: floorplan (both levels), four-state, scan shift (tile, 4 chains; top, 20 chains),
+        current density pass; check-flat and check-views fail
+    12 passed, 2 failed: flat, views
+
+Both levels are signed off by one clean build. The figures are in
+runs/signoff.csv. Flat timing of the assembled block meets setup and hold in
+both modes at both corners (func slow setup +0.119 ns, hold +0.050 ns at the
+fast corner), and every tile port lies inside its budget (tightest
+``u_tile1/bc_readout_en``, 0.106 ns over its minimum at the fast corner). The two
+own checks fail on the difference between the tile's views and flat timing:
+
+    func slow    scan setup        u_tile0/scan_in[0]     flat 1.456 ns, view 1.603 ns
+    func slow    configuration     u_tile1/cfg_shift[3]   flat 4.984 ns, view 5.093 ns
+    shift slow   scan, configuration: the same pins, 0.147 and 0.109 ns
+    shift        reset setup       u_tile3/rst_n          5.220 ns (slow), 2.002 ns (fast)
+    check-views  12 block arcs over 0.1 ns, scan inputs' setup at the slow corner (0.101 to 0.130 ns)
+
+Every other group is within 0.065 ns (worst: broadcast setup at
+``u_tile3/bc_sample[7]``, slow). The scan and configuration differences are the
+input edge that the views do not model (trial t-route-22 shows the fix and
+what it still needs), and the shift reset arc is the reset bypass that a
+functional view cannot carry (the previous section of this record). So both
+levels are signed off and flat timing meets every check, but the views that the
+chip would time the block by are not yet within 0.1 ns on the scan inputs.
+
+.. image:: images/t-route-23_final.png
+
+The top's layout as the finish stage draws it, tiles as their abstracts; the
+tile's is images/a-route-12_final.png.

@@ -48,6 +48,13 @@ t-route-16  top, ECO round 3 (stopped) -0.252     -0.252    -0.068    0         
 t-route-17  top, ECO round 3, sign-off +0.069     0         +0.072    0         0          n/r    373,930
 a-route-10  tile, ECO trial (routed)    +0.354     0         +0.050    0         not run    n/r    n/r
 t-route-18  top, routing (trial)       +0.039     0         -0.280    n/r       not run    n/r    n/r
+a-route-11  tile, GDS and sign-off     +0.313     0         +0.050    0         0          n/r    445,100
+t-route-19  top, ECO, GDS and sign-off +0.130     0         +0.051    0         0          n/r    368,390
+t-route-20  top, ECO (hand-off views)  +0.119     0         +0.050    0         not run    n/r    n/r
+t-route-21  top, ECO (trial)           n/r        n/r       -0.104    0         not run    n/r    n/r
+t-route-22  top, ECO (trial)           +0.212     0         -0.008    0         not run    n/r    n/r
+a-route-12  tile, GDS and sign-off     +0.313     0         +0.050    0         0          n/r    445,100
+t-route-23  top, ECO, GDS and sign-off +0.119     0         +0.050    0         0          n/r    368,392
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -70,3 +77,11 @@ the same as that of its ECO run from t-route-9's routed database. a-route-10
 tree stage with repeaters to the tiles' clock pins, on t-route-17's placement,
 taken through the routing stage's repair) are trials whose figures are the
 flow's own; the closure record gives both.
+a-route-11 and t-route-19 are the clean build at da35aca, and a-route-12 and
+t-route-23 the clean build at 18aa952, the recorded one; t-route-23 has the
+layout of t-route-20, the ECO run on t-route-19's routed database whose views
+that commit holds, and a-route-12 that of a-route-11. t-route-20 to t-route-22
+were not signed off in full: t-route-20's and t-route-22's slacks are sign-off's
+from runs of the parasitics, electrical and slack checks alone, t-route-21's
+hold is the flow's own before its last ECO round (it was stopped in the finish
+stage).

@@ -7,7 +7,8 @@ worked through as a concrete case, and the plan was fixed as stated. A second
 reading of the plan added the cases R2-1 to R2-6, and a reading of the changed
 plan after the first routed top (the wider tile and its band, the balance
 chains of ``axi_aclk`` and ``sample_clk``, the tile scan pins under their
-tiles and the ECO stage) added R3-1 to R3-4. The last column names the
+tiles and the ECO stage) added R3-1 to R3-4. Flat timing of the clean builds t-route-19 and t-route-23
+added R3-5. The last column names the
 test or run that covers each row, and says plainly where that is still open.
 
 .. list-table::
@@ -208,3 +209,19 @@ test or run that covers each row, and says plainly where that is still open.
      - The plan's figure is corrected, and the measured worst of the four
        placements stands beside it.
      - Flat timing's tile budgets (plan, Tile port budgets).
+   * - R3-5
+     - The tile's views give each input's setup and hold as one number, for a
+       sharp edge at the pin, while the top drives some tile pins with edges up
+       to 0.32 ns; the first cell inside slows by about 0.4 ns per ns of edge.
+       Flat timing read the scan inputs' setup up to 0.147 ns worse than the
+       views (t-route-23), over the 0.1 ns allowed, and the block's own views
+       inherit it.
+     - medium
+     - A transition budget of 0.15 ns on the tile's data input pins, written
+       into its views as ``max_transition`` so that the top repairs to it and
+       sign-off holds it (plan, Tile port budgets). In the flow but off: on
+       trial t-route-22 it brought every group within 0.052 ns, but its top
+       missed sign-off on a flop's output capacitance and a 0.0075 ns shift
+       hold, which the ECO does not repair yet. Still open.
+     - ``make check-flat`` and ``make check-views`` on t-route-23 fail on it
+       (closure record); on t-route-22 both pass on it.

@@ -695,6 +695,12 @@ functional view cannot carry (the previous section of this record). So both
 levels are signed off and flat timing meets every check, but the views that the
 chip would time the block by are not yet within 0.1 ns on the scan inputs.
 
+Sign-off's release bars ran afterwards on the same build folder, each level in
+a run of its own (``signoff run --release``, as ``make release`` runs them)::
+
+    SIGNOFF PASS acq_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mendipite_acq: 32 passed; not applicable: frozen, faults
+
 .. image:: images/t-route-23_final.png
 
 The top's layout as the finish stage draws it, tiles as their abstracts; the

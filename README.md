@@ -10,23 +10,20 @@ adds bin power over the snapshot. The top estimates the noise floor, ranks the
 best cell of every PRN by its peak-to-floor ratio and sends the candidates above
 a threshold to the tracking channels.
 
-![The routed block](runs/images/top_final.png)
+![The routed block](runs/images/t-route-23_final.png)
 
-*The block's routed layout (run `t-route-17`): the four tiles, drawn as blocks,
+*The block's routed layout (run `t-route-23`): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status: both levels end in SIGNOFF PASS (tile `a-route-9`, top `t-route-17`); the project's flat-timing and view checks still fail, and the top's pass came from an incremental ECO round, not from one clean build.** `make signoff`
-from an empty build folder (commits b2566bb and 66f1b8f, the closure record gives
-the details) rebuilt both levels: the tile (`a-route-9`, equal to `a-route-8`)
-ends in SIGNOFF PASS, and the top (`t-route-15`, an ECO of two rounds) failed
-only slack (setup -0.164 ns on one endpoint) and electrical (one SRAM data pin
-0.008 ns over its slew limit), with 28 checks passing. A third ECO round on
-t-route-15's database, which repairs on the extraction alone and sizes up the
-SRAM pin's driver (`t-route-17`, commit fe5feaf), reads setup +0.069 ns and hold
-+0.072 ns at sign-off with no electrical miss. t-route-17 was not built by one
-clean `make signoff`: its first two ECO rounds are t-route-15's, made by the
-script before fe5feaf. The project's own flat timing check still fails inside
-tile 1 (below).
+**Status: both levels end in SIGNOFF PASS from one clean `make signoff` (tile `a-route-12`, top `t-route-23`, commit 18aa952, recorded); flat timing of the block meets every check, but two own checks still fail on the views: the tile's and the block's views differ from flat timing by more than 0.1 ns on the scan inputs and one configuration input, and in shift mode by 5.2 ns on the tile's reset.**
+`make signoff SIGNOFF_ARGS=--record` ran from an empty build folder at 18aa952
+and gave SIGNOFF PASS at the tile (29 checks; setup +0.313 ns, hold +0.050 ns)
+and at the top (31 checks; setup +0.119 ns, hold +0.050 ns, DRC 0, LVS clean,
+165.6 mW), with sign-off reading the kit's own cell Liberty at every corner. Of
+the own checks, floorplan, four-state, scan shift and current density pass;
+`check-flat` and `make check-views` fail (Targets and results). The commits
+after 18aa952 change records, the documents and the Makefile's stage stamps,
+and add a view option that is off; none changes a layout.
 
 RTL freeze is declared at commit 03c5f01, with the outline
 6,327.84 x 1,406.16 um (implementation plan, RTL freeze). One RTL change has been made
@@ -36,38 +33,52 @@ gives the reason.
 ## Targets and results
 
 Every figure below names its run; the run table lists every run and
-the closure record gives the records of the latest ones (a-route-9, t-route-15
-and t-route-17).
+the closure record gives the records of the latest ones (a-route-11 to a-route-12,
+t-route-19 to t-route-23). a-route-12 and t-route-23 are the recorded clean
+build at commit 18aa952.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload` |
-| Bench runs on the RTL | all pass | 11 of 11 | `a-route-8`, `t-route-9` |
-| Coverage, lines and branches | at least 90% | top 99.7% and 99.6%, tile 100% and 100% | `t-route-9`, `a-route-8` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, tile 27 and 18 | `t-route-9`, `a-route-8` |
-| Tile setup and hold, extracted, both corners and modes | not negative | +0.149 ns, +0.043 ns | `a-route-8`, `a-route-9` |
-| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-8`, `a-route-9` |
-| Tile static IR drop | at most 1.5% | 0.465% (5.58 mV) | `a-route-8`, `a-route-9` |
-| Tile power, workload, typical corner | | 36.2 mW | `a-route-8`, `a-route-9` |
-| Tile gate simulation | all runs pass | 22 of 22 | `a-route-8`, `a-route-9` |
-| Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed (30, a-route-8 only) | `a-route-8`, `a-route-9` |
-| Top setup, extracted, slow corner | not negative | +0.069 ns (g_entry[8].shift); clean build t-route-15: -0.164 ns | `t-route-17` (fe5feaf) |
-| Top hold, extracted, both corners and modes | not negative | +0.072 ns (fast corner) | `t-route-17` (fe5feaf) |
-| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-17` (fe5feaf) |
-| Top static IR drop | at most 1.5% | 0.542% (6.50 mV) | `t-route-17` (fe5feaf) |
-| Top power, workload, typical corner | | 163.5 mW | `t-route-17` (fe5feaf) |
-| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-17` (fe5feaf) |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded; signoff/pending empty; release bars not run. Clean build t-route-15: SIGNOFF FAIL (28 passed; slack -0.164 ns, one SRAM pin 0.008 ns over its slew limit) | `t-route-17` (fe5feaf) |
-| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | fails inside tile 1: setup -0.089 ns (slow), hold -0.014 ns (fast), -0.001 ns (shift); every tile port within its budget (worst margin 0.017 ns) | `check-flat` on `t-route-17` |
-| Tile views against flat timing | within 0.1 ns | fails: up to 0.18 ns at the slow corner (tile 1 ports); in shift the view has no reset-bypass arcs (5.2 ns) | `check-flat` on `t-route-17` |
-| Block views against flat timing | within 0.1 ns | fails: 37 arcs over 0.1 ns, the tiles' scan paths, cand_data[0] and the AXI ready outputs' early arrival | `make check-views` on `t-route-17` |
-| Scan shift through every chain, tiles included | intact | 20 chains intact (top), 4 (tile) | `check-scan-*` on `t-route-17`, `a-route-9` |
-| Current density of the supplies | within the DC limits | passes at both levels | `check-current` on `t-route-17`, `a-route-9` |
-| Four-state simulation, no unknown control output | none | none | `make check-fourstate` |
-| Outline | 4.5 : 1, frozen | 6,327.84 x 1,406.16 um; tile 1,550.40 x 1,020.60 um | `t-route-9`, `a-route-8` |
+| Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload`, `t-route-23` |
+| Bench runs on the RTL | all pass | 11 of 11 | `a-route-12`, `t-route-23` |
+| Coverage, lines and branches | at least 90% | top 99.7% and 99.6%, tile 100% and 100% | `t-route-23`, `a-route-12` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, tile 27 and 18 | `t-route-23`, `a-route-12` |
+| Tile setup and hold, extracted, both corners and modes | not negative | +0.313 ns, +0.050 ns | `a-route-12` |
+| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-12` |
+| Tile static IR drop | at most 1.5% | 0.470% (5.63 mV) | `a-route-12` |
+| Tile power, workload, typical corner | | 36.7 mW | `a-route-12` |
+| Tile gate simulation | all runs pass | 22 of 22 | `a-route-12` |
+| Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | `a-route-12` (18aa952) |
+| Top setup, extracted, slow corner | not negative | +0.119 ns (g_entry[8].shift) | `t-route-23` (18aa952) |
+| Top hold, extracted, both corners and modes | not negative | +0.050 ns (fast corner) | `t-route-23` (18aa952) |
+| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-23` (18aa952) |
+| Top static IR drop | at most 1.5% | 0.543% (6.52 mV) | `t-route-23` (18aa952) |
+| Top power, workload, typical corner | | 165.6 mW | `t-route-23` (18aa952) |
+| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-23` (18aa952) |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks, recorded; signoff/pending empty | `t-route-23` (18aa952) |
+| Sign-off's release bars | pass at both levels | SIGNOFF PASS with `--release`: tile 30 checks, top 32 checks | `a-route-12`, `t-route-23` (18aa952) |
+| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | met: setup +0.119 ns (slow), hold +0.050 ns (fast); every tile port within its budget (tightest 0.106 ns, `u_tile1/bc_readout_en` minimum, fast) | `check-flat` on `t-route-23` |
+| Tile views against flat timing | within 0.1 ns | fails: scan inputs' setup 0.147 ns and `cfg_shift[3]` 0.109 ns at the slow corner (input edges the views do not model); in shift the view has no reset-bypass arcs (5.2 ns); every other group within 0.065 ns | `check-flat` on `t-route-23` |
+| Block views against flat timing | within 0.1 ns | fails: 12 arcs over 0.1 ns (0.101 to 0.130 ns), all scan inputs' setup at the slow corner | `make check-views` on `t-route-23` |
+| Scan shift through every chain, tiles included | intact | 20 chains intact (top), 4 (tile) | `check-scan-*` on `t-route-23`, `a-route-12` |
+| Current density of the supplies | within the DC limits | passes at both levels | `check-current` on `t-route-23`, `a-route-12` |
+| Four-state simulation, no unknown control output | none | none | `make check-fourstate`, clean build at 18aa952 |
+| Outline | 4.5 : 1, frozen | 6,327.84 x 1,406.16 um; tile 1,550.40 x 1,020.60 um | `t-route-23`, `a-route-12` |
 | Tile utilization at floorplan | 54% | 53.7% | `a-route-8`, `a-route-9` |
-| Tile cells, synthesis | planned 17,000 | 24,539 logic cells | `a-route-8`, `a-route-9` |
-| Top cells, synthesis | planned 13,000 | 14,099 logic cells | `t-route-9` |
+| Tile cells, synthesis | planned 17,000 | 24,539 logic cells | `a-route-12` |
+| Top cells, synthesis | planned 13,000 | 14,099 logic cells | `t-route-23` |
+
+The tile's and the block's views differ from flat timing on the scan inputs
+because the tile's views time each input for a sharp edge, while the top drives
+some tile pins with edges up to 0.32 ns. A transition budget of 0.15 ns on the
+tile's data inputs, carried in its views, closes that gap (trial t-route-22:
+every tile port group within 0.052 ns, `make check-views` passes), but its top
+missed sign-off on one flop output's capacitance and a 0.0075 ns shift-mode
+hold, so the option is in the flow and off (implementation plan, Tile port
+budgets). The shift-mode reset difference stays: in shift the tile's `rst_n`
+reaches every register through the scan bypass, which a functional view cannot
+carry without charging the functional path, and sign-off takes one view for
+both modes; flat timing meets that path with 10.4 ns to spare.
 
 Cell counts leave out buffers and tie cells. The tile is over its planned size
 because the FFT alone is about 12,000 cells; the implementation plan gives the figures and
@@ -88,11 +99,14 @@ The block does not: its recorded run fails slack and electrical after several
 attempts (the closure record gives each), so the release goes ahead from the best
 routed database, t-route-9, with both items in `signoff/pending`, and the
 block is not signed off. The release bars were not run at the top, since its
-recorded run already fails. Since the release, t-route-17 ends in SIGNOFF PASS at the top (recorded); no new release is declared, and its release bars were not run. The hand-off views in `views/` are now those of t-route-17, and the pin
-tables in `doc/`, which it left unchanged, those of every run since. The
-block's Liberty views miss flat timing by more than 0.1 ns on the scan paths,
-on `cand_data[0]` and on the early arrival at the AXI ready outputs
-(`make check-views`, 37 arcs on t-route-17), which the integration notes state.
+recorded run already fails. Since the release, the clean build at 18aa952
+(a-route-12, t-route-23) ends in SIGNOFF PASS at both levels (recorded), and
+sign-off's release bars pass at both (`signoff run --release` on the same
+layouts: tile 30 checks, top 32); no new release is declared. The hand-off views in `views/` are those of t-route-23,
+with an early view at each corner for the chip's minimum analysis, and the pin
+tables in `doc/` those of every run since t-route-9. The block's Liberty views
+miss flat timing by more than 0.1 ns on 12 scan-input setup arcs at the slow
+corner (`make check-views` on t-route-23), which the integration notes state.
 
 ## Building
 

@@ -646,8 +646,14 @@ The budget does what it was for: the scan and configuration groups, 0.109 to
 ``check-views``. It is not in the flow yet (``acq_tile_VIEW_MAX_SLEW_NS`` is
 empty), because its top missed sign-off on two items that the ECO does not
 repair: a flop's output over its capacitance limit (the ECO sizes up only
-buffers) and three shift-mode hold endpoints on ``scan_en`` (the ECO repairs hold
-with ``scan_en`` free under the functional constraints, not the shift ones). No
+buffers) and three shift-mode hold endpoints on ``scan_en``. The shift constraints give
+``scan_en`` an input delay against each of the three clocks (it is shared by
+the chains of every clock), so its hold into ``clk``'s registers is also timed
+from ``axi_aclk``'s reference register, with the 0.20 ns inter-clock hold
+uncertainty: ``entry[286]/SCE`` missed by 0.0075 ns that way. The ECO repairs
+hold with ``scan_en`` free under the functional constraints, where it counts
+from ``clk`` alone, and so does not see it. t-route-23 meets the same checks
+(hold +0.050 ns in shift) by its placement, not by a repair that covers them. No
 full clean build with the budget could have been made and recorded in the time
 left, and the committed views must match the build, so the recorded run below
 is without it.

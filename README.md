@@ -80,6 +80,12 @@ reaches every register through the scan bypass, which a functional view cannot
 carry without charging the functional path, and sign-off takes one view for
 both modes; flat timing meets that path with 10.4 ns to spare.
 
+A weakness found on trial t-route-22 stands in the flow: in shift, `scan_en`'s
+hold into `clk`'s registers is also timed from `axi_aclk`'s reference with a
+0.20 ns inter-clock uncertainty, which the ECO's hold repair (under the
+functional constraints) does not see. t-route-23 meets it without a repair
+aimed at it; t-route-22 missed it by 0.0075 ns (closure record).
+
 Cell counts leave out buffers and tie cells. The tile is over its planned size
 because the FFT alone is about 12,000 cells; the implementation plan gives the figures and
 why the lane count stays at 16. DRC ran with the kit's deck without its density

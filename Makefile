@@ -21,11 +21,14 @@ acq_tile_PERIOD_PS := 8333
 # The top is built on the routed tile's views. CI makes them from the placed tile.
 acq_tile_VIEWS_FROM ?= 7_final
 # Transition limit on every data input pin of the tile's views, which the top then
-# meets (implementation plan, Tile port budgets). Not yet in use: with 0.15 ns
-# (trial t-route-22) every tile port group came within 0.052 ns of flat timing and
-# check-views passed, but sign-off read one flop output 4.6 fF over its capacitance
-# limit and a shift-mode hold miss of 0.0075 ns, which the ECO does not yet repair.
-acq_tile_VIEW_MAX_SLEW_NS :=
+# meets (implementation plan, Tile port budgets). With 0.15 ns (trial t-route-22)
+# every tile port group came within 0.052 ns of flat timing and check-views passed;
+# the ECO now repairs the two sign-off misses that the trial left (a register output
+# over its capacitance limit and scan_en's shift-mode hold from axi_aclk).
+acq_tile_VIEW_MAX_SLEW_NS := 0.15
+# Pins whose arcs the view carries for both values of scan_mode: in shift, rst_n
+# reaches every register through the reset bypass (flow/common/view_modes.py).
+acq_tile_VIEW_SHIFT_PINS := rst_n
 
 mendipite_acq_DESIGN := design.json
 mendipite_acq_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -122,21 +125,31 @@ $(BUILD)/%/views.sdc: constraints/%.func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(BUILD)/%/5_views.stamp: $(BUILD)/$$*/$$($$*_VIEWS_FROM).odb $(BUILD)/%/views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/view_derate.tcl flow/common/view_derate.py flow/common/view_slew.py flow/common/parasitics.tcl flow/common/open.tcl,$($*_VIEW_MAX_SLEW_NS))
+	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/view_derate.tcl flow/common/view_derate.py flow/common/view_modes.py flow/common/view_slew.py flow/common/parasitics.tcl flow/common/open.tcl,$($*_VIEW_MAX_SLEW_NS) $($*_VIEW_SHIFT_PINS))
 
 # A routed level's Liberty views also get the on-chip variation of their check arcs,
-# and a level with a transition limit gets it on every input pin.
+# a level with shift-mode pins gets their arcs with scan_mode high from a session of
+# its own, conditional on scan_mode, and a level with a transition limit gets it on
+# every data input pin.
 $(BUILD)/%/views.done: $(BUILD)/%/5_views.stamp
-	for view in lef slow typ fast; do \
-	    $(stage_env) VIEW=$$view VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
-	        > $(BUILD)/$*/logs/5_views_$$view.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_$$view.log; exit 1; }; \
-	    if [ $$view != lef ] && [ -f $(BUILD)/$*/views_$$view.spef ]; then \
-	        $(stage_env) VIEW=$$view DERATE_DB=$(BUILD)/$*/$($*_VIEWS_FROM).odb DERATE_SPEF=$(BUILD)/$*/views_$$view.spef \
-	            DERATE_OUT=$(BUILD)/$*/$*_$$view.derate $(OPENROAD) flow/common/view_derate.tcl \
-	            > $(BUILD)/$*/logs/5_views_$${view}_derate.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_$${view}_derate.log; exit 1; }; \
-	        python3 flow/common/view_derate.py $(BUILD)/$*/$*_$$view.lib $(BUILD)/$*/$*_$$view.derate; \
+	$(stage_env) VIEW=lef VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
+	    > $(BUILD)/$*/logs/5_views_lef.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_lef.log; exit 1; }
+	for view in slow typ fast; do \
+	    for mode in func $(if $($*_VIEW_SHIFT_PINS),shift); do \
+	        name=$$view$$([ $$mode = shift ] && echo _shift || true); \
+	        $(stage_env) VIEW=$$view VIEW_MODE=$$mode VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
+	            > $(BUILD)/$*/logs/5_views_$$name.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_$$name.log; exit 1; }; \
+	        if [ -f $(BUILD)/$*/views_$$view.spef ]; then \
+	            $(stage_env) VIEW=$$view VIEW_MODE=$$mode DERATE_DB=$(BUILD)/$*/$($*_VIEWS_FROM).odb DERATE_SPEF=$(BUILD)/$*/views_$$view.spef \
+	                DERATE_OUT=$(BUILD)/$*/$*_$$name.derate $(OPENROAD) flow/common/view_derate.tcl \
+	                > $(BUILD)/$*/logs/5_views_$${name}_derate.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_$${name}_derate.log; exit 1; }; \
+	            python3 flow/common/view_derate.py $(BUILD)/$*/$*_$$name.lib $(BUILD)/$*/$*_$$name.derate; \
+	        fi; \
+	    done; \
+	    if [ -n "$($*_VIEW_SHIFT_PINS)" ]; then \
+	        python3 flow/common/view_modes.py $(BUILD)/$*/$*_$$view.lib $(BUILD)/$*/$*_$${view}_shift.lib scan_mode $($*_VIEW_SHIFT_PINS); \
 	    fi; \
-	    if [ $$view != lef ] && [ -n "$($*_VIEW_MAX_SLEW_NS)" ]; then \
+	    if [ -n "$($*_VIEW_MAX_SLEW_NS)" ]; then \
 	        python3 flow/common/view_slew.py $(BUILD)/$*/$*_$$view.lib $($*_VIEW_MAX_SLEW_NS); \
 	    fi; \
 	done

@@ -70,11 +70,15 @@ set_input_delay {*}$sample -min 0.0 $sample_inputs
 set_output_delay {*}$sample -max 16.0 $sample_outputs
 set_output_delay {*}$sample -min 0.0 $sample_outputs
 
-# scan_en is shared by the chains of every clock.
+# scan_en is shared by the chains of every clock. It is timed from clk's reference
+# and from axi_aclk's, whose paths into every domain are timed with clock latency,
+# sample_clk's registers included. A reference of sample_clk's would also reach clk's
+# registers, and so the tiles, across the crossing's bound below, which counts no
+# clock latency: a tile's view, whose check arcs subtract the tile's own clock
+# insertion, then reads such a path differently from flat timing (at tile 2 of
+# t-route-22, 1.32 ns more slack on the view).
 set_input_delay {*}$axi -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$axi -min 0.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$sample -max 16.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$sample -min 0.0 -add_delay [get_ports scan_en]
 
 # Sample FIFO between sample_clk and clk
 # The three clocks are unrelated outside test, so the functional crossings keep their

@@ -231,7 +231,26 @@ proc recover_hold_cells {setup_margin hold_margin} {
 # runs 350 um the other way. It also left two buf_1 over their 0.3 pF limit through
 # all three rounds of t-route-19 (place4983 at 0.375 pF and place4509 at 0.353 pF at
 # the slow corner, each driving a long net to a wire buffer), which sign-off failed
-# on. Only buffers are sized here; any other driver is left to repair_design.
+# on, and a register's output: u_sample_path.u_snapshot.data_word1[24] (sdfrbpq_1)
+# stayed over its 0.3 pF limit through all three rounds of t-route-22, where
+# repair_design counted the net as repaired and changed nothing, and sign-off read
+# 304.6 fF. Buffers and registers are sized here, to the next drive strength of the
+# same cell; any other driver is left to repair_design.
+proc next_drive_strength {master} {
+    if {![regexp {^(sg13g2_(?:buf|s?dfrbpq?))_(\d+)$} $master -> family size]} {
+        return ""
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        if {[regexp "^${family}_(\\d+)\$" [get_name $cell] -> other] && $other > $size} {
+            lappend sizes $other
+        }
+    }
+    if {![llength $sizes]} {
+        return ""
+    }
+    return ${family}_[lindex [lsort -integer $sizes] 0]
+}
 proc size_up_drivers {check} {
     sta::redirect_string_begin
     report_check_types $check -violators -digits 4
@@ -244,8 +263,8 @@ proc size_up_drivers {check} {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
             set cell [get_cells -of_objects $driver]
             set master [get_property $cell ref_name]
-            if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
-            set larger sg13g2_buf_[expr {$size * 2}]
+            set larger [next_drive_strength $master]
+            if {$larger eq ""} continue
             puts "eco: [get_full_name $cell] $master becomes $larger, for $name ($check)"
             replace_cell [get_full_name $cell] $larger
             incr sized
@@ -258,7 +277,12 @@ proc size_up_drivers {check} {
 # low: left free, its paths into the tiles' scan_en pins (which sign-off times in
 # the shift mode only) stayed the worst endpoint, and the repair gave up on the
 # design's own paths behind them (t-route-14 trial). Hold is repaired with scan_en
-# free, so that the shift paths are covered too.
+# free, so that the shift paths are covered too, and timed from the mean clock
+# arrival of every clock, as the shift constraints time it, since it drives the
+# chains of every clock. Timed from clk's alone, the repair did not see the paths
+# from axi_aclk's reference into clk's registers, which carry the 0.20 ns hold
+# uncertainty between the two clocks: on t-route-22 sign-off read -0.0075 ns in the
+# shift mode at the fast corner, scan_en to u_candidates.u_list.entry[286]/SCE.
 set_case_analysis 0 [get_ports scan_en]
 while {[recover_hold_cells 0.2 0.1]} {}
 size_up_drivers -max_slew
@@ -267,6 +291,13 @@ repair_around_bad_routes repair_design
 repair_around_bad_routes repair_timing -setup -repair_tns 100 -setup_margin 0.25 \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 free_scan_enable
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    if {$name ne "clk"} {
+        set_input_delay {*}[at_mean_arrival $name] -max 0.0 -add_delay [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival $name] -min 0.0 -add_delay [get_ports scan_en]
+    }
+}
 repair_around_bad_routes repair_timing -hold -hold_margin 0.05
 
 # The reset pins' shift-mode removal paths, as in the top's routing stage

@@ -30,6 +30,10 @@ set_propagated_clock [all_clocks]
 foreach port $held($level) {
     set_case_analysis 0 [get_ports $port]
 }
+# The shift-mode session of a view (VIEW_MODE=shift) holds scan_mode high.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+    set_case_analysis 1 [get_ports scan_mode]
+}
 
 # Every input starts from a zero delay without a clock, as in write_timing_model. A
 # clock of its own would leave its checks in another domain untimed, where the two

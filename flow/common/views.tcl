@@ -34,8 +34,17 @@ proc corner_parasitics {view} {
 # driving cell, which write_timing_model would count into every arc. scan_en is left
 # free so that the view also holds its setup and hold arcs for the top's shift mode;
 # the top's functional mode holds the pin low.
+# A session with VIEW_MODE=shift holds scan_mode high instead, for the shift-mode
+# arcs that flow/common/view_modes.py adds to the view.
 open_design $source $build/views.sdc $view
 unset_case_analysis [get_ports scan_en]
+set suffix ""
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+    set_case_analysis 1 [get_ports scan_mode]
+    set suffix _shift
+} elseif {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
+    error "VIEW_MODE $::env(VIEW_MODE): expected func or shift"
+}
 set spef [corner_parasitics $view]
 if {$spef ne ""} {
     read_spef $spef
@@ -43,4 +52,4 @@ if {$spef ne ""} {
     estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+write_timing_model -library_name ${level}_$view$suffix -cell_name $level $build/${level}_$view$suffix.lib

@@ -113,7 +113,11 @@ block has 20 chains, each on one clock, with no lockup latches. In test,
 ``scan_mode`` is 1 throughout, which bypasses every reset synchronizer, so the
 reset pins act directly on every flop and must be held high while shifting.
 Shift runs every clock at 25 MHz (40 ns). ``scan_en`` is shared by all chains
-and is timed at 40% of the shift period, like every other port in shift.
+and is timed at 40% of the shift period, like every other port in shift,
+against ``clk`` and against ``axi_aclk``; the paths from ``axi_aclk``'s
+reference reach the ``sample_clk`` registers too, with clock latency counted, so
+that the tester's ``scan_en`` edge must lie within 40% of the shift period after
+the ``clk`` and ``axi_aclk`` edges at the pins.
 
 =========== ============== =========== =================================================
 Chains      Clock          Flops       Pins
@@ -186,6 +190,14 @@ File                              Content
 ``spef/mendipite_acq_*.spef``     the top's parasitics at each corner
 ``mendipite_acq_pins.csv``        the pin table
 ================================= ==================================================
+
+The timing views are functional: they are written with ``scan_mode`` and
+``scan_en`` held low, so they hold no arc at ``scan_en`` and none of the reset
+pins' shift-mode paths through the synchronizers' bypass. The chip times scan
+shift through the block on its netlist and SPEF with
+``mendipite_acq.shift.sdc``, as the block's own sign-off does. (The tile's views,
+inside the block, carry both modes at ``rst_n``; the implementation plan, Tile
+port budgets, says how.)
 
 Each timing view is written with its corner alone loaded, from the routed top
 with the tiles' own timing views, with parasitics extracted from the layout

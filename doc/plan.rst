@@ -154,16 +154,31 @@ cell) slows by about 0.4 ns for each ns of input transition. On t-route-19 the
 top drove 70 of the 108 tile input pins with more than 0.12 ns, up to 0.32 ns on
 ``u_tile0/scan_in[1]``, and flat timing read the scan inputs' setup up to
 0.123 ns worse than the views and ``u_tile1/cfg_shift[3]`` 0.109 ns worse, over
-the 0.1 ns that the views may differ by. The planned fix is a transition budget
-of 0.15 ns on every tile data input pin (the clock pin's edge is the clock
-tree's), carried in the views as ``max_transition``, so that the top's repair
-meets it and sign-off's electrical check holds it; at 0.15 ns a view's setup is
-at most about 0.06 ns optimistic, and its hold, counted from a sharp edge, is
-never so. The flow has it (``acq_tile_VIEW_MAX_SLEW_NS`` in the Makefile,
-flow/common/view_slew.py) but does not use it yet: on trial t-route-22 every
-tile port group came within 0.052 ns of flat timing, but sign-off found one
-flop output over its capacitance limit and a shift-mode hold miss, which the ECO
-does not repair yet (the closure record gives the figures).
+the 0.1 ns that the views may differ by. Every tile data input pin therefore
+has a transition budget of 0.15 ns (the clock pin's edge is the clock tree's),
+carried in the views as ``max_transition`` (``acq_tile_VIEW_MAX_SLEW_NS`` in the
+Makefile, flow/common/view_slew.py), so that the top's repair meets it and
+sign-off's electrical check holds it; at 0.15 ns a view's setup is at most
+about 0.06 ns optimistic, and its hold, counted from a sharp edge, is never so.
+On trial t-route-22 every tile port group came within 0.052 ns of flat timing
+with it; that trial's two sign-off misses (a register output over its
+capacitance limit and a shift-mode hold on ``scan_en``) are repaired by the ECO
+since (the closure record gives the figures).
+
+In shift, ``rst_n`` reaches every tile register through the reset bypass, and
+in functional use only the reset synchronizer, so the tile's recovery and
+removal arcs at ``rst_n`` differ by about 5 ns between the modes. A view written
+in one mode cannot carry both, so each corner's view comes from two sessions:
+the functional arcs of ``rst_n`` get the condition ``!scan_mode`` and those of a
+session with ``scan_mode`` high the condition ``scan_mode``
+(flow/common/view_modes.py, ``acq_tile_VIEW_SHIFT_PINS``). The top holds
+``scan_mode`` by case analysis in each mode, so its timer picks the arcs of that
+mode. No path into a tile is timed without clock latency: the check arcs of a
+view subtract the tile's own clock insertion, which a
+``-ignore_clock_latency`` bound would not count flat. In shift, ``scan_en`` is
+therefore timed from ``clk``'s and ``axi_aclk``'s references only; a reference
+of ``sample_clk`` reached the tiles across the sample FIFO's crossing bound and
+read 1.32 ns differently on the view than flat (t-route-22).
 
 Flat timing of t-route-9 (commit 84c52e9) holds every port of every tile
 inside these budgets at both corners in both modes. The tightest margins are

@@ -190,8 +190,24 @@ proc repair_around_bad_routes {command args} {
         puts "eco: repair stopped on $name (RSZ-0074), which is left as it is"
         set_dont_touch [get_nets $name]
         set_dont_touch [get_cells -of_objects [get_nets $name]]
+        lappend ::eco_held_nets $name
     }
     error "repair stopped on 50 nets"
+}
+set ::eco_held_nets {}
+
+# The nets held so are freed again once the round's repairs are done, and routed
+# anew with their own new global routes, so that the next round can repair them.
+# Held for good, as before t-route-25, they stayed untouched in every later round
+# and in the final database: on t-route-25 that held place5148 and place5147, the
+# buffers of the worst path (new_entry[5] to g_entry[7].shift), and _20513_ and
+# its neighbours beside a net of 0.33 pF and a 4.9 ns edge, and sign-off read
+# setup -2.366 ns there.
+proc release_held_nets {} {
+    foreach name [lsort -unique $::eco_held_nets] {
+        unset_dont_touch [get_nets $name]
+        unset_dont_touch [get_cells -of_objects [get_nets $name]]
+    }
 }
 # Hold delay cells that an earlier repair put on a path that now misses setup, and
 # that the path's hold no longer needs: on t-route-12, three dlygate4sd3_1 on
@@ -255,22 +271,94 @@ proc size_up_drivers {check} {
     sta::redirect_string_begin
     report_check_types $check -violators -digits 4
     set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
     set sized 0
+    set buffered 0
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
         set pin [get_pins -quiet $name]
         if {![llength $pin]} continue
+        set largest {}
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
             set cell [get_cells -of_objects $driver]
             set master [get_property $cell ref_name]
             set larger [next_drive_strength $master]
-            if {$larger eq ""} continue
+            if {$larger eq ""} {
+                lappend largest $master
+                continue
+            }
             puts "eco: [get_full_name $cell] $master becomes $larger, for $name ($check)"
             replace_cell [get_full_name $cell] $larger
             incr sized
         }
+        # A load pin over its slew limit behind a buffer of the largest size gets a
+        # buffer of its own beside it: on trial t-route-27, u_tile1/scan_mode (the
+        # tile's 0.15 ns input limit, 0.27 pF of pin) read 0.155 ns behind a buf_16
+        # at the end of its wire in every round.
+        if {$check eq "-max_slew" && [llength $largest] == 1 && [string match sg13g2_buf_* [lindex $largest 0]]
+                && [get_property $pin direction] eq "input"} {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            insert_buffer -buffer_cell [lindex $largest 0] -load_pins $pin \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                -buffer_name eco_${::eco_out}_load -net_name eco_${::eco_out}_load_net
+            puts "eco: $name, behind a [lindex $largest 0] of the largest size, gets a [lindex $largest 0] beside it ($check)"
+            incr buffered
+        }
     }
-    puts "eco: $sized drivers of pins over their [string range $check 5 end] limit sized up"
+    puts "eco: $sized drivers of pins over their [string range $check 5 end] limit sized up, $buffered load pins buffered"
+}
+
+proc nets_over_limits {} {
+    set names {}
+    foreach check {-max_slew -max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types $check -violators -digits 4
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} continue
+            foreach net [get_nets -quiet -of_objects $pin] {
+                set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+                if {$db_net ne "NULL" && [$db_net getSigType] ne "CLOCK" && ![$db_net isSpecial]} {
+                    lappend names [get_full_name $net]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# A logic driver with no larger size in the kit whose net stays over a slew or
+# capacitance limit gets a buf_8 beside it, which then drives the net. On t-route-25
+# the detailed route of the 301 um net from _20529_ (o21ai_1) to _20542_ ran round
+# the congested band above u_sram1 (0.33 pF, a 4.9 ns edge, 3.66 ns in the cell);
+# routed again it came back the same in each of three rounds of trial t-route-26,
+# and setup stayed at -2.5 ns.
+# The new cells' and nets' names start with eco_, since a Verilog name may not
+# start with a digit, as the stage names do (6_eco1_drive_net8968 stopped sta's
+# Verilog reader on trial t-route-28).
+proc buffer_weak_drivers {tag} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set added 0
+    foreach name [nets_over_limits] {
+        foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![string match sg13g2_* $master] || [string match sg13g2_buf_* $master] || [next_drive_strength $master] ne ""} continue
+            lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                -buffer_name eco_${tag}_drive -net_name eco_${tag}_drive_net
+            puts "eco: [get_full_name $cell] ($master) drives $name over a limit and gets a buf_8 beside it"
+            incr added
+        }
+    }
+    puts "eco: $added logic drivers of nets over a limit buffered"
 }
 
 # Setup is repaired in the functional mode as sign-off times it, with scan_en held
@@ -287,6 +375,7 @@ set_case_analysis 0 [get_ports scan_en]
 while {[recover_hold_cells 0.2 0.1]} {}
 size_up_drivers -max_slew
 size_up_drivers -max_capacitance
+buffer_weak_drivers $eco_out
 repair_around_bad_routes repair_design
 repair_around_bad_routes repair_timing -setup -repair_tns 100 -setup_margin 0.25 \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
@@ -313,6 +402,18 @@ if {[llength $eco_shift_resets]} {
     flow_constraints
 }
 
+release_held_nets
+
+# The nets that stopped the repair, whose global routes did not reach all their
+# pins, are routed again from new global routes, and so are the nets that stay over
+# a slew or capacitance limit. repair_design counted the net of _20529_ on t-route-25
+# as repaired without a change in every round; routed again alone it came back with
+# the same detour (trial t-route-26), and buffer_weak_drivers above now gives such
+# a net a strong driver. Clock nets are left as they are, as in the legalization
+# below.
+set reroute [lsort -unique [concat [nets_over_limits] $::eco_held_nets]]
+puts "eco: [llength $reroute] nets over a limit or held by the repair to route anew: [join $reroute]"
+
 # Legalization moves only the cells that the repair added or resized and their
 # near neighbours. Unlocked, it had shifted 3,473 nets' cells by up to 77 um
 # (t-route-9), and each of those nets had to be routed again.
@@ -321,12 +422,22 @@ check_placement -verbose
 global_connect
 
 # Routes of the touched nets are removed, and the incremental route gives them
-# new global routes around the wires that stay.
+# new global routes around the wires that stay. A net to route anew has its pins
+# disconnected and connected again, which the incremental global router counts as
+# a change.
+foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net] || $name in $reroute} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

@@ -8,7 +8,8 @@ reading of the plan added the cases R2-1 to R2-6, and a reading of the changed
 plan after the first routed top (the wider tile and its band, the balance
 chains of ``axi_aclk`` and ``sample_clk``, the tile scan pins under their
 tiles and the ECO stage) added R3-1 to R3-4. Flat timing of the clean builds t-route-19 and t-route-23
-added R3-5. The last column names the
+added R3-5, and flat timing of trials t-route-22 and t-route-24 added R3-6 and
+R3-7. The last column names the
 test or run that covers each row, and says plainly where that is still open.
 
 .. list-table::
@@ -219,9 +220,36 @@ test or run that covers each row, and says plainly where that is still open.
      - medium
      - A transition budget of 0.15 ns on the tile's data input pins, written
        into its views as ``max_transition`` so that the top repairs to it and
-       sign-off holds it (plan, Tile port budgets). In the flow but off: on
-       trial t-route-22 it brought every group within 0.052 ns, but its top
-       missed sign-off on a flop's output capacitance and a 0.0075 ns shift
-       hold, which the ECO does not repair yet. Still open.
-     - ``make check-flat`` and ``make check-views`` on t-route-23 fail on it
-       (closure record); on t-route-22 both pass on it.
+       sign-off holds it (plan, Tile port budgets). It is on since commit
+       7e93108; the two sign-off misses of its first trial (t-route-22: a
+       register output over its capacitance limit, a 0.0075 ns shift hold on
+       ``scan_en``) are repaired by the ECO, which sizes registers up and times
+       ``scan_en`` from every clock's reference in its hold repair. Fixed.
+     - ``make check-flat`` and ``make check-views`` on t-route-23 fail on it,
+       and on t-route-29 both pass: every tile group within 0.052 ns, every
+       block arc within 0.1 ns (closure record).
+   * - R3-6
+     - In shift, the tile's ``rst_n`` reaches every register through the reset
+       bypass, and in functional use only the reset synchronizer, but the
+       tile's views were written in functional mode alone, so the top's
+       shift-mode sign-off timed the pin without the bypass: flat timing read
+       its recovery 5.19 ns worse than the view at tile 3 (t-route-22).
+     - medium
+     - Each corner's tile view comes from two sessions, and ``rst_n``'s arcs
+       from both stand under the conditions ``!scan_mode`` and ``scan_mode``,
+       which the top's case analysis selects (flow/common/view_modes.py; plan,
+       Tile port budgets). Fixed.
+     - ``make check-flat``: shift-mode reset group within 0.034 ns on
+       t-route-24 and t-route-29.
+   * - R3-7
+     - In shift, ``scan_en`` was also timed from ``sample_clk``'s reference,
+       which reached ``clk``'s registers, tiles included, across the sample
+       FIFO's crossing bound, which counts no clock latency. A view's check
+       arc subtracts the tile's own clock insertion, so the path read 1.32 ns
+       more slack on the view than flat at tile 2 (t-route-22).
+     - low
+     - ``scan_en`` is timed from ``clk``'s and ``axi_aclk``'s references,
+       which reach every domain with clock latency counted; no path into a
+       tile is timed without clock latency (plan, Tile port budgets). Fixed.
+     - ``make check-flat`` on t-route-24 and t-route-29; sign-off's exceptions
+       and constrained checks on t-route-29.

@@ -233,13 +233,13 @@ clock-to-output arc, derated by 5%, with the flat latest arrival at the load
 that the constraints give the port, and the early view's arc with the
 earliest. The early view's setup and hold arcs must equal the plain view's.
 The worst difference of every port group and corner is in
-build/handoff/views_flat.result. On t-route-23 it fails on 12 arcs, every one
-a scan input's setup at the slow corner, where the views are optimistic by
-0.101 to 0.130 ns: the path enters a tile, whose own view times the pin for a
-sharp edge, while the block drives it with up to 0.32 ns. Every other arc is
-within 0.1 ns. Until the tiles' input transition budget is in use, the chip
-should allow 0.13 ns more setup on ``scan_in`` at the slow corner; shift runs
-at 40 ns, where the scan inputs have over 19 ns to spare.
+build/handoff/views_flat.result. On t-route-29 every one of the 820 arcs a
+corner is within 0.1 ns; the largest differences are 0.051 ns (``scan_out[9]``,
+slow, late) and 0.043 ns (``s_axi_wstrb[2]`` hold, slow). On t-route-23 it had
+failed on 12 arcs, every one a scan input's setup at the slow corner (0.101 to
+0.130 ns optimistic): the path enters a tile, whose own view timed the pin for
+a sharp edge while the block drove it with up to 0.32 ns. The tiles' input
+transition budget of 0.15 ns (implementation plan, Tile port budgets) closed it.
 
 The committed SDC sources the sign-off tool's own Tcl (/opt/signoff/sdc.tcl)
 to find, on the layout, the register nearest each clock's mean arrival, and

@@ -55,6 +55,12 @@ t-route-21  top, ECO (trial)           n/r        n/r       -0.104    0         
 t-route-22  top, ECO (trial)           +0.212     0         -0.008    0         not run    n/r    n/r
 a-route-12  tile, GDS and sign-off     +0.313     0         +0.050    0         0          n/r    445,100
 t-route-23  top, ECO, GDS and sign-off +0.119     0         +0.050    0         0          n/r    368,392
+t-route-24  top, ECO (trial)           +0.086     0         +0.051    0         not run    n/r    n/r
+t-route-25  top, ECO and GDS           -2.366     -2.366    +0.054    0         not run    n/r    n/r
+t-route-26  top, ECO (trial)           -2.505     -2.505    +0.051    0         not run    n/r    n/r
+t-route-27  top, ECO (trial)           +0.322     0         +0.050    0         not run    n/r    n/r
+t-route-28  top, ECO (trial)           +0.287     0         +0.051    0         not run    n/r    n/r
+t-route-29  top, ECO (hand-off views)  +0.287     0         +0.051    0         not run    22,295 365,429
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -84,4 +90,11 @@ that commit holds, and a-route-12 that of a-route-11. t-route-20 to t-route-22
 were not signed off in full: t-route-20's and t-route-22's slacks are sign-off's
 from runs of the parasitics, electrical and slack checks alone, t-route-21's
 hold is the flow's own before its last ECO round (it was stopped in the finish
-stage).
+stage). t-route-24 to t-route-29 were not signed off in full either: their
+slacks are sign-off's from runs of its timing and electrical checks alone,
+except t-route-26's, which are the finish stage's own. t-route-24 and
+t-route-26 to t-route-28 are ECO rounds on an earlier run's routed database
+(t-route-22's, then t-route-25's); t-route-25 and t-route-29 are the top rebuilt
+from placement, on the tile's views with the shift-mode ``rst_n`` arcs, and
+t-route-29, whose views commit c32d931 holds, read the same figures as
+t-route-28, whose ECO cells it names from ``eco_``.

@@ -226,8 +226,9 @@ test or run that covers each row, and says plainly where that is still open.
        ``scan_en``) are repaired by the ECO, which sizes registers up and times
        ``scan_en`` from every clock's reference in its hold repair. Fixed.
      - ``make check-flat`` and ``make check-views`` on t-route-23 fail on it,
-       and on t-route-29 both pass: every tile group within 0.052 ns, every
-       block arc within 0.1 ns (closure record).
+       and on t-route-29 and the recorded clean build t-route-30 both pass:
+       every tile group within 0.052 ns, every block arc within 0.1 ns
+       (closure record).
    * - R3-6
      - In shift, the tile's ``rst_n`` reaches every register through the reset
        bypass, and in functional use only the reset synchronizer, but the
@@ -240,7 +241,7 @@ test or run that covers each row, and says plainly where that is still open.
        which the top's case analysis selects (flow/common/view_modes.py; plan,
        Tile port budgets). Fixed.
      - ``make check-flat``: shift-mode reset group within 0.034 ns on
-       t-route-24 and t-route-29.
+       t-route-24 and t-route-29, and within 0.039 ns on t-route-30.
    * - R3-7
      - In shift, ``scan_en`` was also timed from ``sample_clk``'s reference,
        which reached ``clk``'s registers, tiles included, across the sample
@@ -251,5 +252,6 @@ test or run that covers each row, and says plainly where that is still open.
      - ``scan_en`` is timed from ``clk``'s and ``axi_aclk``'s references,
        which reach every domain with clock latency counted; no path into a
        tile is timed without clock latency (plan, Tile port budgets). Fixed.
-     - ``make check-flat`` on t-route-24 and t-route-29; sign-off's exceptions
-       and constrained checks on t-route-29.
+     - ``make check-flat`` on t-route-24, t-route-29 and t-route-30;
+       sign-off's exceptions and constrained checks on t-route-29 and
+       t-route-30.

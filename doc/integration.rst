@@ -233,7 +233,8 @@ clock-to-output arc, derated by 5%, with the flat latest arrival at the load
 that the constraints give the port, and the early view's arc with the
 earliest. The early view's setup and hold arcs must equal the plain view's.
 The worst difference of every port group and corner is in
-build/handoff/views_flat.result. On t-route-29 every one of the 820 arcs a
+build/handoff/views_flat.result. On t-route-29, and again on the recorded
+clean build t-route-30, every one of the 820 arcs a
 corner is within 0.1 ns; the largest differences are 0.051 ns (``scan_out[9]``,
 slow, late) and 0.043 ns (``s_axi_wstrb[2]`` hold, slow). On t-route-23 it had
 failed on 12 arcs, every one a scan input's setup at the slow corner (0.101 to

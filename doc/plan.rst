@@ -180,11 +180,27 @@ therefore timed from ``clk``'s and ``axi_aclk``'s references only; a reference
 of ``sample_clk`` reached the tiles across the sample FIFO's crossing bound and
 read 1.32 ns differently on the view than flat (t-route-22).
 
-Flat timing of t-route-9 (commit 84c52e9) holds every port of every tile
-inside these budgets at both corners in both modes. The tightest margins are
-0.029 ns over the minimum at ``u_tile1/bc_sample[4]`` (fast), 0.710 ns under the
-maximum at ``u_tile2/scan_in[0]`` (slow) and 0.768 ns at ``u_tile0/rd_power[0]``
-(slow); in shift the tightest is ``u_tile3/rst_n`` with 4.832 ns to spare.
+Flat timing of the recorded clean build t-route-30 (commit 3ac4e2c, ``make
+check-flat``) holds every port of every tile inside these budgets at both
+corners in both modes. The margin of each port group in its worst placement,
+the least over both corners (maximum: the budget less the arrival, or for an
+output the tile's 30% less its clock to output; minimum: the earliest arrival
+or clock to output over 0 ns), is::
+
+    Port group          func max          func min          shift max          shift min
+    bc_*                1.853 u_tile3 s   0.249 u_tile1 f   24.020 u_tile3 s   0.249 u_tile1 f
+    cfg_shift           1.130 u_tile3 s   0.371 u_tile1 f   23.297 u_tile3 s   0.371 u_tile1 f
+    rst_n               1.056 u_tile3 s   0.340 u_tile1 f    5.879 u_tile3 s   0.729 u_tile1 f
+    rd_* (outputs)      0.851 u_tile0 s   0.171 u_tile0 f   10.351 u_tile0 s   0.171 u_tile0 f
+    scan_in             0.733 u_tile2 s   0.235 u_tile1 f   10.233 u_tile2 s   0.235 u_tile1 f
+    scan_out (outputs)  0.931 u_tile1 s   0.181 u_tile0 f   10.431 u_tile1 s   0.181 u_tile0 f
+    scan_en             held low          held low           8.874 u_tile3 s   0.666 u_tile2 f
+
+(ns; s is the slow corner, f the fast; build/checks/flat/budgets.result gives
+every pin.) The estimate above of more than 2 ns to spare on the longest data
+route came out at 1.853 ns for the broadcast inputs and 1.130 ns for the
+configuration inputs at the slow corner, derate and skew included; the scan
+inputs, which start from the block pin's 3.333 ns, keep 0.733 ns.
 
 Size
 ----

@@ -61,6 +61,8 @@ t-route-26  top, ECO (trial)           -2.505     -2.505    +0.051    0         
 t-route-27  top, ECO (trial)           +0.322     0         +0.050    0         not run    n/r    n/r
 t-route-28  top, ECO (trial)           +0.287     0         +0.051    0         not run    n/r    n/r
 t-route-29  top, ECO (hand-off views)  +0.287     0         +0.051    0         not run    22,295 365,429
+a-route-13  tile, GDS and sign-off     +0.313     0         +0.050    0         0          n/r    445,100
+t-route-30  top, ECO, GDS and sign-off +0.287     0         +0.051    0         0          n/r    365,429
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -98,3 +100,8 @@ t-route-26 to t-route-28 are ECO rounds on an earlier run's routed database
 from placement, on the tile's views with the shift-mode ``rst_n`` arcs, and
 t-route-29, whose views commit c32d931 holds, read the same figures as
 t-route-28, whose ECO cells it names from ``eco_``.
+a-route-13 and t-route-30 are the recorded clean build at 3ac4e2c: ``make
+signoff SIGNOFF_ARGS=--record`` from an empty build folder, SIGNOFF PASS at
+both levels and every own check passing. a-route-13 came out with
+a-route-12's figures, and t-route-30 with t-route-29's, whose views that commit
+holds and equal the views the build made; t-route-30's hold is +0.0506 ns.

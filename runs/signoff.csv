@@ -13,16 +13,16 @@ acq_tile,synth_cells,25405
 acq_tile,timed_endpoints,19469
 acq_tile,wire_length_um,1.3224e+06
 mendipite_acq,bench_pass_cycles,8256
-mendipite_acq,cell_area_um2,368392
+mendipite_acq,cell_area_um2,365429
 mendipite_acq,core_area_um2,8.83669e+06
 mendipite_acq,die_area_um2,8.89796e+06
-mendipite_acq,excepted_endpoints,5204
+mendipite_acq,excepted_endpoints,292
 mendipite_acq,exceptions,17
-mendipite_acq,hold_slack_ns,0.050087
+mendipite_acq,hold_slack_ns,0.050578
 mendipite_acq,max_delays_ns,48.333
 mendipite_acq,period_ns,8.333
-mendipite_acq,power_mw,165.625
-mendipite_acq,setup_slack_ns,0.119399
+mendipite_acq,power_mw,165.048
+mendipite_acq,setup_slack_ns,0.286958
 mendipite_acq,synth_cells,16224
-mendipite_acq,timed_endpoints,16127
-mendipite_acq,wire_length_um,1.68326e+06
+mendipite_acq,timed_endpoints,16126
+mendipite_acq,wire_length_um,1.66124e+06

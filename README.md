@@ -10,20 +10,20 @@ adds bin power over the snapshot. The top estimates the noise floor, ranks the
 best cell of every PRN by its peak-to-floor ratio and sends the candidates above
 a threshold to the tracking channels.
 
-![The routed block](runs/images/t-route-23_final.png)
+![The routed block](runs/images/t-route-30_final.png)
 
-*The block's routed layout (run `t-route-23`): the four tiles, drawn as blocks,
+*The block's routed layout (run `t-route-30`): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status: both levels end in SIGNOFF PASS from one clean `make signoff` (tile `a-route-12`, top `t-route-23`, commit 18aa952, recorded); flat timing of the block meets every check, but two own checks still fail on the views: the tile's and the block's views differ from flat timing by more than 0.1 ns on the scan inputs and one configuration input, and in shift mode by 5.2 ns on the tile's reset.**
-`make signoff SIGNOFF_ARGS=--record` ran from an empty build folder at 18aa952
+**Status: both levels end in SIGNOFF PASS from one clean `make signoff` (tile `a-route-13`, top `t-route-30`, commit 3ac4e2c, recorded), and every own check passes: flat timing of the block meets setup, hold and every tile port budget in both modes at both corners, and the tile's and the block's views agree with flat timing within 0.1 ns.**
+`make signoff SIGNOFF_ARGS=--record` ran from an empty build folder at 3ac4e2c
 and gave SIGNOFF PASS at the tile (29 checks; setup +0.313 ns, hold +0.050 ns)
-and at the top (31 checks; setup +0.119 ns, hold +0.050 ns, DRC 0, LVS clean,
-165.6 mW), with sign-off reading the kit's own cell Liberty at every corner. Of
-the own checks, floorplan, four-state, scan shift and current density pass;
-`check-flat` and `make check-views` fail (Targets and results). The commits
-after 18aa952 change records, the documents and the Makefile's stage stamps,
-and add a view option that is off; none changes a layout.
+and at the top (31 checks; setup +0.287 ns, hold +0.051 ns, DRC 0, LVS clean,
+165.0 mW), with sign-off reading the kit's own cell Liberty at every corner. The
+own checks (floorplan at both levels, four-state, scan shift at both levels,
+current density at both levels, flat timing and the block's views against
+flat timing) all pass, 14 of 14. The commits after 3ac4e2c change records and
+documents only.
 
 RTL freeze is declared at commit 03c5f01, with the outline
 6,327.84 x 1,406.16 um (implementation plan, RTL freeze). One RTL change has been made
@@ -33,58 +33,49 @@ gives the reason.
 ## Targets and results
 
 Every figure below names its run; the run table lists every run and
-the closure record gives the records of the latest ones (a-route-11 to a-route-12,
-t-route-19 to t-route-23). a-route-12 and t-route-23 are the recorded clean
-build at commit 18aa952.
+the closure record gives the records of the latest ones (a-route-11 to a-route-13,
+t-route-19 to t-route-30). a-route-13 and t-route-30 are the recorded clean
+build at commit 3ac4e2c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload`, `t-route-23` |
-| Bench runs on the RTL | all pass | 11 of 11 | `a-route-12`, `t-route-23` |
-| Coverage, lines and branches | at least 90% | top 99.7% and 99.6%, tile 100% and 100% | `t-route-23`, `a-route-12` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, tile 27 and 18 | `t-route-23`, `a-route-12` |
-| Tile setup and hold, extracted, both corners and modes | not negative | +0.313 ns, +0.050 ns | `a-route-12` |
-| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-12` |
-| Tile static IR drop | at most 1.5% | 0.470% (5.63 mV) | `a-route-12` |
-| Tile power, workload, typical corner | | 36.7 mW | `a-route-12` |
-| Tile gate simulation | all runs pass | 22 of 22 | `a-route-12` |
-| Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | `a-route-12` (18aa952) |
-| Top setup, extracted, slow corner | not negative | +0.119 ns (g_entry[8].shift) | `t-route-23` (18aa952) |
-| Top hold, extracted, both corners and modes | not negative | +0.050 ns (fast corner) | `t-route-23` (18aa952) |
-| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-23` (18aa952) |
-| Top static IR drop | at most 1.5% | 0.543% (6.52 mV) | `t-route-23` (18aa952) |
-| Top power, workload, typical corner | | 165.6 mW | `t-route-23` (18aa952) |
-| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-23` (18aa952) |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks, recorded; signoff/pending empty | `t-route-23` (18aa952) |
-| Sign-off's release bars | pass at both levels | SIGNOFF PASS with `--release`: tile 30 checks, top 32 checks | `a-route-12`, `t-route-23` (18aa952) |
-| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | met: setup +0.119 ns (slow), hold +0.050 ns (fast); every tile port within its budget (tightest 0.106 ns, `u_tile1/bc_readout_en` minimum, fast) | `check-flat` on `t-route-23` |
-| Tile views against flat timing | within 0.1 ns | fails: scan inputs' setup 0.147 ns and `cfg_shift[3]` 0.109 ns at the slow corner (input edges the views do not model); in shift the view has no reset-bypass arcs (5.2 ns); every other group within 0.065 ns | `check-flat` on `t-route-23` |
-| Block views against flat timing | within 0.1 ns | fails: 12 arcs over 0.1 ns (0.101 to 0.130 ns), all scan inputs' setup at the slow corner | `make check-views` on `t-route-23` |
-| Scan shift through every chain, tiles included | intact | 20 chains intact (top), 4 (tile) | `check-scan-*` on `t-route-23`, `a-route-12` |
-| Current density of the supplies | within the DC limits | passes at both levels | `check-current` on `t-route-23`, `a-route-12` |
-| Four-state simulation, no unknown control output | none | none | `make check-fourstate`, clean build at 18aa952 |
-| Outline | 4.5 : 1, frozen | 6,327.84 x 1,406.16 um; tile 1,550.40 x 1,020.60 um | `t-route-23`, `a-route-12` |
+| Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload`, `t-route-30` |
+| Bench runs on the RTL | all pass | 11 of 11 | `a-route-13`, `t-route-30` |
+| Coverage, lines and branches | at least 90% | top 99.7% and 99.6%, tile 100% and 100% | `t-route-30`, `a-route-13` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, tile 27 and 18 | `t-route-30`, `a-route-13` |
+| Tile setup and hold, extracted, both corners and modes | not negative | +0.313 ns, +0.050 ns | `a-route-13` (3ac4e2c) |
+| Tile DRC (kit deck), LVS | clean | 0 markers, clean | `a-route-13` (3ac4e2c) |
+| Tile static IR drop | at most 1.5% | 0.470% (5.63 mV) | `a-route-13` (3ac4e2c) |
+| Tile power, workload, typical corner | | 36.7 mW | `a-route-13` (3ac4e2c) |
+| Tile gate simulation | all runs pass | 22 of 22 | `a-route-13` (3ac4e2c) |
+| Tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | `a-route-13` (3ac4e2c) |
+| Top setup, extracted, slow corner | not negative | +0.287 ns (cand_data_reg[22]) | `t-route-30` (3ac4e2c) |
+| Top hold, extracted, both corners and modes | not negative | +0.051 ns (fast corner) | `t-route-30` (3ac4e2c) |
+| Top DRC (kit deck), LVS | clean | 0 markers, clean | `t-route-30` (3ac4e2c) |
+| Top static IR drop | at most 1.5% | 0.541% (6.49 mV) | `t-route-30` (3ac4e2c) |
+| Top power, workload, typical corner | | 165.0 mW | `t-route-30` (3ac4e2c) |
+| Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-30` (3ac4e2c) |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks, recorded; signoff/pending empty | `t-route-30` (3ac4e2c) |
+| Sign-off's release bars | pass at both levels | RELEASE_PLACEHOLDER |
+| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | met: setup +0.287 ns (slow), hold +0.050 ns (fast); every tile port within its budget (tightest 0.171 ns, `u_tile0/rd_power[2]` output minimum, fast) | `check-flat` on `t-route-30` |
+| Tile views against flat timing | within 0.1 ns | every group within 0.052 ns in both modes at both corners (worst: readout setup, `u_tile2/rd_power[19]`, slow) | `check-flat` on `t-route-30` |
+| Block views against flat timing | within 0.1 ns | 820 arcs a corner, every one within 0.1 ns (worst 0.051 ns, `scan_out[9]` late, slow) | `make check-views` on `t-route-30` |
+| Scan shift through every chain, tiles included | intact | 20 chains intact (top), 4 (tile) | `check-scan-*` on `t-route-30`, `a-route-13` |
+| Current density of the supplies | within the DC limits | passes at both levels | `check-current` on `t-route-30`, `a-route-13` |
+| Four-state simulation, no unknown control output | none | none | `make check-fourstate`, clean build at 3ac4e2c |
+| Outline | 4.5 : 1, frozen | 6,327.84 x 1,406.16 um; tile 1,550.40 x 1,020.60 um | `t-route-30`, `a-route-13` |
 | Tile utilization at floorplan | 54% | 53.7% | `a-route-8`, `a-route-9` |
-| Tile cells, synthesis | planned 17,000 | 24,539 logic cells | `a-route-12` |
-| Top cells, synthesis | planned 13,000 | 14,099 logic cells | `t-route-23` |
+| Tile cells, synthesis | planned 17,000 | 24,539 logic cells | `a-route-13` |
+| Top cells, synthesis | planned 13,000 | 14,099 logic cells | `t-route-30` |
 
-The tile's and the block's views differ from flat timing on the scan inputs
-because the tile's views time each input for a sharp edge, while the top drives
-some tile pins with edges up to 0.32 ns. A transition budget of 0.15 ns on the
-tile's data inputs, carried in its views, closes that gap (trial t-route-22:
-every tile port group within 0.052 ns, `make check-views` passes), but its top
-missed sign-off on one flop output's capacitance and a 0.0075 ns shift-mode
-hold, so the option is in the flow and off (implementation plan, Tile port
-budgets). The shift-mode reset difference stays: in shift the tile's `rst_n`
-reaches every register through the scan bypass, which a functional view cannot
-carry without charging the functional path, and sign-off takes one view for
-both modes; flat timing meets that path with 10.4 ns to spare.
-
-A weakness found on trial t-route-22 stands in the flow: in shift, `scan_en`'s
-hold into `clk`'s registers is also timed from `axi_aclk`'s reference with a
-0.20 ns inter-clock uncertainty, which the ECO's hold repair (under the
-functional constraints) does not see. t-route-23 meets it without a repair
-aimed at it; t-route-22 missed it by 0.0075 ns (closure record).
+The tile's views carry a transition budget of 0.15 ns on its data inputs, as
+`max_transition`, so that the top repairs every edge into a tile to it, and
+each corner's tile view is written in a functional and a shift-mode session,
+with `rst_n`'s arcs from both kept under the conditions `!scan_mode` and
+`scan_mode` (implementation plan, Tile port budgets). The block's own hand-off
+views are functional views: they carry no arcs for `scan_en` or for the reset
+bypass in shift, so a chip times the block's shift mode from its netlist, SPEF
+and shift-mode SDC (integration notes).
 
 Cell counts leave out buffers and tie cells. The tile is over its planned size
 because the FFT alone is about 12,000 cells; the implementation plan gives the figures and

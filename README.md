@@ -56,7 +56,7 @@ build at commit 3ac4e2c.
 | Top power, workload, typical corner | | 165.0 mW | `t-route-30` (3ac4e2c) |
 | Top gate simulation | all runs pass | 22 of 22, from every start | `t-route-30` (3ac4e2c) |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks, recorded; signoff/pending empty | `t-route-30` (3ac4e2c) |
-| Sign-off's release bars | pass at both levels | RELEASE_PLACEHOLDER |
+| Sign-off's release bars | pass at both levels | SIGNOFF PASS with `--release`: tile 30 checks, top 32 checks | `a-route-13`, `t-route-30` (3ac4e2c) |
 | Flat timing of the block, both corners and modes | setup, hold and tile budgets met | met: setup +0.287 ns (slow), hold +0.050 ns (fast); every tile port within its budget (tightest 0.171 ns, `u_tile0/rd_power[2]` output minimum, fast) | `check-flat` on `t-route-30` |
 | Tile views against flat timing | within 0.1 ns | every group within 0.052 ns in both modes at both corners (worst: readout setup, `u_tile2/rd_power[19]`, slow) | `check-flat` on `t-route-30` |
 | Block views against flat timing | within 0.1 ns | 820 arcs a corner, every one within 0.1 ns (worst 0.051 ns, `scan_out[9]` late, slow) | `make check-views` on `t-route-30` |
@@ -96,14 +96,16 @@ The block does not: its recorded run fails slack and electrical after several
 attempts (the closure record gives each), so the release goes ahead from the best
 routed database, t-route-9, with both items in `signoff/pending`, and the
 block is not signed off. The release bars were not run at the top, since its
-recorded run already fails. Since the release, the clean build at 18aa952
-(a-route-12, t-route-23) ends in SIGNOFF PASS at both levels (recorded), and
-sign-off's release bars pass at both (`signoff run --release` on the same
-layouts: tile 30 checks, top 32); no new release is declared. The hand-off views in `views/` are those of t-route-23,
-with an early view at each corner for the chip's minimum analysis, and the pin
-tables in `doc/` those of every run since t-route-9. The block's Liberty views
-miss flat timing by more than 0.1 ns on 12 scan-input setup arcs at the slow
-corner (`make check-views` on t-route-23), which the integration notes state.
+recorded run already fails. Since the release, the recorded clean build at
+3ac4e2c (a-route-13, t-route-30) ends in SIGNOFF PASS at both levels with every
+own check passing, and sign-off's release bars pass at both (`signoff run
+--release` on the same layouts: tile 30 checks, top 32); no new release is
+declared. The hand-off views in `views/` are those of t-route-29, which
+t-route-30 rebuilt equal, with an early view at each corner for the chip's
+minimum analysis, and the pin tables in `doc/` those of every run since
+t-route-9. Every arc of the block's Liberty views is within 0.1 ns of flat
+timing (`make check-views` on t-route-30); the views are functional, and the
+integration notes say how the chip times scan shift.
 
 ## Building
 

@@ -77,6 +77,16 @@ views are functional views: they carry no arcs for `scan_en` or for the reset
 bypass in shift, so a chip times the block's shift mode from its netlist, SPEF
 and shift-mode SDC (integration notes).
 
+What the recorded build leaves short of a full proof, as sign-off reports it:
+the RTL-to-netlist comparison runs with `scan_en` low and leaves the scan
+outputs out (the own scan checks flush every chain, which is no equivalence
+proof of shift), and at the tile
+18 of its 9,303 compare points (`u_accumulator.b_square_im`) rest on 20,000
+random cycles rather than a proof; at each level three of the 30 mutants and
+two of the 20 control mutants survive the bench (the implementation plan,
+Verification, gives for each why no output shows it); IR drop is static, with
+ideal supplies at the power sources.
+
 Cell counts leave out buffers and tie cells. The tile is over its planned size
 because the FFT alone is about 12,000 cells; the implementation plan gives the figures and
 why the lane count stays at 16. DRC ran with the kit's deck without its density

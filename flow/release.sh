@@ -5,14 +5,26 @@
 set -uo pipefail
 
 build=${BUILD:-build}
-jobs=${SIGNOFF_JOBS:-8}
-failed=0
+tile_jobs=${SIGNOFF_TILE_JOBS:-4}
+top_jobs=${SIGNOFF_JOBS:-8}
 
-mkdir -p "$build/logs"
-for level in acq_tile mendipite_acq; do
+release() {
+    local level=$1 jobs=$2
     echo "=== release $level ($(date -u +%H:%M:%S))"
     signoff run signoff/$level.toml -j "$jobs" --out "$build/signoff/$level-release" --release \
-        > "$build/logs/release_$level.log" 2>&1 || failed=1
+        > "$build/logs/release_$level.log" 2>&1
+    local status=$?
+    echo "=== release $level done ($(date -u +%H:%M:%S))"
     tail -3 "$build/logs/release_$level.log"
-done
-[ "$failed" -eq 0 ]
+    return $status
+}
+
+# Both levels side by side, the tile on fewer jobs since its run is the shorter
+mkdir -p "$build/logs"
+release acq_tile "$tile_jobs" &
+tile=$!
+release mendipite_acq "$top_jobs"
+top_status=$?
+wait $tile
+tile_status=$?
+[ "$tile_status" -eq 0 ] && [ "$top_status" -eq 0 ]

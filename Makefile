@@ -39,6 +39,7 @@ mendipite_acq_PERIOD_PS := 8333
 -include flow/mendipite_acq.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/census.mk
 
 # RTL file list of a level, from its design description. A level's RTL includes its
 # blocks' RTL, so synthesis knows their SRAMs too.

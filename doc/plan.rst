@@ -230,6 +230,112 @@ than placement, so the routed tile is the delay-mapped one.
 The FFT keeps a three-multiplier rotation in reserve, which would save about
 1,500 cells a tile for two more cycles of latency.
 
+Placed size
+~~~~~~~~~~~
+
+The specification sizes the block at about 81,000 cells and 18 SRAMs as
+placed. The recorded clean build at commit 3ac4e2c (tile a-route-13, top
+t-route-30) places 140,435 standard cells and the 18 SRAMs, with each tile
+counted four times and fill cells left out. No tap or decap cells are placed.
+``make census`` reads the final database of each level and puts every instance
+into one class, by its master and by the name that synthesis, OpenROAD or the
+flow gave it. It stops on an instance that fits no class. Its tables for this
+build are in runs/ (census.txt, and census_power.txt from ``make
+census-power``).
+
+================================= ========= ========= ==========
+Class                             Tile      Top       Block
+================================= ========= ========= ==========
+Registers (scan flops)            2,736     2,578     13,522
+Clock gates of the RTL            7         21        49
+Combinational logic               21,796    11,501    98,685
+Logic from synthesis              24,539    14,100    112,256
+Buffers and inverters from repair 2,812     4,385     15,633
+Hold delay cells                  493       930       2,902
+Clock tree cells                  934       1,043     4,779
+Tie cells                         681       1,620     4,344
+Antenna diodes                    76        217       521
+Standard cells                    29,535    22,295    140,435
+Standard-cell area (um2)          445,100   365,429   2,145,827
+SRAMs                             4         2         18
+Fill cells                        54,704    117,859   336,675
+================================= ========= ========= ==========
+
+The logic is the synthesized netlist. Placement and repair resize its cells
+but add none to it, and they remove only the buffers that synthesis put in
+(181 in the tile and 500 of 501 at the top, taken out by the timing-driven
+global placement). The logic counts therefore equal the synthesized ones,
+24,539 for the tile and 14,099 for the top, which also keeps one buffer from
+synthesis. The scan stitching takes out the tie cells on the four scan outputs
+that each level stitches.
+
+Of the 59,435 cells over the specification's 81,000, 31,256 are logic. Each
+tile has 24,539 logic cells against the planned 17,000 (see above), which is
+30,156 over for the four, and the top has 14,100 against 13,000. The back end
+adds the other 28,179: 15,633 repair buffers, 4,779 clock tree cells, 4,344
+tie cells, 2,902 hold cells and 521 antenna diodes. Power, Workload power
+gives the cause of each.
+
+By unit
+^^^^^^^
+
+Registers keep their RTL hierarchy in their names. Where synthesis names a
+register after a net of the enclosing module (``partial_i`` in the tile,
+``access_address`` at the top), the census follows that net to its driver in
+a synthesis of the same RTL with the hierarchy kept. This places all but 4 of
+the tile's 2,736 registers and 3 of the top's 2,578, and those 7 take the unit
+that their name begins with. Combinational cells lose their hierarchy in the
+flat synthesis. The census therefore counts each one with the units whose
+registers, clock gates and SRAMs its outputs reach, shared equally when it
+reaches several, so a read multiplexer counts with the unit that captures its
+output. Repair and hold cells are shared the same way. Because of the sharing
+the rounded unit figures can miss the totals by one.
+
+The hierarchical synthesis is the flow's synthesis script with slang and
+``synth`` keeping the modules, run by ``make census`` in the build folder. It
+gives a second figure, each unit mapped on its own. That comes to 26,635
+logic cells for the tile and 11,859 for the top, against 21,796 and 11,500
+flat, since each module is optimized and mapped alone there. The placed
+figure is the one that the layout holds.
+
+================================ ========= ======== ============= ======= =====
+Tile unit                        Registers Logic,   Logic,        Repair  Hold
+                                           placed   hierarchical  buffers cells
+================================ ========= ======== ============= ======= =====
+``u_correlator``                 483       2,115    3,878         257     41
+``u_serializer``                 33        339      397           74      32
+``u_corner_turn``                118       219      222           161     67
+``u_fft``                        1,840     16,082   19,054        1,852   180
+of which the two twiddle stages  380       13,649   15,983        1,223   12
+``u_accumulator``                223       2,743    2,782         344     132
+``u_readout``                    21        298      298           93      7
+input registers and reset stage  18        0        4             30      34
+Total                            2,736     21,796   26,635        2,812   493
+================================ ========= ======== ============= ======= =====
+
+================================ ========= ======== ============= ======= =====
+Top unit                         Registers Logic,   Logic,        Repair  Hold
+                                           placed   hierarchical  buffers cells
+================================ ========= ======== ============= ======= =====
+``u_candidates``                 1,314     6,776    7,503         1,867   306
+of which the list ``u_list``     899       4,383    5,076         1,299   272
+``u_registers``                  213       1,700    894           498     68
+``u_sample_path``                431       1,298    1,570         802     241
+``u_pass_engine``                235       875      1,024         402     94
+``u_sequencer``                  183       513      544           222     28
+``u_axi_slave``                  97        286      234           258     104
+``u_axi_transfer``,              24        53       89            43      15
+``u_interrupt``, ``u_reset``
+readout registers of the top     81        0        1             292     74
+Total                            2,578     11,500   11,859        4,385   930
+================================ ========= ======== ============= ======= =====
+
+The FFT's two twiddle stages hold 13,649 of the tile's 21,796 combinational
+cells, so with the four tiles counted they are 54,596 of the block's 98,685.
+At the top, ``u_registers`` counts 1,700 cells placed against 894 in its own
+module, because the candidate list's read multiplexer feeds its read data
+register.
+
 Floorplan
 ---------
 
@@ -381,6 +487,218 @@ assumes chip-grid straps of 10 um per net at a 75.6 um pitch, fed at both
 ends, because the kit platform's 2.2 um straps would drop about 1.9% over the
 6.1 mm length, more than the top's share (DR-10). The 3% static IR-drop limit
 is shared as 1.5% in the tile and 1.5% at the top.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Sign-off measures power at the typical corner (1.20 V, 25 C) on the bench's
+sustained workload run (``test=workload``, 739.9 us), with extracted
+parasitics and that run's activity. On the recorded clean build at commit
+3ac4e2c it gives the tile 36.709 mW (a-route-13) and the block 165.048 mW
+(t-route-30), which is the top's own cells (18.214 mW) and four times the
+tile. Its run folder holds the power of every instance, and ``make
+census-power`` adds these up by the census's classes and units. They add up to
+sign-off's totals, and sign-off's clock, sequential and combinational groups
+equal the classes below within 0.1 uW, so no power session of our own was
+needed. Registers include the internal power of their own clock pins, as in
+sign-off's sequential group, and the clock network is the clock tree cells and
+the RTL's clock gates. The activity comes from a simulation without cell
+delays, so the figures leave out glitch power.
+
+================================== ========= ========= ========= =======
+Group (mW)                         One tile  Top's own Block     Block %
+================================== ========= ========= ========= =======
+Clock network                      12.582    8.975     59.303    35.9
+Registers                          12.266    7.351     56.415    34.2
+SRAMs                              5.207     1.091     21.917    13.3
+Combinational logic                4.594     0.151     18.526    11.2
+Repair buffers                     1.775     0.557     7.655     4.6
+Hold cells                         0.286     0.090     1.232     0.7
+Total                              36.709    18.214    165.048   100.0
+================================== ========= ========= ========= =======
+
+The clock network and the registers take 70% of the block's power. In the tile
+the FFT takes 20.2 mW, 55% of the tile. Its first butterfly stage alone takes
+4.9 mW, nearly all of it in the 594 registers of its 64-point delay line and
+their clock, and the two twiddle stages, which hold most of the tile's logic,
+take 7.1 mW. The corner turn's single-port SRAMs take 3.5 mW and the
+accumulator's two-port SRAMs 1.7 mW. At the top the logic takes only
+0.151 mW, since little of it switches on this workload, and the candidate unit
+with its list and divider takes 5.6 mW, nearly all in registers and clock.
+
+==================================== ======= ========= ======= ====== ======= ======
+Tile unit (mW)                       Total   Registers Clock   Logic  Repair  SRAMs
+                                                       network        and
+                                                                      hold
+==================================== ======= ========= ======= ====== ======= ======
+``u_fft``                            20.234  9.126     6.448   3.357  1.303   0
+of which ``u_butterfly1_64``         4.913   2.899     1.903   0.064  0.047   0
+of which the two twiddle stages      7.126   1.891     1.551   2.622  1.061   0
+``u_accumulator``                    5.642   1.086     2.257   0.294  0.300   1.705
+``u_corner_turn``                    5.308   0.422     1.184   0.048  0.153   3.501
+``u_correlator``                     3.317   1.229     1.207   0.758  0.123   0
+``u_serializer``                     0.768   0.185     0.381   0.095  0.107   0
+``u_readout``                        0.389   0.104     0.192   0.041  0.052   0
+CTS dummy loads                      0.735   0         0.735   0      0       0
+input registers and reset stage      0.315   0.114     0.177   0      0.024   0
+Total                                36.709  12.266    12.582  4.594  2.061   5.207
+==================================== ======= ========= ======= ====== ======= ======
+
+==================================== ======= ========= ======= ====== ======= ======
+Top unit (mW)                        Total   Registers Clock   Logic  Repair  SRAMs
+                                                       network        and
+                                                                      hold
+==================================== ======= ========= ======= ====== ======= ======
+``u_candidates``                     5.648   2.635     2.913   0.031  0.069   0
+``u_sample_path``                    3.624   1.081     1.266   0.047  0.140   1.091
+``u_pass_engine``                    3.020   0.966     1.651   0.051  0.353   0
+``u_registers``                      1.973   1.070     0.859   0.016  0.028   0
+``u_sequencer``                      1.535   0.862     0.672   0      0.001   0
+``u_axi_slave``                      0.739   0.227     0.480   0.006  0.025   0
+``u_axi_transfer``, ``u_interrupt``, 0.212   0.115     0.094   0.001  0.002   0
+``u_reset``
+readout registers of the top         0.795   0.394     0.372   0      0.029   0
+clock repeaters to the tiles         0.478   0         0.478   0      0       0
+CTS dummy loads                      0.190   0         0.190   0      0       0
+Total                                18.214  7.351     8.975   0.151  0.647   1.091
+==================================== ======= ========= ======= ====== ======= ======
+
+Clock gating
+^^^^^^^^^^^^
+
+In the tile 2,427 of the 2,736 registers sit below one of its seven clock
+gates. On the workload run, though, the gates of the FFT and of the
+correlator's sums pass 58% of clk's edges, and they hold 2,075 of those
+registers, so gating saves less than the count suggests. At the top 1,118 of
+the 2,578 registers are gated, and the candidate list's 768, below 16 gates,
+see almost no edges on this workload. The top's other 1,460 registers run on
+free clocks: 1,312 on clk (``u_candidates`` and its divider 415, the list's
+own 131, ``u_registers`` 212, ``u_sequencer`` 183, ``u_snapshot`` 158, the
+readout registers 81 and 132 others), 101 on axi_aclk and 47 on sample_clk.
+The share of edges below is the gate's output toggles over clk's on the whole
+run.
+
+================================================ ========== ============
+Gate                                             Registers  Edges passed
+================================================ ========== ============
+tile ``u_fft.u_clock_gate``                      1,839      58.1%
+tile ``u_correlator.u_gate_sum``                 236        57.7%
+tile ``u_correlator.u_gate_dump``                232        3.6%
+tile ``u_accumulator``, each of two banks        32         28.8%
+tile ``u_corner_turn``, each of two banks        28         14.4%
+top ``u_pass_engine.u_replica_gate``             117        58.0%
+top ``u_candidates.u_list``, each of 16 entries  48         0.0%
+top ``u_sample_path.u_front_end_gate``           70         0.0%
+top ``u_sample_path.u_snapshot``, two data gates 64 each    3.8%, 3.5%
+top ``u_pass_engine.u_code_start``               35         3.3%
+================================================ ========== ============
+
+Where the added cells come from
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Most repair buffers go in at placement: 2,728 of the tile's 2,812 and 3,046
+of the top's 4,385, nearly all from the timing-driven global placement's own
+repair (the ``place`` buffers) and from repair_design after it. The clock tree
+stage adds 60 and 1,152, routing 20 and 185, and the ECO 4 and 2. The census
+groups them by the net whose driver they serve, with that net's loads and
+its reach from the driver:
+
+============================================= ====== ====== ======
+Nets served by repair buffers                 Tile   Top    Block
+============================================= ====== ====== ======
+Fan-out over 8                                940    1,334  5,094
+Scan enable (one net at each level)           497    503    2,491
+Resets                                        455    234    2,054
+Long wires (8 loads or fewer, over 300 um)    334    1,323  2,659
+Block and tile ports                          46     555    739
+Nets into the tiles                           0      389    389
+Short nets (slew and capacitance)             540    29     2,189
+Timing repair and ECO                         0      18     18
+Total                                         2,812  4,385  15,633
+============================================= ====== ====== ======
+
+The kit's Liberty and both levels' constraints allow a fan-out of 8, so a net
+to N loads needs at least N/8 buffers in its last stage. In the tile,
+``scan_en`` (2,743 loads) and the tile reset (2,736 ``RESET_B`` pins) take 952
+buffers between them, a third of the tile's repair. The rest of its fan-out
+repair sits on a decode of the correlator's phase counter that reaches all 16
+lanes (257 loads, 41 buffers), on the FFT's control registers
+(``control_butterfly1_4``, ``rotate``, ``second_half``, with 80 to 94 loads
+and 13 to 16 buffers each) and on the twiddle coefficient registers, with 28
+to 65 loads. At the top the largest fan-out nets are four select nets, decoded
+from an address, of the multiplexers between the candidate list and the
+register file (252 to 323 loads, 42 to 59 buffers each), the list's 16 entry
+shift enables (98 loads each) and ``core_rst_n`` (1,148 loads, 221 buffers),
+and ``scan_en`` takes 16 more from timing repair. The top's long wires run
+along the band: the readout registers drive nets of up to 2.3 mm, and the
+snapshot SRAMs' write data runs 1.25 to 1.38 mm. Its port group holds the
+candidate link to the north edge (up to 1.7 mm) and scan pins up to 1.6 mm
+from their chains. The 74 nets into the tiles run up to 4 mm and take 389
+buffers: the broadcast bus 185, ``cfg_shift`` 89, the tiles' scan inputs 53,
+``scan_mode`` 42 and the tiles' ``rst_n`` 20. Each ends in a buffer near its
+pins to meet the tiles' 0.15 ns input transition budget, and the census cannot
+tell how many of the 389 that budget adds over plain long-wire repair.
+
+Hold cells go in at the clock tree stage (342 in the tile, 570 at the top), at
+routing (142 and 338) and in the ECO (9 and 22). The census follows each one
+to the start and end of the path that it delays:
+
+============================================= ====== ====== ======
+Paths delayed by hold cells                   Tile   Top    Block
+============================================= ====== ====== ======
+Scan shift, register to register              205    425    1,245
+SRAM inputs                                   109    140    576
+Through logic                                 70     224    504
+Register to register, no logic                73     31     323
+Tile outputs into the top (``rd_power``)      0      65     65
+Input ports                                   35     45     185
+Output ports                                  1      0      4
+Total                                         493    930    2,902
+============================================= ====== ====== ======
+
+Scan hops are the largest group. The chains are stitched by location after
+placement, so a hop often joins two registers on different branches of the
+clock tree (below different clock gates, or on different clocks). With
+nothing between Q and SCD, the skew between the branches is all the hold
+margin there is. A hop between branches needs a hold cell 12 to 16 times as
+often as one within a branch:
+
+================================= =============== ===============
+Scan hops with hold cells         Within a branch Between branches
+================================= =============== ===============
+Tile                              78 of 2,287     191 of 445
+Top                               51 of 1,709     411 of 865
+================================= =============== ===============
+
+Stitching each chain by branch first would keep most hops within one branch,
+which has not been tried. The SRAM inputs need delay because the kit's SRAM
+models ask for 0.34 ns of hold on the address and 0.36 to 0.41 ns on data and
+bit mask at the fast corner with sharp edges, and because the flow clocks each
+SRAM early against its data registers for the read margin (SRAM read margin),
+by 0.11 to 0.17 ns at the fast corner on this build. Of the tile's 73 cells
+between registers without logic, 61 sit on the FFT's delay lines, where one
+register feeds the next and the skew inside the FFT's own tree is enough to
+need them. Of the cells on paths through logic, 48 in the tile and 196 at the
+top join registers on different branches. The 65 on ``rd_power`` are the
+readout's hold across the tile boundary (design review, R3-2). The tile's 35
+on input ports sit behind the broadcast, scan, configuration and reset pins,
+whose minimum budget of 0 ns counts from the mean clock arrival at the tile's
+registers. The top's 45 sit behind ``s_axi_*`` (20), ``sample_data`` (12),
+``scan_en`` (8), ``scan_in`` (3) and ``axi_aresetn`` (2).
+
+The tile's clock tree holds 665 CTS buffers, 64 CTS delay buffers and 205
+dummy loads, which CTS adds to balance its branches and which take 0.74 mW a
+tile. At the top 257 of the 1,043 cells are the flow's own clock repeaters
+(far register groups, the tiles' clock pins and the root chains that make
+axi_aclk and sample_clk follow clk), and 9 are buffers that repair_design put
+on long clock wires. Synthesis gives every constant pin a tie cell of its
+own. The tile's 681 all hold SRAM pins (BIST inputs, bit masks and unused data
+inputs), and at the top 1,333 of the 1,620 hold ``RESET_B`` high on registers
+that have no reset in the RTL, since every scan flop of the kit has one, and
+287 hold SRAM pins. The tile's 76 antenna diodes come from antenna repair. At
+the top 197 are the diodes that the routing stage puts at every tile pin,
+because the tile's abstract carries no antenna areas, and 20 come from
+antenna repair.
 
 Verification
 ------------

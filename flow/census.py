@@ -544,7 +544,7 @@ class Units:
             units = self.backward(number) - SPECIAL
         if not units:
             units = {"(level)"}
-        return {unit: 1.0 / len(units) for unit in units}
+        return {unit: 1.0 / len(units) for unit in sorted(units)}
 
 
 def distance(first, second):
@@ -710,6 +710,10 @@ def hold_category(level, start, ends):
         return "resets"
     if "scan enable" in kinds:
         return "scan enable"
+    if level.classes[start[0]] == "sram":
+        return "SRAM outputs"
+    if level.classes[start[0]] != "register":
+        return "through logic"
     if kinds == {"scan"}:
         return "scan shift, register to register"
     if "logic" in kinds or "gate" in kinds:
@@ -827,7 +831,7 @@ def driver_unit(units, driver):
     shares = units.shares[driver[0]]
     if not shares:
         return "-"
-    unit = max(shares, key=shares.get)
+    unit = max(sorted(shares), key=shares.get)
     return unit if shares[unit] >= 0.5 else "several units"
 
 

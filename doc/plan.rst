@@ -291,12 +291,13 @@ reaches several, so a read multiplexer counts with the unit that captures its
 output. Repair and hold cells are shared the same way. Because of the sharing
 the rounded unit figures can miss the totals by one.
 
-The hierarchical synthesis is the flow's synthesis script with slang and
-``synth`` keeping the modules, run by ``make census`` in the build folder. It
-gives a second figure, each unit mapped on its own. That comes to 26,635
-logic cells for the tile and 11,859 for the top, against 21,796 and 11,500
-flat, since each module is optimized and mapped alone there. The placed
-figure is the one that the layout holds.
+The tables below are of the same build (a-route-13, t-route-30). The
+hierarchical synthesis is the flow's synthesis script with slang and ``synth``
+keeping the modules, run by ``make census`` in the build folder. It gives a
+second figure, each unit mapped on its own. That comes to 26,635 logic cells
+for the tile and 11,859 for the top, against 21,796 and 11,500 flat, since
+each module is optimized and mapped alone there. The placed figure is the one
+that the layout holds.
 
 ================================ ========= ======== ============= ======= =====
 Tile unit                        Registers Logic,   Logic,        Repair  Hold
@@ -566,17 +567,17 @@ Total                                18.214  7.351     8.975   0.151  0.647   1.
 Clock gating
 ^^^^^^^^^^^^
 
-In the tile 2,427 of the 2,736 registers sit below one of its seven clock
-gates. On the workload run, though, the gates of the FFT and of the
-correlator's sums pass 58% of clk's edges, and they hold 2,075 of those
-registers, so gating saves less than the count suggests. At the top 1,118 of
-the 2,578 registers are gated, and the candidate list's 768, below 16 gates,
-see almost no edges on this workload. The top's other 1,460 registers run on
-free clocks: 1,312 on clk (``u_candidates`` and its divider 415, the list's
-own 131, ``u_registers`` 212, ``u_sequencer`` 183, ``u_snapshot`` 158, the
-readout registers 81 and 132 others), 101 on axi_aclk and 47 on sample_clk.
-The share of edges below is the gate's output toggles over clk's on the whole
-run.
+In the tile (a-route-13) 2,427 of the 2,736 registers sit below one of its
+seven clock gates. On the workload run, though, the gates of the FFT and of
+the correlator's sums pass 58% of clk's edges, and they hold 2,075 of those
+registers, so gating saves less than the count suggests. At the top
+(t-route-30) 1,118 of the 2,578 registers are gated, and the candidate list's
+768, below 16 gates, see almost no edges on this workload. The top's other
+1,460 registers run on free clocks: 1,312 on clk (``u_candidates`` and its
+divider 415, the list's own 131, ``u_registers`` 212, ``u_sequencer`` 183,
+``u_snapshot`` 158, the readout registers 81 and 132 others), 101 on axi_aclk
+and 47 on sample_clk. The share of edges below is the gate's output toggles
+over clk's on the whole run.
 
 ================================================ ========== ============
 Gate                                             Registers  Edges passed
@@ -596,12 +597,12 @@ top ``u_pass_engine.u_code_start``               35         3.3%
 Where the added cells come from
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Most repair buffers go in at placement: 2,728 of the tile's 2,812 and 3,046
-of the top's 4,385, nearly all from the timing-driven global placement's own
-repair (the ``place`` buffers) and from repair_design after it. The clock tree
-stage adds 60 and 1,152, routing 20 and 185, and the ECO 4 and 2. The census
-groups them by the net whose driver they serve, with that net's loads and
-its reach from the driver:
+Most repair buffers go in at placement: 2,728 of the tile's 2,812 (a-route-13)
+and 3,046 of the top's 4,385 (t-route-30), nearly all from the timing-driven
+global placement's own repair (the ``place`` buffers) and from repair_design
+after it. The clock tree stage adds 60 and 1,152, routing 20 and 185, and the
+ECO 4 and 2. The census groups them by the net whose driver they serve, with
+that net's loads and its reach from the driver:
 
 ============================================= ====== ====== ======
 Nets served by repair buffers                 Tile   Top    Block

@@ -125,15 +125,19 @@ $(BUILD)/%/views.sdc: constraints/%.func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(BUILD)/%/5_views.stamp: $(BUILD)/$$*/$$($$*_VIEWS_FROM).odb $(BUILD)/%/views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/view_derate.tcl flow/common/view_derate.py flow/common/view_modes.py flow/common/view_slew.py flow/common/parasitics.tcl flow/common/open.tcl,$($*_VIEW_MAX_SLEW_NS) $($*_VIEW_SHIFT_PINS))
+	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/pin_antennas.py flow/common/view_derate.tcl flow/common/view_derate.py flow/common/view_modes.py flow/common/view_slew.py flow/common/parasitics.tcl flow/common/open.tcl,$($*_VIEW_MAX_SLEW_NS) $($*_VIEW_SHIFT_PINS))
 
-# A routed level's Liberty views also get the on-chip variation of their check arcs,
+# The abstract's signal pins get their antenna figures from the same database. A
+# routed level's Liberty views also get the on-chip variation of their check arcs,
 # a level with shift-mode pins gets their arcs with scan_mode high from a session of
 # its own, conditional on scan_mode, and a level with a transition limit gets it on
 # every data input pin.
 $(BUILD)/%/views.done: $(BUILD)/%/5_views.stamp
 	$(stage_env) VIEW=lef VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
 	    > $(BUILD)/$*/logs/5_views_lef.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_lef.log; exit 1; }
+	$(OPENROAD) -python flow/common/pin_antennas.py $(BUILD)/$*/$($*_VIEWS_FROM).odb $(BUILD)/$*/$*_pins.lef $(BUILD)/$*/$*.lef \
+	    > $(BUILD)/$*/logs/5_views_antennas.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_antennas.log; exit 1; }
+	@grep "^pin antennas:" $(BUILD)/$*/logs/5_views_antennas.log
 	for view in slow typ fast; do \
 	    for mode in func $(if $($*_VIEW_SHIFT_PINS),shift); do \
 	        name=$$view$$([ $$mode = shift ] && echo _shift || true); \

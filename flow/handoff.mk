@@ -19,10 +19,13 @@ $(BUILD)/%/7_final.v: $(BUILD)/%/7_final.odb
 $(BUILD)/%/7_final.spef: $(BUILD)/%/7_final.odb
 	@test -s $@ || { echo "$@ is missing, though the finish stage writes it with $<"; exit 1; }
 
-# Abstract
-$(HANDOFF)/mendipite_acq/mendipite_acq.lef: $(top_dir)/7_final.odb flow/handoff/abstract.tcl flow/common/open.tcl
+# Abstract, with the antenna figures of its signal pins
+$(HANDOFF)/mendipite_acq/mendipite_acq.lef: $(top_dir)/7_final.odb flow/handoff/abstract.tcl flow/common/pin_antennas.py flow/common/open.tcl
 	@mkdir -p $(@D) $(HANDOFF)/work
 	$(call handoff_run,mendipite_acq,,flow/handoff/abstract.tcl)
+	$(OPENROAD) -python flow/common/pin_antennas.py $< $(HANDOFF)/work/mendipite_acq_pins.lef $@ \
+	    > $(HANDOFF)/work/$(@F).antennas.log 2>&1 || { tail -20 $(HANDOFF)/work/$(@F).antennas.log; exit 1; }
+	@grep "^pin antennas:" $(HANDOFF)/work/$(@F).antennas.log
 
 # Timing views, one session a corner
 $(HANDOFF)/work/views.sdc: constraints/mendipite_acq.func.sdc

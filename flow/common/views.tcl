@@ -4,9 +4,10 @@ source flow/common/open.tcl
 set view $::env(VIEW)
 set source $build/$::env(VIEW_SOURCE).odb
 
+# The Makefile adds the pins' antenna figures to this abstract (flow/common/pin_antennas.py).
 if {$view eq "lef"} {
     read_db $source
-    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    write_abstract_lef -bloat_occupied_layers $build/${level}_pins.lef
     exit
 }
 

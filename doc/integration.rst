@@ -159,9 +159,34 @@ signals and grid. TopMetal2 belongs to the chip grid. The abstract leaves it
 open between the block's straps, so the chip may run further supply straps
 there, but no signal may use it.
 
-The abstract carries no antenna figures, so the chip's router cannot see the
-gate area behind an input pin. Place an antenna diode (``sg13g2_antennanp``)
-beside each block input and beside each gate that a block output drives.
+Every signal pin of the abstract carries its antenna figures in the
+technology LEF's default model (``ANTENNAMODEL OXIDE1``), written from the
+routed database by ``make handoff``:
+
+============ =================== ==============================================
+Pin          Figure              Area inside the block
+============ =================== ==============================================
+input        ``ANTENNAGATEAREA`` the gates of every cell pin on the pin's net
+input        ``ANTENNADIFFAREA`` the diode on the pin's net, where there is one
+output       ``ANTENNADIFFAREA`` the driving cell's output, and any diode on
+                                 the pin's net
+output       ``ANTENNAGATEAREA`` gates on the pin's net, where there are any
+============ =================== ==============================================
+
+The chip must check every net that reaches a block pin with these figures
+under the technology LEF's antenna rules, and repair it as it repairs its own
+nets, because the block places no diode for the chip's wiring. For example,
+``clk`` gives 1.4508 um2 of gate (two ``sg13g2_buf_8``), each ``cand_data``
+output 2.8272 um2 of diffusion, and ``sample_data[0]``, whose net carries a
+diode, gives both (t-route-30). The four address inputs that the block leaves
+unread (``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``) reach no cell and
+carry no figure.
+
+The figures stop at the cells. The abstract has no partial metal or cut areas
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``) for the block's own
+wiring behind a pin, because the flow's antenna checker (OpenROAD's) does not
+read them, so nothing in the flow could check them. That wiring is checked
+with its gates inside the block.
 
 What the chip receives
 ----------------------

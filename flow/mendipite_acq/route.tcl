@@ -90,10 +90,13 @@ detailed_placement -max_displacement {1500 1300}
 route_again congestion_repair_timing
 
 # Diodes at the tile boundary
-# The tile's abstract carries no antenna areas, so check_antennas cannot see the
-# gates behind a tile input or judge a net that a tile drives. Every tile input, and
-# every gate that a tile output reaches, gets its own diode next to it. They go in
-# after the last repair so that no buffer lands between a diode and its pin.
+# Every tile input, and every gate that a tile output reaches, gets its own diode
+# next to it. They date from a tile abstract without antenna figures. Its pins now
+# carry the gate area behind each input and the diffusion area of each output's
+# driver, so check_antennas judges these nets by itself, but the diodes are kept so
+# that the routed layout stays as it was signed off. Taking them out is a layout
+# change that needs a run of its own. They go in after the last repair so that no
+# buffer lands between a diode and its pin.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {

@@ -26,9 +26,10 @@ acq_tile_VIEWS_FROM ?= 7_final
 # the ECO now repairs the two sign-off misses that the trial left (a register output
 # over its capacitance limit and scan_en's shift-mode hold from axi_aclk).
 acq_tile_VIEW_MAX_SLEW_NS := 0.15
-# Pins whose arcs the view carries for both values of scan_mode: in shift, rst_n
-# reaches every register through the reset bypass (flow/common/view_modes.py).
-acq_tile_VIEW_SHIFT_PINS := rst_n
+# Modes whose sessions write the views. In shift, rst_n reaches every register
+# through the reset bypass, and flow/common/view_modes.py puts every arc that differs
+# between the modes under a condition on scan_mode.
+acq_tile_VIEW_MODES := func shift
 
 mendipite_acq_DESIGN := design.json
 mendipite_acq_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -125,17 +126,17 @@ $(BUILD)/%/views.sdc: constraints/%.func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(BUILD)/%/5_views.stamp: $(BUILD)/$$*/$$($$*_VIEWS_FROM).odb $(BUILD)/%/views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/view_derate.tcl flow/common/view_derate.py flow/common/view_modes.py flow/common/view_slew.py flow/common/parasitics.tcl flow/common/open.tcl,$($*_VIEW_MAX_SLEW_NS) $($*_VIEW_SHIFT_PINS))
+	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(BUILD)/$*/$($*_VIEWS_FROM).spef) flow/common/views.tcl flow/common/view_derate.tcl flow/common/view_derate.py flow/common/view_modes.py flow/common/view_slew.py flow/common/parasitics.tcl flow/common/open.tcl,$($*_VIEW_MAX_SLEW_NS) $($*_VIEW_MODES))
 
 # A routed level's Liberty views also get the on-chip variation of their check arcs,
-# a level with shift-mode pins gets their arcs with scan_mode high from a session of
-# its own, conditional on scan_mode, and a level with a transition limit gets it on
-# every data input pin.
+# a level with a shift mode gets the arcs of a session with scan_mode high, those
+# that differ conditional on scan_mode, and a level with a transition limit gets it
+# on every data input pin.
 $(BUILD)/%/views.done: $(BUILD)/%/5_views.stamp
 	$(stage_env) VIEW=lef VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
 	    > $(BUILD)/$*/logs/5_views_lef.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_lef.log; exit 1; }
 	for view in slow typ fast; do \
-	    for mode in func $(if $($*_VIEW_SHIFT_PINS),shift); do \
+	    for mode in $(or $($*_VIEW_MODES),func); do \
 	        name=$$view$$([ $$mode = shift ] && echo _shift || true); \
 	        $(stage_env) VIEW=$$view VIEW_MODE=$$mode VIEW_SOURCE=$($*_VIEWS_FROM) $(OPENROAD) flow/common/views.tcl \
 	            > $(BUILD)/$*/logs/5_views_$$name.log 2>&1 || { tail -20 $(BUILD)/$*/logs/5_views_$$name.log; exit 1; }; \
@@ -146,8 +147,8 @@ $(BUILD)/%/views.done: $(BUILD)/%/5_views.stamp
 	            python3 flow/common/view_derate.py $(BUILD)/$*/$*_$$name.lib $(BUILD)/$*/$*_$$name.derate; \
 	        fi; \
 	    done; \
-	    if [ -n "$($*_VIEW_SHIFT_PINS)" ]; then \
-	        python3 flow/common/view_modes.py $(BUILD)/$*/$*_$$view.lib $(BUILD)/$*/$*_$${view}_shift.lib scan_mode $($*_VIEW_SHIFT_PINS); \
+	    if [ -n "$(filter shift,$($*_VIEW_MODES))" ]; then \
+	        python3 flow/common/view_modes.py $(BUILD)/$*/$*_$$view.lib $(BUILD)/$*/$*_$${view}_shift.lib scan_mode; \
 	    fi; \
 	    if [ -n "$($*_VIEW_MAX_SLEW_NS)" ]; then \
 	        python3 flow/common/view_slew.py $(BUILD)/$*/$*_$$view.lib $($*_VIEW_MAX_SLEW_NS); \

@@ -168,10 +168,11 @@ since (the closure record gives the figures).
 In shift, ``rst_n`` reaches every tile register through the reset bypass, and
 in functional use only the reset synchronizer, so the tile's recovery and
 removal arcs at ``rst_n`` differ by about 5 ns between the modes. A view written
-in one mode cannot carry both, so each corner's view comes from two sessions:
-the functional arcs of ``rst_n`` get the condition ``!scan_mode`` and those of a
-session with ``scan_mode`` high the condition ``scan_mode``
-(flow/common/view_modes.py, ``acq_tile_VIEW_SHIFT_PINS``). The top holds
+in one mode cannot carry both, so each corner's view comes from two sessions,
+one of them with ``scan_mode`` held high. Every arc that differs between the
+two gets the condition ``!scan_mode`` from the functional session and
+``scan_mode`` from the other (flow/common/view_modes.py, ``acq_tile_VIEW_MODES``),
+and at the tile those are the arcs of ``rst_n`` alone. The top holds
 ``scan_mode`` by case analysis in each mode, so its timer picks the arcs of that
 mode. No path into a tile is timed without clock latency: the check arcs of a
 view subtract the tile's own clock insertion, which a

@@ -17,22 +17,23 @@ read_spef $::env(DERATE_SPEF)
 source $platform/setRC.tcl
 
 # Clocks of the level's functional constraints, and the inputs that they hold, which
-# have no arcs in the view
+# have no arcs in the view. The shift-mode session of a view (VIEW_MODE=shift) holds
+# scan_mode high and leaves scan_en free at every level.
 set clocks(acq_tile) {clk 8.333}
 set clocks(mendipite_acq) {clk 8.333 axi_aclk 16.666 sample_clk 61.035}
 set held(acq_tile) scan_mode
 set held(mendipite_acq) {scan_mode scan_en}
+set shift [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"}]
+if {$shift} {
+    set held($level) scan_mode
+}
 
 foreach {clock period} $clocks($level) {
     create_clock -name $clock -period $period [get_ports $clock]
 }
 set_propagated_clock [all_clocks]
 foreach port $held($level) {
-    set_case_analysis 0 [get_ports $port]
-}
-# The shift-mode session of a view (VIEW_MODE=shift) holds scan_mode high.
-if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
-    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis $shift [get_ports $port]
 }
 
 # Every input starts from a zero delay without a clock, as in write_timing_model. A
@@ -52,10 +53,13 @@ set_input_delay 0.0 [get_ports $inputs]
 # worst requirement, which the view's arc holds: for setup the data arrival, less the
 # capturing clock's latency, plus the check's own margin, for hold the latency, less
 # the arrival, plus the margin. Recovery and removal checks share one path group
-# across clocks, so each group gives several paths.
+# across clocks, and in shift a reset pin reaches thousands of them through the reset
+# bypass, so each group gives the path of every endpoint.
 proc worst_slacks {port side} {
     set worst {}
-    foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 20 -endpoint_path_count 1] {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count [sta::endpoint_count] \
+        -endpoint_path_count 1]
+    foreach end $ends {
         set clock [$end target_clk]
         if {$clock eq "NULL"} continue
         set name [get_name $clock]

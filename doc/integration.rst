@@ -191,13 +191,29 @@ File                              Content
 ``mendipite_acq_pins.csv``        the pin table
 ================================= ==================================================
 
-The timing views are functional: they are written with ``scan_mode`` and
-``scan_en`` held low, so they hold no arc at ``scan_en`` and none of the reset
-pins' shift-mode paths through the synchronizers' bypass. The chip times scan
-shift through the block on its netlist and SPEF with
-``mendipite_acq.shift.sdc``, as the block's own sign-off does. (The tile's views,
-inside the block, carry both modes at ``rst_n``; the implementation plan, Tile
-port budgets, says how.)
+Each timing view holds both modes. Its corner is timed twice, once with the
+functional constraints (``scan_mode`` and ``scan_en`` held low) and once with
+the shift constraints (``scan_mode`` held high, ``scan_en`` free, every clock
+at 40 ns), and the two models are merged into one view. An arc that the two
+give within 1 ps of each other is written once, without a condition. On
+t-route-30 these are every clock-to-output arc, the clock pins' insertion
+delays and the arcs of every data and scan input, which agree within 0.2 ps.
+The arcs that differ are written twice, under ``when : "!scan_mode"`` for
+functional use and ``when : "scan_mode"`` for shift:
+
+- the setup and hold arcs of ``rst_n``, ``axi_aresetn`` and ``sample_rst_n``,
+  which in shift reach the registers through the synchronizers' bypass (at the
+  slow corner, ``rst_n``'s setup to ``clk`` is -2.39 ns in functional use and
+  8.14 ns in shift),
+- the setup and hold arcs of ``scan_en`` to each clock, which exist in shift
+  alone.
+
+The chip must hold ``scan_mode`` by case analysis in each of its modes, as the
+block's own constraints do, so that its timer takes the arcs of that mode. With
+the pin free, both sets are timed. OpenSTA disables every arc whose condition
+the case analysis makes false, and ``report_disabled_edges`` lists them. (The
+tile's views, inside the block, are written the same way, and there only
+``rst_n``'s arcs differ; the implementation plan, Tile port budgets, says why.)
 
 Each timing view is written with its corner alone loaded, from the routed top
 with the tiles' own timing views, with parasitics extracted from the layout
@@ -209,9 +225,9 @@ with 0.88 times, as sign-off does. write_timing_model leaves out derates, and
 the chip derates a view's delay arcs but not its setup and hold arcs, so these
 arcs get the block's own 5% on-chip variation: for each input and each clock
 that captures it, the worst requirement is found with the derates and without,
-and the difference is added to the arc. The SPEF is sign-off's extraction at
-each corner when the sign-off run read the same database, and otherwise the
-flow's own extraction at every corner. The README says which.
+in each mode, and the difference is added to the arc. The SPEF is sign-off's
+extraction at each corner when the sign-off run read the same database, and
+otherwise the flow's own extraction at every corner. The README says which.
 
 A clock-to-output arc from write_timing_model holds only the latest arrival
 at its port. The AXI ready outputs have a long path from
@@ -220,7 +236,8 @@ a short one from their own flop (``u_axi_slave.write_ready`` and two gates
 for ``s_axi_awready``), so their earliest arrival is 0.64 to 0.76 ns (t-route-17) before
 the latest at the slow corner. Each corner therefore has an early
 view, the same view with every clock-to-output arc moved to the earliest
-arrival, measured on the same database in the same session. The chip must
+arrival, measured on the same database in the session of the arc's own mode.
+It is merged from both modes as the plain view is. The chip must
 read it for min analysis (in OpenSTA, ``read_liberty -min``) and the plain
 view for max analysis, or its hold checks on those outputs are optimistic
 by that much.
@@ -231,12 +248,40 @@ levels' final netlists and parasitics, and fails when an arc is more than
 requirement from a zero input delay at the port, and each output's
 clock-to-output arc, derated by 5%, with the flat latest arrival at the load
 that the constraints give the port, and the early view's arc with the
-earliest. The early view's setup and hold arcs must equal the plain view's.
-The worst difference of every port group and corner is in
-build/handoff/views_flat.result. On t-route-29, and again on the recorded
-clean build t-route-30, every one of the 820 arcs a
-corner is within 0.1 ns; the largest differences are 0.051 ns (``scan_out[9]``,
-slow, late) and 0.043 ns (``s_axi_wstrb[2]`` hold, slow). On t-route-23 it had
+earliest. This is done in each mode. Functional timing, with the functional
+constraints, is held to the arcs without a condition and those under
+``!scan_mode``. Shift timing, with the shift constraints and the same handling
+of drivers and port delays, is held to the arcs without a condition and those
+under ``scan_mode``. A flat requirement or arrival without its arc, and an arc
+without flat timing, also fails the check. The early view's setup and hold
+arcs must equal the plain view's. The worst difference of every port group,
+corner and mode, and the number of arcs compared, are in
+build/handoff/views_flat.result.
+
+On the hand-off of t-route-30 (commit 3ac4e2c), with the views written in both
+modes, 820 arcs a corner are compared in functional mode and 848 in shift, and
+every one is within 0.1 ns. The functional figures are unchanged from
+t-route-29, given below. The worst shift-mode difference of each port group is:
+
+================== ============ ============ ==========================================
+Port group         Slow         Fast         Worst arc (slow)
+================== ============ ============ ==========================================
+AXI inputs         0.043 ns     0.014 ns     ``s_axi_wstrb[2]`` hold
+AXI outputs        0.001 ns     0.001 ns     ``s_axi_rdata[4]`` late
+sample inputs      0.001 ns     0.001 ns     ``sample_data[1]`` setup
+candidate link     0.019 ns     0.008 ns     ``cand_ready`` setup
+interrupt          0.001 ns     0.000 ns     ``irq`` late
+scan in            0.026 ns     0.007 ns     ``scan_in[5]`` hold
+scan out           0.051 ns     0.037 ns     ``scan_out[9]`` late
+resets             0.071 ns     0.028 ns     ``sample_rst_n`` setup to ``sample_clk``
+``scan_en``        0.039 ns     0.024 ns     setup to ``clk``
+================== ============ ============ ==========================================
+
+The largest, at ``sample_rst_n``, has the view 0.071 ns pessimistic. On
+t-route-29, and again on the recorded clean build t-route-30, every one of
+the 820 functional arcs a corner is within 0.1 ns; the largest differences are
+0.051 ns (``scan_out[9]``, slow, late) and 0.043 ns (``s_axi_wstrb[2]`` hold,
+slow). On t-route-23 it had
 failed on 12 arcs, every one a scan input's setup at the slow corner (0.101 to
 0.130 ns optimistic): the path enters a tile, whose own view timed the pin for
 a sharp edge while the block drove it with up to 0.32 ns. The tiles' input

@@ -1,17 +1,19 @@
-# Flat timing of the block at the ports, as its Liberty view defines each arc, in sta
+# Flat timing of the block at the ports in one mode, as its Liberty view defines each arc, in sta
 source signoff/checks/flat_ports.tcl
 source flow/common/parasitics.tcl
 
 set corner $env(CHECK_CORNER)
 set work $env(CHECK_WORK)
+set name $env(CHECK_NAME)
 
 # Design at the corner's wire capacitance
-set top_spef $work/$env(CHECK_TOP)_$corner.spef
+# The sessions of both modes run side by side, so each scales parasitics of its own.
+set top_spef $work/$env(CHECK_TOP)_$name.spef
 scaled_parasitics $env(CHECK_TOP_SPEF) $top_spef $corner
 set block_spefs {}
 foreach {cell spef} $env(CHECK_BLOCK_SPEFS) {
-    scaled_parasitics $spef $work/${cell}_$corner.spef $corner
-    lappend block_spefs $cell $work/${cell}_$corner.spef
+    scaled_parasitics $spef $work/${cell}_$name.spef $corner
+    lappend block_spefs $cell $work/${cell}_$name.spef
 }
 read_flat_design $env(CHECK_LIBS) $env(CHECK_NETLISTS) $env(CHECK_TOP) $top_spef $block_spefs
 
@@ -54,12 +56,16 @@ set out [open $env(CHECK_RESULT) w]
 # latency, plus the check's own margin; its hold arc the worst of the latency, less
 # the arrival, plus the margin. Recovery and removal count as setup and hold, and a
 # check against a set_max_delay as setup.
+# Recovery and removal checks of every clock share one path group, and in shift a reset
+# pin reaches thousands of them, so the path of every endpoint is read. With only the
+# group's first 20, rst_n's recovery at the sample_clk registers was never reached.
+set endpoints [sta::endpoint_count]
 foreach port $inputs {
     foreach transition {rise fall} {
         foreach side {max min} {
             set worst {}
             set ends [find_timing_paths -${transition}_from [get_ports $port] -path_delay $side \
-                -group_path_count 20 -endpoint_path_count 1]
+                -group_path_count $endpoints -endpoint_path_count 1]
             foreach end $ends {
                 set clock [$end target_clk]
                 if {$clock eq "NULL"} continue

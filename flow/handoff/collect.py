@@ -80,12 +80,12 @@ def main():
     # Files the other hand-off steps wrote
     generated = {
         "mendipite_acq/mendipite_acq.lef": "flow/handoff/abstract.tcl",
-        "mendipite_acq/mendipite_acq_slow.lib": "flow/handoff/liberty.tcl",
-        "mendipite_acq/mendipite_acq_typ.lib": "flow/handoff/liberty.tcl",
-        "mendipite_acq/mendipite_acq_fast.lib": "flow/handoff/liberty.tcl",
-        "mendipite_acq/mendipite_acq_slow_early.lib": "flow/handoff/early_view.py",
-        "mendipite_acq/mendipite_acq_typ_early.lib": "flow/handoff/early_view.py",
-        "mendipite_acq/mendipite_acq_fast_early.lib": "flow/handoff/early_view.py",
+        "mendipite_acq/mendipite_acq_slow.lib": "flow/handoff/liberty.tcl in both modes and flow/common/view_modes.py",
+        "mendipite_acq/mendipite_acq_typ.lib": "flow/handoff/liberty.tcl in both modes and flow/common/view_modes.py",
+        "mendipite_acq/mendipite_acq_fast.lib": "flow/handoff/liberty.tcl in both modes and flow/common/view_modes.py",
+        "mendipite_acq/mendipite_acq_slow_early.lib": "flow/handoff/early_view.py in both modes and flow/common/view_modes.py",
+        "mendipite_acq/mendipite_acq_typ_early.lib": "flow/handoff/early_view.py in both modes and flow/common/view_modes.py",
+        "mendipite_acq/mendipite_acq_fast_early.lib": "flow/handoff/early_view.py in both modes and flow/common/view_modes.py",
         "mendipite_acq/mendipite_acq.func.sdc": "flow/handoff/sdc.tcl",
         "mendipite_acq/mendipite_acq.shift.sdc": "flow/handoff/sdc.tcl",
         "acq_tile/acq_tile.func.sdc": "flow/handoff/sdc.tcl",

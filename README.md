@@ -73,9 +73,9 @@ The tile's views carry a transition budget of 0.15 ns on its data inputs, as
 each corner's tile view is written in a functional and a shift-mode session,
 with `rst_n`'s arcs from both kept under the conditions `!scan_mode` and
 `scan_mode` (implementation plan, Tile port budgets). The block's own hand-off
-views are functional views: they carry no arcs for `scan_en` or for the reset
-bypass in shift, so a chip times the block's shift mode from its netlist, SPEF
-and shift-mode SDC (integration notes).
+views are written the same way: the arcs of its three reset pins and of
+`scan_en`, which differ in shift, stand under those conditions, and every other
+arc holds in both modes (integration notes).
 
 What the recorded build leaves short of a full proof, as sign-off reports it:
 the RTL-to-netlist comparison runs with `scan_en` low and leaves the scan
@@ -110,12 +110,13 @@ recorded run already fails. Since the release, the recorded clean build at
 3ac4e2c (a-route-13, t-route-30) ends in SIGNOFF PASS at both levels with every
 own check passing, and sign-off's release bars pass at both (`signoff run
 --release` on the same layouts: tile 30 checks, top 32); no new release is
-declared. The hand-off views in `views/` are those of t-route-29, which
-t-route-30 rebuilt equal, with an early view at each corner for the chip's
-minimum analysis, and the pin tables in `doc/` those of every run since
-t-route-9. Every arc of the block's Liberty views is within 0.1 ns of flat
-timing (`make check-views` on t-route-30); the views are functional, and the
-integration notes say how the chip times scan shift.
+declared. The hand-off views in `views/` are those of t-route-30, whose
+functional arcs equal t-route-29's, with the shift-mode arcs and an early view
+at each corner for the chip's minimum analysis, and the pin tables in `doc/`
+those of every run since t-route-9. Every arc of the block's Liberty views is
+within 0.1 ns of flat timing in both modes (`make check-views` on the hand-off
+of t-route-30), and the integration notes say how the chip selects each mode's
+arcs.
 
 ## Building
 

@@ -225,7 +225,7 @@ in one. We keep ``LANES`` = 16 and record the tile as about 17% over its
 planned size. The tile's flow maps for delay, which adds about a quarter more
 cells (25,013 for the tile); the run records give the count of each run. An
 area-recovering map of the same RTL gave 19,723 cells and still met setup at
-placement (+0.009 ns, a-place-area in runs/), but it was not taken further
+placement (+0.009 ns, run a-place-a), but it was not taken further
 than placement, so the routed tile is the delay-mapped one.
 
 The FFT keeps a three-multiplier rotation in reserve, which would save about

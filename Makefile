@@ -18,6 +18,9 @@ acq_tile_DESIGN := designs/acq_tile.json
 acq_tile_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 acq_tile_BLOCKS :=
 acq_tile_PERIOD_PS := 8333
+# The tile is mapped for area. The delay map costs it about 5,000 cells, and at
+# placement no path of the area map comes closer to the period (run a-place-b).
+acq_tile_ABC_SCRIPT := flow/common/abc_area.script
 # The top is built on the routed tile's views. CI makes them from the placed tile.
 acq_tile_VIEWS_FROM ?= 7_final
 # Transition limit on every data input pin of the tile's views, which the top then
@@ -39,6 +42,9 @@ mendipite_acq_PERIOD_PS := 8333
 -include flow/mendipite_acq.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+
+# ABC script of a level: the delay map, unless the level names its own
+abc_script = $(or $($(1)_ABC_SCRIPT),flow/common/abc.script)
 
 # RTL file list of a level, from its design description. A level's RTL includes its
 # blocks' RTL, so synthesis knows their SRAMs too.
@@ -64,12 +70,12 @@ FORCE:
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: $$($$*_DESIGN) FORCE
-	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl flow/common/abc.script,$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*))
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl $(call abc_script,$*),$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBERTY=$(SLOW_CELLS) SYNTH_MACRO_LIBERTY="$(call sram_libs,$*)" \
 	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$($*_BLOCKS)" SYNTH_PERIOD_PS=$($*_PERIOD_PS) \
-	SYNTH_ABC_SCRIPT=flow/common/abc.script $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
+	SYNTH_ABC_SCRIPT=$(call abc_script,$*) $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
 	|| { tail -20 $(stage_log); exit 1; }
 	@grep -E "cells$$|Chip area" $(@D)/1_synth.stat
 

@@ -21,9 +21,6 @@ acq_tile_PERIOD_PS := 8333
 # The tile is mapped for area. The delay map costs it about 7,000 cells and leaves
 # less setup slack after the clock tree than the area map (runs a-place-b, a-place-c).
 acq_tile_ABC_SCRIPT := flow/common/abc_area.script
-# Modules that keep the delay map: the accumulator's three-operand sum after the bank
-# select was the worst path after the clock tree under the area map (run a-place-c).
-acq_tile_DELAY_MODULES := acq_accumulator
 # The top is built on the routed tile's views. CI makes them from the placed tile.
 acq_tile_VIEWS_FROM ?= 7_final
 # Transition limit on every data input pin of the tile's views, which the top then
@@ -73,13 +70,12 @@ FORCE:
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: $$($$*_DESIGN) FORCE
-	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl $(sort $(call abc_script,$*) flow/common/abc.script),$(strip $($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*) $($*_DELAY_MODULES)))
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl $(call abc_script,$*),$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBERTY=$(SLOW_CELLS) SYNTH_MACRO_LIBERTY="$(call sram_libs,$*)" \
 	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$($*_BLOCKS)" SYNTH_PERIOD_PS=$($*_PERIOD_PS) \
-	SYNTH_ABC_SCRIPT=$(call abc_script,$*) SYNTH_DELAY_MODULES="$($*_DELAY_MODULES)" SYNTH_ABC_DELAY_SCRIPT=flow/common/abc.script \
-	$(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
+	SYNTH_ABC_SCRIPT=$(call abc_script,$*) $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
 	|| { tail -20 $(stage_log); exit 1; }
 	@grep -E "cells$$|Chip area" $(@D)/1_synth.stat
 

@@ -25,22 +25,8 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
     lappend blackboxes --blackboxed-module $module
 }
-# Modules mapped for delay need their hierarchy until mapping. The assertions reach
-# across module boundaries, which slang then refuses, so they are left out at the
-# reader; chformal below removes them in any case.
-set delay_modules {}
-set reader_options {}
-foreach module $::env(SYNTH_DELAY_MODULES) {
-    lappend delay_modules $module $module\$*
-}
-if {[llength $delay_modules]} {
-    set reader_options {--keep-hierarchy --ignore-assertions}
-}
-read_slang {*}$reader_options --top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
+read_slang --top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
-if {[llength $delay_modules]} {
-    setattr -mod -set keep_hierarchy 1 {*}$delay_modules
-}
 
 # Black-box instances lose their parameter values: the block's views have none.
 foreach module $::env(SYNTH_BLACKBOXES) {
@@ -70,16 +56,6 @@ opt -full
 techmap
 opt -fast
 opt_clean -purge
-
-# Delay map of the listed modules, then the flat netlist. This comes before the
-# registers are named, so that a register behind a module's output port takes the
-# name it has in the flat netlist.
-if {[llength $delay_modules]} {
-    abc -liberty $liberty -D $::env(SYNTH_PERIOD_PS) -script $::env(SYNTH_ABC_DELAY_SCRIPT) {*}$dont_use {*}$delay_modules
-    setattr -mod -unset keep_hierarchy {*}$delay_modules
-    flatten
-    opt_clean -purge
-}
 
 # Registers keep their RTL names, which equivalence and the scan checks rely on.
 yosys rename -wire -move-to-cell t:\$_*DFF*

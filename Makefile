@@ -18,8 +18,8 @@ acq_tile_DESIGN := designs/acq_tile.json
 acq_tile_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 acq_tile_BLOCKS :=
 acq_tile_PERIOD_PS := 8333
-# The tile is mapped for area. The delay map costs it about 7,000 cells and leaves
-# less setup slack after the clock tree than the area map (runs a-place-b, a-place-c).
+# The tile is mapped for area, which with Booth multipliers takes about 9,000 cells
+# off its placement (run a-place-e against a-route-13).
 acq_tile_ABC_SCRIPT := flow/common/abc_area.script
 # The top is built on the routed tile's views. CI makes them from the placed tile.
 acq_tile_VIEWS_FROM ?= 7_final

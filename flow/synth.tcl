@@ -47,7 +47,10 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 chformal -remove
 
 # Coarse synthesis, flat
-synth -top $top -flatten -run :fine
+# Multipliers are Booth-encoded. In the tile's twiddle products and power squares
+# this takes about 1,400 cells off the area map and shortens their paths (run
+# a-place-e). The top has no multiplier.
+synth -top $top -flatten -booth -run :fine
 
 # Fine synthesis and mapping
 opt -fast -full

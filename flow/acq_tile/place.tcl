@@ -29,7 +29,9 @@ buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# Setup is repaired to 0.3 ns, as at global route. Without the margin the area-mapped
+# accumulator sum stayed at +0.096 ns here (run a-place-e).
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 detailed_placement
 global_connect
 check_macros

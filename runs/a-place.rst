@@ -42,3 +42,136 @@ The tile is 25,013 logic cells against the planned 17,000; the size section
 of the plan gives the figures at both lane counts.
 
 .. image:: images/tile_place.png
+
+Area-mapped tile (a-place-b to a-place-f)
+=========================================
+
+The recorded tile, a-route-13, maps its logic with the delay-oriented ABC
+script and comes to 24,539 logic cells, 27,948 standard cells at placement and
+29,535 routed. The specification sizes the whole block at about 81,000 cells,
+so these trials look for the paths that need the delay map and map the rest
+for area. Each trial is the flow of its commit through ``make
+place-acq_tile``, on the RTL of a-route-13. We then ran the clock-tree stage's
+script on a copy of each placed database, with four threads where the script
+sets eight. Slack is at the slow corner, with ideal clocks at placement.
+
+a-place-b maps the whole tile with ABC's area-weighted map and ABC's own
+sizing (``map -B 0.9``, then ``buffer``, ``upsize`` and ``dnsize``). The
+script of a-place-a is not in the history, and this one comes closest to its
+count, 19,864 logic cells against 19,723 on the RTL of that time. It places
+5,475 fewer cells than a-route-13, and no logic path comes nearer the period
+than with the delay map. Its WNS of +0.164 ns is the scan_en tree, which the
+placement stage times at 40% of the clock so that repair builds it, here a
+chain of eight buffers to ``u_correlator.g_lane[15].sum_i[5]``. After the clock
+tree the tile had +0.484 ns, against +0.362 ns for a-route-13.
+
+The delay map's cells are nearly all in the two twiddle rotators of the FFT.
+a-place-d's flow with ``acq_tile_DELAY_MODULES=acq_fft_twiddle`` on make's
+command line, which maps only the rotators for delay, synthesized to 23,826
+logic cells. That is 6,648 of the 7,361 cells between a-place-c (all area)
+and a-route-13 (all delay). We think the cause is the fanout inside the
+rotators' 16 partial-product multipliers. Each input bit reaches four
+multipliers and every partial product in them, and ABC maps before any
+buffering and counts that load as delay, so the delay script keeps the fastest
+and largest form of these multipliers.
+
+a-place-c uses ABC's area mapper with an even area and delay weighting
+(``amap -Q 0.5``) after choice computation, for 17,178 logic cells. The
+16-point twiddle products then come within +0.069 ns at placement and
++0.033 ns after the clock tree, with 25 logic levels. The accumulator's sum of
+the old word and both squares, behind the bank select, follows at +0.110 ns
+after the clock tree, because the area mapper turns its carry logic into a
+ripple of 20 levels::
+
+    Startpoint: u_fft.h16_im[0] (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_fft.u_twiddle_16.im_sine_high[13]
+                                         0.033   slack (MET)
+
+a-place-d keeps the accumulator apart through mapping and maps it alone for
+delay. The slang reader keeps the hierarchy, the module is marked
+``keep_hierarchy``, ABC maps it with the delay script, and the design is
+flattened before the registers are named, so that every register keeps the
+name of the flat flow (its netlist and a-route-13's list the same 2,736
+register names).
+It cost 1,276 logic cells and left the 16-point twiddle products as the limit,
+at +0.012 ns at placement and +0.060 ns after the clock tree, so we reverted
+it.
+
+a-place-e has Yosys build every multiplier with Booth encoding (``synth
+-booth``). That halves the partial products of the twiddle multipliers and
+the power squares, and the tile comes to 15,736 logic cells and 18,685 placed
+cells. The twiddle products rise to +0.346 ns with 18 logic levels, and the
+worst path at placement is the accumulator sum at +0.096 ns, which the
+placement stage's repair leaves alone because it is positive. After the clock
+tree the tile had +0.262 ns. The top's netlist comes out the same, byte for
+byte. a-place-f repairs setup at placement to a 0.3 ns margin,
+as the routing stage does. That took one buffer and brings the WNS to
++0.329 ns, the accumulator square::
+
+    Endpoint: u_accumulator.b_square_re[27]
+                                         0.329   slack (MET)
+
+The clock-tree stage repairs only to 0.05 ns, so its result is the same as
+a-place-e's.
+
+======================================= ========== ========= ========= ========= ========= =========
+Figure                                  a-route-13 a-place-b a-place-c a-place-d a-place-e a-place-f
+======================================= ========== ========= ========= ========= ========= =========
+Commit                                  3ac4e2c    b7b4fd9   f5665ba   ee2370d   7a8a538   8aed83e
+Logic cells, synthesis                  24,539     19,864    17,178    18,454    15,736    15,736
+Standard cells, placed                  27,948     22,473    20,707    21,634    18,685    18,686
+Repair buffers, placement               2,728      1,928     2,848     2,499     2,268     2,269
+Standard-cell area, placed (um2)        398,342    360,650   343,845   348,974   324,068   324,081
+WNS, placement (ns)                     +0.265     +0.164    +0.069    +0.012    +0.096    +0.329
+TNS, placement (ns)                     0          0         0         0         0         0
+Worst hold, unrepaired (ns)             -0.390     -0.475    -0.416    -0.431    -0.484    -0.484
+Standard cells after the clock tree     29,284     23,931    22,050    22,986    20,038    20,042
+WNS after the clock tree (ns)           +0.362     +0.484    +0.033    +0.060    +0.262    +0.262
+Hold after the clock tree (ns)          +0.100     +0.100    +0.100    +0.100    +0.099    +0.099
+======================================= ========== ========= ========= ========= ========= =========
+
+a-route-13's WNS at placement is also the scan_en tree, and its worst logic
+path was at +0.612 ns. The worst path of each shape, with its slack and its
+logic levels (buffers and inverters apart), shows where the area map is
+tight. The twiddle products are the multiply of an input register by half of
+a coefficient into a partial-product register, and the accumulator sum adds
+three 32-bit words after the bank select:
+
+================================== ============== ============== ============== ============== ==============
+Path shape, worst endpoint         a-route-13     a-place-b      a-place-c      a-place-f      a-place-f,
+                                                                                               clock tree
+================================== ============== ============== ============== ============== ==============
+Twiddle products, 16-point         +0.612, 17     +0.928, 19     +0.069, 25     +0.346, 18     +0.262, 18
+Twiddle products, 64-point         +1.040, 18     +1.475, 19     +0.495, 17     +0.371, 24     +0.317, 24
+Coefficient lookup                 +1.531, 17     +0.721, 17     +1.417, 16     +0.906, 18     +0.525, 18
+Accumulator square                 +0.934, 19     +1.868, 20     +0.396, 24     +0.329, 20     +0.299, 20
+Accumulator sum                    +1.567, 16     +1.314, 22     +0.500, 20     +0.331, 22     +0.284, 22
+Butterfly add and rotation         +1.454, 19     +1.916, 18     +0.972, 18     +1.488, 18     +1.417, 18
+Lane sums                          +1.469, 14     +1.855, 15     +1.369, 13     +1.069, 13     +0.766, 13
+================================== ============== ============== ============== ============== ==============
+
+No stage needs more than its cycle in any of these maps, so no pipeline stage
+has to move. After the clock tree a-place-f keeps +0.26 ns or more on every
+shape, against the route stage's repair margin of 0.3 ns. With 20,042 cells
+after the clock tree, and the 251 cells that a-route-13 added from there to
+the routed tile, a routed tile of about 20,300 cells is expected, which puts
+the block at about 103,500 with the top of t-route-29 (22,295).
+
+What failed or was not run:
+
+- ``make ci`` on 8aed83e (the same steps, with four sign-off jobs in place of
+  eight) passed 8 of its 9 steps. The floorplan check failed on utilization
+  alone, 0.491 at the floorplan against the 0.54 +/- 0.01 target, since the
+  frozen outline now holds fewer cells. Sign-off's early run of the tile and
+  every other floorplan and scan check passed. Neither the target nor the
+  outline is changed here.
+- The clock-tree figures come from the stage's script with four threads, not
+  from ``make cts-acq_tile``. Routing, the ECO and sign-off were not run, so
+  the routed cell count and the extracted slack are estimates.
+- Sign-off's comparison of the netlist with the RTL was not run. With Booth
+  multipliers on the netlist side, more of the twiddle and square outputs may
+  rest on random cycles rather than a proof, as ``u_accumulator.b_square_im``
+  already does.
+- Each trial was placed once. Placement is repeatable on one machine (a-place-b
+  came out equal to an earlier run of the same netlist), but we did not vary
+  the seed or the thread count.

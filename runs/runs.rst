@@ -13,6 +13,11 @@ Run         Level and stage reached    WNS (ns)   TNS (ns)  Hold (ns) Overflow  
 a-place-1   tile, placement            +0.037     0         -0.457    n/a       not run    n/r    n/r
 a-place-2   tile, placement            +0.257     0         -0.462    n/a       not run    27,873 397,174
 a-place-a   tile, placement, area map  +0.009     0         -0.481    n/a       not run    22,291 358,734
+a-place-b   tile, placement, area map  +0.164     0         -0.475    n/a       not run    22,473 360,650
+a-place-c   tile, placement, area map  +0.069     0         -0.416    n/a       not run    20,707 343,845
+a-place-d   tile, placement, area map  +0.012     0         -0.431    n/a       not run    21,634 348,974
+a-place-e   tile, placement, area map  +0.096     0         -0.484    n/a       not run    18,685 324,068
+a-place-f   tile, placement, area map  +0.329     0         -0.484    n/a       not run    18,686 324,081
 a-route-1   tile, GDS and sign-off     +0.264     0         +0.038    0         0          29,200 442,250
 a-route-2   tile, GDS and sign-off     +0.144     0         +0.026    0         0          29,414 442,450
 a-route-3   tile, GDS and sign-off     +0.278     0         +0.045    0         0          29,615 443,650
@@ -72,7 +77,11 @@ narrower tile and the old outline; a-route-3, t-place-6 and later runs are on
 the frozen outline.
 
 n/a: global routing not reached. a-place-a is a-place-2 with an area-recovering
-ABC script (19,723 logic cells against 25,013), kept as a measured alternative. n/r: not recorded. The records are
+ABC script (19,723 logic cells against 25,013), kept as a measured alternative. n/r: not recorded.
+a-place-b to a-place-f are trials of an area-mapped tile on the flow of their
+own commits, taken through placement from the RTL of a-route-13; they are not
+routed, and the recorded tile is still a-route-13. Their cell counts leave out
+the SRAMs, as the area does. The records are
 named by level and stage; the latest is the closure record. From a-route-1 on, slack is sign-off's,
 after extraction, worst over both modes and both corners, and DRC is the
 kit's KLayout deck.

@@ -2,6 +2,7 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/ties.tcl
 source flow/acq_tile/settings.tcl
 
 open_design $build/3_pdn.odb $::env(SDC) slow
@@ -22,6 +23,9 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # Scan chains
 stitch_scan $scan_chains scan_en $build/1_synth.sync $reports/scan_chains.txt
 check_constrained
+
+# Tie cells
+share_tie_cells {sg13g2_tiehi sg13g2_tielo} 8 $tie_span
 
 # Repair at the slow corner
 estimate_parasitics -placement

@@ -25,6 +25,10 @@ set pin_layer Metal2
 set pin_pitch 4.80
 set pin_depth 1.00
 
+# Placement
+# Tie cells are shared by pins within this distance, up to Liberty's fanout of 8.
+set tie_span 50.0
+
 # Routing
 set signal_layers {Metal1 Metal5}
 

@@ -2,6 +2,7 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/ties.tcl
 source flow/mendipite_acq/settings.tcl
 
 open_design $build/3_pdn.odb $::env(SDC) slow
@@ -37,6 +38,9 @@ foreach inst [$block getInsts] {
 # Only the top's own four; the tiles' chains are wired in the RTL.
 stitch_scan $scan_chains scan_en $build/1_synth.sync $reports/scan_chains.txt
 check_constrained
+
+# Tie cells
+share_tie_cells {sg13g2_tiehi sg13g2_tielo} 8 $tie_span
 
 # Repair at the slow corner
 estimate_parasitics -placement

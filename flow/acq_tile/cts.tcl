@@ -2,6 +2,7 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/timing.tcl
+source flow/common/scan.tcl
 source flow/acq_tile/settings.tcl
 set_thread_count 8
 
@@ -66,6 +67,10 @@ read_constraints $::env(SDC)
 free_scan_enable
 estimate_parasitics -placement
 advance_sram_clocks 0.3 0.1
+estimate_parasitics -placement
+
+# Scan chains by clock leaf
+restitch_scan $scan_chains $build/1_synth.sync $scan_skew_weight $reports/scan_chains.txt
 estimate_parasitics -placement
 
 # Repair

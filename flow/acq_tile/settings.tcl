@@ -35,6 +35,10 @@ set signal_layers {Metal1 Metal5}
 # Scan: chain number and clock
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 
+# After the clock tree each chain is reordered by clock leaf, and a hop whose capture
+# clock is late costs this many um a ns of lateness (flow/common/scan.tcl).
+set scan_skew_weight 2000.0
+
 # ECO (flow/common/eco.tcl)
 # The tile has one clock, and its reset pin's shift-mode paths need no repair of
 # their own: the tile's shift-mode sign-off times them from its SDC.

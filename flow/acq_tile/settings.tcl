@@ -27,7 +27,7 @@ set pin_depth 1.00
 
 # Placement
 # Tie cells are shared by pins within this distance, up to Liberty's fanout of 8.
-set tie_span 50.0
+set tie_span 100.0
 
 # Routing
 set signal_layers {Metal1 Metal5}

@@ -33,7 +33,7 @@ set chip_strap_pitch 75.6
 set place_density 0.80
 
 # Tie cells are shared by pins within this distance, up to Liberty's fanout of 8.
-set tie_span 50.0
+set tie_span 100.0
 
 # Routing
 set signal_layers {Metal1 TopMetal1}

@@ -175,3 +175,125 @@ What failed or was not run:
 - Each trial was placed once. Placement is repeatable on one machine (a-place-b
   came out equal to an earlier run of the same netlist), but we did not vary
   the seed or the thread count.
+
+Tie cells, scan order and dummy loads (a-place-g to a-place-j)
+==============================================================
+
+The area-mapped tile of a-place-f still places cells that carry no function.
+Synthesis gives every constant pin a tie cell of its own, 681 in the tile
+(610 low, 71 high), nearly all on the SRAMs' BIST and unused pins. Hold repair
+after the clock tree inserts 321 delay cells, and 184 of them sit on scan
+hops, the wire from one flop's Q to the next flop's SCD. The clock tree also
+hangs dummy loads on its leaves. Each trial starts from a-place-f's netlist and
+is judged after the clock tree, where the stage's script ran on a copy of the
+placed database with four threads. Hold before repair was read just before
+``repair_timing -hold``.
+
+a-place-g shares tie cells after global placement (``share_tie_cells`` in
+flow/common/ties.tcl). Each tie type's pins are sorted into bands and walked
+in a serpentine, and a group closes at 8 pins, Liberty's fanout limit, or when
+the next pin lies more than 50 um from the group's first. Every group keeps
+one of the old tie cells, moved to its centre, and the rest are removed::
+
+    ties: sg13g2_tiehi, 71 pins on 27 cells, 44 removed
+    ties: sg13g2_tielo, 610 pins on 79 cells, 531 removed
+
+Nothing else moved. The repair buffers, the setup slack and the hold repair
+came out as in a-place-f, and the placed wire fell by 1.6% (777,656 um against
+789,939 um). a-place-i widens the span to 100 um, which brings the high ties
+down to 15 and the tile to 93 ties.
+
+On a-place-f, the hops that cross between two leaves of the clock tree take
+the skew between them. 1,456 of the 2,732 hops cross leaves, and 180 of those
+got a hold cell, against 3 of the 1,276 hops inside a leaf. The cause is the
+chain order, which is fixed after global placement, before any tree exists.
+a-place-h keeps each chain's flops and ports and reorders it in the
+clock-tree stage (``restitch_scan`` in flow/common/scan.tcl), before any
+repair. A chain visits each leaf's flops in one run, nearest first, so only
+494 hops still cross leaves. The leaves are ordered by a nearest-next pass and
+segment reversals, with a hop's cost being its length plus 2,000 um per ns by
+which the capturing leaf is clocked later than the launching one (arrival at
+the fast corner). A hop that has to cross leaves therefore goes from a later
+leaf to an earlier one where that costs little wire. The synchronizer rule of
+the placement stitch is kept through the same procedure, and the chain report
+is rewritten, which the scan shift check reads::
+
+    scan: chain 0 reordered, 684 flops on 119 leaves
+    [INFO RSZ-0046] Found 250 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 211 hold buffers.
+
+We tried three skew weights on a-place-g's placement. Leaf order alone does
+most of the work, and a heavier weight buys little more hold for a lot of
+wire:
+
+=================================== ========== ========= ========= =========
+Chain order                         placement  by leaf   by leaf   by leaf
+Skew weight (um per ns)                        0         2,000     10,000
+=================================== ========== ========= ========= =========
+Hold cells after the clock tree     321        254       211       199
+Hold cells on scan hops             184        92        40        29
+Scan hop length, flop to flop (um)  52,889     56,676    58,701    64,785
+Placed wire after the tree (um)     855,500    857,324   859,441   865,904
+WNS after the clock tree (ns)       +0.263     +0.292    +0.282    +0.217
+=================================== ========== ========= ========= =========
+
+a-place-j builds the tree with ``-dont_use_dummy_load``. The dummy loads were
+94 buffers and 147 inverters on the leaves. Without them the registers'
+arrivals spread by 0.625 ns at the slow corner against 0.627 ns, and the 41
+port registers by 69 ps against 67 ps, while hold repair needed 10 more cells.
+
+================================== ========== ========= ========= ========= =========
+Figure                             a-place-f  a-place-g a-place-h a-place-i a-place-j
+================================== ========== ========= ========= ========= =========
+Commit                             8aed83e    46deb10   e61b5d3   d6c5fa6   e63c623
+Tie cells                          681        106       106       93        93
+Standard cells, placed             18,686     18,111    18,111    18,098    18,098
+Repair buffers, placement          2,269      2,269     2,269     2,269     2,269
+WNS, placement (ns)                +0.329     +0.329    +0.329    +0.329    +0.329
+Hold before repair, tree (ns)      -0.497     -0.497    -0.462    -0.462    -0.450
+Hold TNS before repair (ns)        -17.545    -17.603   -16.624   -16.666   -14.732
+Hold cells after the clock tree    321        321       211       210       220
+Clock buffers and inverters        966        966       966       966       725
+Repair buffers after the tree      2,659      2,659     2,547     2,546     2,557
+Standard cells after the tree      20,042     19,467    19,355    19,341    19,111
+Standard-cell area, tree (um2)     367,331    363,158   361,343   361,233   357,108
+WNS after the clock tree (ns)      +0.262     +0.263    +0.282    +0.282    +0.302
+TNS after the clock tree (ns)      0          0         0         0         0
+Hold after the clock tree (ns)     +0.099     +0.099    +0.101    +0.101    +0.100
+================================== ========== ========= ========= ========= =========
+
+The repair buffers after the tree include the hold cells. Together the four
+changes take 931 cells off the tile after the clock tree, and setup slack
+rises by 0.04 ns. We would keep all four. With a-route-13's 251 cells from
+the tree to the routed tile, a routed tile of about 19,400 cells is expected
+(an estimate).
+
+The top's placement target rebuilt this tile's later stages from a-place-g's
+placement, since the top's stamps follow the tile's views and those follow
+the tile's final database. The tile's clock tree, routing (with the eight
+threads that its script sets), ECO and final stage ran, but the views
+themselves were not rewritten. That gives the first routed area-mapped tile,
+a-route-14, with the flow's own figures and no sign-off. It has 19,689
+standard cells against a-route-13's 29,459, setup +0.460 ns and hold
++0.069 ns on the final stage's extraction, and no routing or antenna
+violation. Its chains are in placement order, and 263 of its 462 hold cells
+sit on scan hops.
+
+What failed or was not run:
+
+- The scan shift check (``make check-scan-acq_tile``) needs a routed tile,
+  and no tile was routed with the new chain order. We ran the check's own
+  script on a-place-h's clock-tree database in place of the final one. It
+  passed, with every chain shifting intact and equal to the rewritten report.
+  The floorplan check on that database found the four chains of 684 flops
+  from scan_in to scan_out with no synchronizer first stage at an end, and
+  failed only on utilization (0.491), as for a-place-f.
+- ``make ci-flow`` at a-place-h's commit passed both modes' flow checks and
+  failed the floorplan check on utilization alone. Sign-off's early run on
+  that placement, which is a-place-g's, passed (lock, sdc, constrained,
+  exceptions).
+- The top's chains and clock tree were not changed, and the top was not taken
+  past placement. In t-route-30, 509 of the top's 930 hold cells sit on scan
+  hops, so the same reordering should pay more there.
+- Routing, the ECO and sign-off were not run on a-place-h to a-place-j, so
+  extracted hold and the routed cell count are not known for them.

@@ -18,6 +18,10 @@ a-place-c   tile, placement, area map  +0.069     0         -0.416    n/a       
 a-place-d   tile, placement, area map  +0.012     0         -0.431    n/a       not run    21,634 348,974
 a-place-e   tile, placement, area map  +0.096     0         -0.484    n/a       not run    18,685 324,068
 a-place-f   tile, placement, area map  +0.329     0         -0.484    n/a       not run    18,686 324,081
+a-place-g   tile, placement, ties      +0.329     0         -0.484    n/a       not run    18,111 319,908
+a-place-h   tile, clock tree           +0.282     0         +0.101    n/a       not run    19,355 361,343
+a-place-i   tile, placement, ties      +0.329     0         -0.484    n/a       not run    18,098 319,813
+a-place-j   tile, clock tree           +0.302     0         +0.100    n/a       not run    19,111 357,108
 a-route-1   tile, GDS and sign-off     +0.264     0         +0.038    0         0          29,200 442,250
 a-route-2   tile, GDS and sign-off     +0.144     0         +0.026    0         0          29,414 442,450
 a-route-3   tile, GDS and sign-off     +0.278     0         +0.045    0         0          29,615 443,650
@@ -28,6 +32,8 @@ t-place-3   top, placement             -0.993     -44.728   -0.471    n/a       
 t-place-4   top, placement             +0.008     0         -0.471    n/a       not run    19,571 325,883
 t-place-6   top, placement             +0.097     0         -0.619    n/a       not run    18,624 303,798
 t-place-7   top, placement             +0.088     0         -0.549    n/a       not run    18,661 304,583
+t-place-a   top, placement, ties       -1.666     -5.991    -0.628    n/a       not run    17,490 294,952
+t-place-b   top, placement, ties       -1.661     -5.972    -0.628    n/a       not run    17,380 294,154
 t-cts-6     top, clock tree            -1.344     -173.6    +0.043    n/a       not run    n/r    n/r
 t-cts-7     top, clock tree            -0.018     -0.102    +0.050    n/a       not run    n/r    n/r
 t-cts-8     top, clock tree            -0.057     -0.208    +0.045    n/a       not run    n/r    n/r
@@ -68,6 +74,7 @@ t-route-28  top, ECO (trial)           +0.287     0         +0.051    0         
 t-route-29  top, ECO (hand-off views)  +0.287     0         +0.051    0         not run    22,295 365,429
 a-route-13  tile, GDS and sign-off     +0.313     0         +0.050    0         0          n/r    445,100
 t-route-30  top, ECO, GDS and sign-off +0.287     0         +0.051    0         0          n/r    365,429
+a-route-14  tile, ECO and GDS          +0.460     0         +0.069    0         not run    19,689 366,741
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -114,3 +121,13 @@ signoff SIGNOFF_ARGS=--record`` from an empty build folder, SIGNOFF PASS at
 both levels and every own check passing. a-route-13 came out with
 a-route-12's figures, and t-route-30 with t-route-29's, whose views that commit
 holds and equal the views the build made; t-route-30's hold is +0.0506 ns.
+a-place-g to a-place-j take back cells that serve no function, on a-place-f's
+netlist: shared tie cells (g, and i with a wider span), scan chains reordered
+by clock leaf after the clock tree (h) and a tree without dummy loads (j).
+a-place-g and a-place-i give placement figures. a-place-h and a-place-j give
+the clock-tree stage's, run with four threads on a copy of the placed
+database, and their hold is after hold repair. t-place-a and t-place-b share
+tie cells at the top, placed on a-route-13's views. a-route-14 is a-place-g's
+placement taken on through the clock tree, routing, the ECO and the final
+stage by the top's placement target, with the flow's own figures and without
+sign-off.

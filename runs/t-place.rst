@@ -50,3 +50,46 @@ with a slew margin on those pins should close. The top's four chains hold
 clock tree, routing, hold repair, and any sign-off check but the early one.
 
 .. image:: images/top_place.png
+
+Shared tie cells at the top (t-place-a, t-place-b)
+==================================================
+
+t-route-30 places 1,620 tie cells at the top, one for each constant pin. 1,333
+of them hold RESET_B high on registers that have no reset in the RTL, because
+every scan flop of the kit has a reset pin. The other 287 hold the snapshot
+SRAMs' BIST pins low, their A_DLY pins high and one register input high. The tile's trial a-place-g shares tie
+cells after global placement, at most 8 pins to a tie within a span of the
+group's first pin, and t-place-a does the same at the top with a span of
+50 um. t-place-b widens the span to 100 um::
+
+    ties: sg13g2_tiehi, 1336 pins on 198 cells, 1138 removed
+    ties: sg13g2_tielo, 284 pins on 36 cells, 248 removed
+
+Both trials ran the top's placement script alone on t-route-30's power-grid
+database, with the tile views of a-route-13 that t-route-30 used. Placement
+again without the change gave t-route-30's figures exactly, which are the
+first column.
+
+================================== ========== ========== ==========
+Figure                             t-route-30 t-place-a  t-place-b
+================================== ========== ========== ==========
+Commit                             3ac4e2c    7dde9b4    d6c5fa6
+Tie cells                          1,620      344        234
+Standard cells, placed             18,766     17,490     17,380
+Repair buffers, placement          3,046      3,046      3,046
+Standard-cell area, placed (um2)   304,213    294,952    294,154
+Placed wire (um)                   1,261,095  1,262,291  1,262,844
+WNS, placement (ns)                -1.661     -1.666     -1.661
+TNS, placement (ns)                -5.972     -5.991     -5.972
+Worst hold, unrepaired (ns)        -0.628     -0.628     -0.628
+================================== ========== ========== ==========
+
+The negative slack at placement is ``scan_en`` into ``u_tile3``, which this
+stage times at 40% of clk with ideal clocks, in t-route-30's placement as
+well. The ties cost 0.14% more placed wire, since a shared tie reaches pins up
+to 100 um apart. t-place-b places 1,386 fewer cells than t-route-30, and we
+would keep it.
+
+Not run: the clock tree, routing and sign-off of the top with shared ties,
+so the cells that the later stages add are not known. Sign-off's early run on
+t-place-a's placement passed (lock, sdc, constrained, exceptions).

@@ -18,6 +18,9 @@ acq_tile_DESIGN := designs/acq_tile.json
 acq_tile_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 acq_tile_BLOCKS :=
 acq_tile_PERIOD_PS := 8333
+# The tile is mapped for area, which with Booth multipliers takes about 9,000 cells
+# off its placement (run a-place-e against a-route-13).
+acq_tile_ABC_SCRIPT := flow/common/abc_area.script
 # The top is built on the routed tile's views. CI makes them from the placed tile.
 acq_tile_VIEWS_FROM ?= 7_final
 # Transition limit on every data input pin of the tile's views, which the top then
@@ -41,6 +44,9 @@ mendipite_acq_PERIOD_PS := 8333
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/census.mk
+
+# ABC script of a level: the delay map, unless the level names its own
+abc_script = $(or $($(1)_ABC_SCRIPT),flow/common/abc.script)
 
 # RTL file list of a level, from its design description. A level's RTL includes its
 # blocks' RTL, so synthesis knows their SRAMs too.
@@ -66,12 +72,12 @@ FORCE:
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: $$($$*_DESIGN) FORCE
-	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl flow/common/abc.script,$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*))
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl $(call abc_script,$*),$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBERTY=$(SLOW_CELLS) SYNTH_MACRO_LIBERTY="$(call sram_libs,$*)" \
 	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$($*_BLOCKS)" SYNTH_PERIOD_PS=$($*_PERIOD_PS) \
-	SYNTH_ABC_SCRIPT=flow/common/abc.script $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
+	SYNTH_ABC_SCRIPT=$(call abc_script,$*) $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
 	|| { tail -20 $(stage_log); exit 1; }
 	@grep -E "cells$$|Chip area" $(@D)/1_synth.stat
 
@@ -93,14 +99,14 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
 # Stages from placement on time the level's blocks by their Liberty views, which the
 # databases do not hold, so the views join their stamps.
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.odb FORCE
-	$(call stamp,$< $(call block_views,$*) $(@D)/1_synth.sync flow/$*/place.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/layout_image.py constraints/$*.func.sdc,)
+	$(call stamp,$< $(call block_views,$*) $(@D)/1_synth.sync flow/$*/place.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/ties.tcl flow/common/layout_image.py constraints/$*.func.sdc,)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 	$(stage_env) $(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(stage_log)
 
 # Clock tree
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb FORCE
-	$(call stamp,$< flow/$*/cts.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl constraints/$*.func.sdc,)
+	$(call stamp,$< $(@D)/1_synth.sync flow/$*/cts.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/scan.tcl constraints/$*.func.sdc,)
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 	$(stage_env) $(OPENROAD) flow/$*/cts.tcl 2>&1 | tee $(stage_log)

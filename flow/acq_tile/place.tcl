@@ -2,6 +2,7 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/ties.tcl
 source flow/acq_tile/settings.tcl
 
 open_design $build/3_pdn.odb $::env(SDC) slow
@@ -23,13 +24,18 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 stitch_scan $scan_chains scan_en $build/1_synth.sync $reports/scan_chains.txt
 check_constrained
 
+# Tie cells
+share_tie_cells {sg13g2_tiehi sg13g2_tielo} 8 $tie_span
+
 # Repair at the slow corner
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# Setup is repaired to 0.3 ns, as at global route. Without the margin the area-mapped
+# accumulator sum stayed at +0.096 ns here (run a-place-e).
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 detailed_placement
 global_connect
 check_macros

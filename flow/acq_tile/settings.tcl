@@ -25,11 +25,19 @@ set pin_layer Metal2
 set pin_pitch 4.80
 set pin_depth 1.00
 
+# Placement
+# Tie cells are shared by pins within this distance, up to Liberty's fanout of 8.
+set tie_span 100.0
+
 # Routing
 set signal_layers {Metal1 Metal5}
 
 # Scan: chain number and clock
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
+
+# After the clock tree each chain is reordered by clock leaf, and a hop whose capture
+# clock is late costs this many um a ns of lateness (flow/common/scan.tcl).
+set scan_skew_weight 2000.0
 
 # ECO (flow/common/eco.tcl)
 # The tile has one clock, and its reset pin's shift-mode paths need no repair of

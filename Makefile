@@ -13,14 +13,23 @@ OPENROAD ?= openroad -no_init -threads 4 -exit
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# Area recovery
+# AREA_RECOVERY=1 selects the area map with Booth multipliers, the setup margin at
+# placement, shared tie cells, scan chains by clock leaf and a tile clock tree without
+# dummy loads (runs a-place-b to a-place-j, t-place-b). It stays off until those
+# changes are signed off, since the smaller tile misses its utilization target in the
+# frozen outline. The stages that read it carry it in their stamps.
+AREA_RECOVERY ?=
+area_recovery_setting := area_recovery=$(AREA_RECOVERY)
+
 # Levels
 acq_tile_DESIGN := designs/acq_tile.json
 acq_tile_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 acq_tile_BLOCKS :=
 acq_tile_PERIOD_PS := 8333
-# The tile is mapped for area, which with Booth multipliers takes about 9,000 cells
-# off its placement (run a-place-e against a-route-13).
-acq_tile_ABC_SCRIPT := flow/common/abc_area.script
+# With area recovery the tile is mapped for area, which with Booth multipliers takes
+# about 9,000 cells off its placement (run a-place-e against a-route-13).
+acq_tile_ABC_SCRIPT := $(if $(filter 1,$(AREA_RECOVERY)),flow/common/abc_area.script)
 # The top is built on the routed tile's views. CI makes them from the placed tile.
 acq_tile_VIEWS_FROM ?= 7_final
 # Transition limit on every data input pin of the tile's views, which the top then
@@ -65,19 +74,20 @@ define stamp
 endef
 
 # Environment of an OpenROAD stage
-stage_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_SRAMS="$($*_SRAMS)" FLOW_BLOCKS="$($*_BLOCKS)" SDC=constraints/$*.func.sdc
+stage_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_SRAMS="$($*_SRAMS)" FLOW_BLOCKS="$($*_BLOCKS)" SDC=constraints/$*.func.sdc \
+    AREA_RECOVERY=$(AREA_RECOVERY)
 stage_log = $(BUILD)/$*/logs/$(basename $(@F)).log
 
 FORCE:
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: $$($$*_DESIGN) FORCE
-	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl $(call abc_script,$*),$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*))
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) flow/synth.tcl $(call abc_script,$*),$($*_PERIOD_PS) $($*_BLOCKS) $(SLOW_CELLS) $(call sram_libs,$*) $(area_recovery_setting))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBERTY=$(SLOW_CELLS) SYNTH_MACRO_LIBERTY="$(call sram_libs,$*)" \
 	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$($*_BLOCKS)" SYNTH_PERIOD_PS=$($*_PERIOD_PS) \
-	SYNTH_ABC_SCRIPT=$(call abc_script,$*) $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
+	SYNTH_ABC_SCRIPT=$(call abc_script,$*) AREA_RECOVERY=$(AREA_RECOVERY) $(YOSYS) -c flow/synth.tcl > $(stage_log) 2>&1 \
 	|| { tail -20 $(stage_log); exit 1; }
 	@grep -E "cells$$|Chip area" $(@D)/1_synth.stat
 
@@ -99,14 +109,14 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
 # Stages from placement on time the level's blocks by their Liberty views, which the
 # databases do not hold, so the views join their stamps.
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.odb FORCE
-	$(call stamp,$< $(call block_views,$*) $(@D)/1_synth.sync flow/$*/place.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/ties.tcl flow/common/layout_image.py constraints/$*.func.sdc,)
+	$(call stamp,$< $(call block_views,$*) $(@D)/1_synth.sync flow/$*/place.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/ties.tcl flow/common/layout_image.py constraints/$*.func.sdc,$(area_recovery_setting))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 	$(stage_env) $(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(stage_log)
 
 # Clock tree
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb FORCE
-	$(call stamp,$< $(@D)/1_synth.sync flow/$*/cts.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/scan.tcl constraints/$*.func.sdc,)
+	$(call stamp,$< $(@D)/1_synth.sync flow/$*/cts.tcl $(wildcard flow/$*/settings.tcl) flow/common/open.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/scan.tcl constraints/$*.func.sdc,$(area_recovery_setting))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 	$(stage_env) $(OPENROAD) flow/$*/cts.tcl 2>&1 | tee $(stage_log)

@@ -47,10 +47,15 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 chformal -remove
 
 # Coarse synthesis, flat
-# Multipliers are Booth-encoded. In the tile's twiddle products and power squares
-# this takes about 1,400 cells off the area map and shortens their paths (run
-# a-place-e). The top has no multiplier.
-synth -top $top -flatten -booth -run :fine
+# With area recovery (AREA_RECOVERY=1) multipliers are Booth-encoded. In the tile's
+# twiddle products and power squares this takes about 1,400 cells off the area map
+# and shortens their paths (run a-place-e). The top has no multiplier.
+set area_recovery [expr {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY) eq "1"}]
+set coarse_options {}
+if {$area_recovery} {
+    lappend coarse_options -booth
+}
+synth -top $top -flatten {*}$coarse_options -run :fine
 
 # Fine synthesis and mapping
 opt -fast -full

@@ -44,11 +44,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# With AREA_RECOVERY=1 the chains are also reordered by clock leaf after the clock tree.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in before the power grid, the chains stitched by location after global placement and reordered by clock leaf after the clock tree"
+reason = "scan flops are swapped in before the power grid and the chains stitched by location after global placement"
 
 # Port budgets of the partition: every port but clock and scan controls is
 # registered just inside the pin, and the top takes 70% of the period.

@@ -12,14 +12,18 @@ file mkdir $reports
 
 # Clock tree
 # Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most and the trunk
-# is rebuffered every 100 um to keep each stage's load and slew down. No dummy loads
-# are hung on the leaves: they took 241 cells and moved the registers' arrival spread
-# by 2 ps (run a-place-j).
+# is rebuffered every 100 um to keep each stage's load and slew down. With area
+# recovery no dummy loads are hung on the leaves: they took 241 cells and moved the
+# registers' arrival spread by 2 ps (run a-place-j).
+set tree_options {}
+if {$area_recovery} {
+    lappend tree_options -dont_use_dummy_load
+}
 estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # The tree builder can leave a register on a trunk net, at the end of a wire up to a
@@ -72,8 +76,10 @@ advance_sram_clocks 0.3 0.1
 estimate_parasitics -placement
 
 # Scan chains by clock leaf
-restitch_scan $scan_chains $build/1_synth.sync $scan_skew_weight $reports/scan_chains.txt
-estimate_parasitics -placement
+if {$area_recovery} {
+    restitch_scan $scan_chains $build/1_synth.sync $scan_skew_weight $reports/scan_chains.txt
+    estimate_parasitics -placement
+}
 
 # Repair
 repair_design -slew_margin 40 -cap_margin 10

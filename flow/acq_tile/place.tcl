@@ -25,7 +25,9 @@ stitch_scan $scan_chains scan_en $build/1_synth.sync $reports/scan_chains.txt
 check_constrained
 
 # Tie cells
-share_tie_cells {sg13g2_tiehi sg13g2_tielo} 8 $tie_span
+if {$area_recovery} {
+    share_tie_cells {sg13g2_tiehi sg13g2_tielo} 8 $tie_span
+}
 
 # Repair at the slow corner
 estimate_parasitics -placement
@@ -33,9 +35,13 @@ buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
-# Setup is repaired to 0.3 ns, as at global route. Without the margin the area-mapped
-# accumulator sum stayed at +0.096 ns here (run a-place-e).
-repair_timing -setup -repair_tns 100 -setup_margin 0.3
+# With area recovery, setup is repaired to 0.3 ns, as at global route. Without the
+# margin the area-mapped accumulator sum stayed at +0.096 ns here (run a-place-e).
+if {$area_recovery} {
+    repair_timing -setup -repair_tns 100 -setup_margin 0.3
+} else {
+    repair_timing -setup -repair_tns 100
+}
 detailed_placement
 global_connect
 check_macros

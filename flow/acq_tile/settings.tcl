@@ -1,5 +1,8 @@
 # Partition targets that the stages build to and check_floorplan holds them to
 
+# Area recovery (make AREA_RECOVERY=1), off until it is signed off
+set area_recovery [expr {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY) eq "1"}]
+
 # Floorplan
 set utilization 0.54
 set utilization_tolerance 0.01
@@ -26,7 +29,8 @@ set pin_pitch 4.80
 set pin_depth 1.00
 
 # Placement
-# Tie cells are shared by pins within this distance, up to Liberty's fanout of 8.
+# With area recovery, tie cells are shared by pins within this distance, up to
+# Liberty's fanout of 8.
 set tie_span 100.0
 
 # Routing
@@ -35,8 +39,9 @@ set signal_layers {Metal1 Metal5}
 # Scan: chain number and clock
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 
-# After the clock tree each chain is reordered by clock leaf, and a hop whose capture
-# clock is late costs this many um a ns of lateness (flow/common/scan.tcl).
+# With area recovery each chain is reordered by clock leaf after the clock tree, and
+# a hop whose capture clock is late costs this many um a ns of lateness
+# (flow/common/scan.tcl).
 set scan_skew_weight 2000.0
 
 # ECO (flow/common/eco.tcl)

@@ -40,7 +40,9 @@ stitch_scan $scan_chains scan_en $build/1_synth.sync $reports/scan_chains.txt
 check_constrained
 
 # Tie cells
-share_tie_cells {sg13g2_tiehi sg13g2_tielo} 8 $tie_span
+if {$area_recovery} {
+    share_tie_cells {sg13g2_tiehi sg13g2_tielo} 8 $tie_span
+}
 
 # Repair at the slow corner
 estimate_parasitics -placement

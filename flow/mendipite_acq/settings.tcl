@@ -1,5 +1,8 @@
 # Top-level targets that the stages build to
 
+# Area recovery (make AREA_RECOVERY=1), off until it is signed off
+set area_recovery [expr {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY) eq "1"}]
+
 # Floorplan
 # The tile row sets the length and the aspect ratio the height. Half a channel is
 # kept between the outer tiles and the die edge, and the same between the row and
@@ -32,7 +35,8 @@ set chip_strap_pitch 75.6
 # Placement
 set place_density 0.80
 
-# Tie cells are shared by pins within this distance, up to Liberty's fanout of 8.
+# With area recovery, tie cells are shared by pins within this distance, up to
+# Liberty's fanout of 8.
 set tie_span 100.0
 
 # Routing

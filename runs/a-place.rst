@@ -273,7 +273,7 @@ placement, since the top's stamps follow the tile's views and those follow
 the tile's final database. The tile's clock tree, routing (with the eight
 threads that its script sets), ECO and final stage ran, but the views
 themselves were not rewritten. That gives the first routed area-mapped tile,
-a-route-14, with the flow's own figures and no sign-off. It has 19,689
+a-route-g, with the flow's own figures and no sign-off. It has 19,689
 standard cells against a-route-13's 29,459, setup +0.460 ns and hold
 +0.069 ns on the final stage's extraction, and no routing or antenna
 violation. Its chains are in placement order, and 263 of its 462 hold cells

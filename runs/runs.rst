@@ -74,7 +74,7 @@ t-route-28  top, ECO (trial)           +0.287     0         +0.051    0         
 t-route-29  top, ECO (hand-off views)  +0.287     0         +0.051    0         not run    22,295 365,429
 a-route-13  tile, GDS and sign-off     +0.313     0         +0.050    0         0          n/r    445,100
 t-route-30  top, ECO, GDS and sign-off +0.287     0         +0.051    0         0          n/r    365,429
-a-route-14  tile, ECO and GDS          +0.460     0         +0.069    0         not run    19,689 366,741
+a-route-g   tile, ECO and GDS          +0.460     0         +0.069    0         not run    19,689 366,741
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -127,7 +127,7 @@ by clock leaf after the clock tree (h) and a tree without dummy loads (j).
 a-place-g and a-place-i give placement figures. a-place-h and a-place-j give
 the clock-tree stage's, run with four threads on a copy of the placed
 database, and their hold is after hold repair. t-place-a and t-place-b share
-tie cells at the top, placed on a-route-13's views. a-route-14 is a-place-g's
+tie cells at the top, placed on a-route-13's views. a-route-g is a-place-g's
 placement taken on through the clock tree, routing, the ECO and the final
 stage by the top's placement target, with the flow's own figures and without
 sign-off.

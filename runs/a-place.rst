@@ -279,6 +279,19 @@ standard cells against a-route-13's 29,459, setup +0.460 ns and hold
 violation. Its chains are in placement order, and 263 of its 462 hold cells
 sit on scan hops.
 
+The flow changes of these trials are selected with ``make AREA_RECOVERY=1``:
+the area map with Booth multipliers, the setup margin at placement, shared
+tie cells at both levels, the scan order by clock leaf and the tree without
+dummy loads. They are off in the default build until they are signed off.
+The area-mapped tile fills only 0.491 of the frozen outline at the floorplan,
+which fails the floorplan check's 0.54 +/- 0.01 (a-place-f), and no tile
+built with them has been through sign-off. With the switch off, the tile's
+netlist comes out byte-identical to a-route-13's, and its placement and
+clock-tree databases and the top's placement write the same DEF as
+a-route-13's and t-route-30's. With it on, the tile gives a-place-j's
+figures again (15,736 logic cells, 19,111 standard cells after the clock
+tree, +0.302 ns) and the top t-place-b's (17,380 placed cells, -1.661 ns).
+
 What failed or was not run:
 
 - The scan shift check (``make check-scan-acq_tile``) needs a routed tile,

@@ -129,8 +129,8 @@ Chains      Clock          Flops       Pins
 19          ``sample_clk`` 47          south edge, middle
 =========== ============== =========== =================================================
 
-The flop counts are those of the routed netlists of a-route-4 (tile) and
-t-route-4 (top).
+The flop counts are those of the routed netlists of release 1.1 (a-route-14
+and t-route-31).
 
 Chip grid
 ---------
@@ -195,7 +195,8 @@ What the chip receives
 databases of both levels, with a README that gives each file's source and
 sha256. ``make update-views`` copies the abstract, the timing views and both
 pin tables into the repository, and sign-off checks that the committed copies
-equal the ones just built.
+equal the ones just built. The committed abstract, timing views and pin tables
+belong to release 1.1 (commit 50d96cf, runs a-route-14 and t-route-31).
 
 The files of the block are in build/handoff/mendipite_acq, and the same set
 for the tile in build/handoff/acq_tile.
@@ -204,7 +205,7 @@ for the tile in build/handoff/acq_tile.
 File                              Content
 ================================= ==================================================
 ``mendipite_acq.gds``             the block's layout, tiles and SRAMs included
-``mendipite_acq.lef``             the abstract: outline, pins and obstructions
+``mendipite_acq.lef``             outline, pins with antenna figures, obstructions
 ``mendipite_acq_slow.lib``        timing view at 1.08 V and 125 C
 ``mendipite_acq_typ.lib``         timing view at 1.20 V and 25 C
 ``mendipite_acq_fast.lib``        timing view at 1.32 V and -40 C
@@ -285,7 +286,8 @@ build/handoff/views_flat.result.
 
 On the hand-off of t-route-30 (commit 3ac4e2c), with the views written in both
 modes, 820 arcs a corner are compared in functional mode and 848 in shift, and
-every one is within 0.1 ns. The functional figures are unchanged from
+every one is within 0.1 ns. Release 1.1's build (t-route-31) gives the same
+result file. The functional figures are unchanged from
 t-route-29, given below. The worst shift-mode difference of each port group is:
 
 ================== ============ ============ ==========================================
@@ -326,21 +328,23 @@ for the block and the budgets above are what the chip's side must meet.
 Measured figures
 ----------------
 
-Every figure comes from the run named in its column. The release column is
-filled from the release run, whose databases the hand-off is built from. The
-figures of t-route-4 rest on the tile's timing views of a-route-4, and the
-top is not signed off at t-route-4 (setup misses by 0.268 ns at the slow
-corner on the AXI inputs).
+Every figure comes from the release 1.1 build at commit 50d96cf (tile
+a-route-14, top t-route-31), whose databases the hand-off files are written
+from, as sign-off reports it. The top's figures rest on the tiles' timing
+views, and the block's power is the top's own cells and four times the tile's.
 
-============================================== ======================= =================
-Figure                                         t-route-4 / a-route-4   Release run
-============================================== ======================= =================
-Static IR drop, top (limit 1.5%)               0.54% (6.47 mV)         see README
-Static IR drop, tile (limit 1.5%)              0.45% (5.41 mV)         see README
-Power of the block, workload, typical corner   161.9 mW                see README
-Power of one tile, workload, typical corner    35.8 mW                 see README
-Setup slack, func, slow, top / tile            -0.268 / +0.244 ns      see README
-Hold slack, func, fast, top / tile             +0.065 / +0.082 ns      see README
-Hold slack, worst over modes and corners, top  +0.009 ns               see README
-Clock latency, top / tile                      4.48 / 2.29 ns          see README
-============================================== ======================= =================
+============================================== =================
+Figure                                         Release 1.1
+============================================== =================
+Static IR drop, top (limit 1.5%)               0.541% (6.49 mV)
+Static IR drop, tile (limit 1.5%)              0.470% (5.63 mV)
+Power of the block, workload, typical corner   165.0 mW
+Power of one tile, workload, typical corner    36.7 mW
+Setup slack, func, slow, top / tile            +0.287 / +0.313 ns
+Hold slack, func, fast, top / tile             +0.051 / +0.050 ns
+Hold slack, worst over modes and corners, top  +0.051 ns
+Clock latency at the slow corner, top / tile   4.72 / 2.32 ns
+============================================== =================
+
+The clock latency is the latest of the clocks' mean arrival at their
+registers (``axi_aclk`` at the top, ``clk`` in the tile).

@@ -228,6 +228,18 @@ area-recovering map of the same RTL gave 19,723 cells and still met setup at
 placement (+0.009 ns, run a-place-a), but it was not taken further
 than placement, so the routed tile is the delay-mapped one.
 
+Later trials (a-place-b to a-place-j, and t-place-a and t-place-b at the top)
+show where the back end's cells can come back. Mapping the tile for area with
+Booth-encoded multipliers, repairing setup to 0.3 ns at placement, sharing tie
+cells among nearby pins, ordering the scan chains by clock leaf after the clock
+tree and building the tree without dummy loads gives 19,111 standard cells a
+tile after the clock tree against 29,284 (setup +0.302 ns), and shared ties
+take the top's placement from 18,766 to 17,380 cells. ``make AREA_RECOVERY=1``
+selects these changes. They stay off in the default build, which is the
+release 1.1 design, until a build with them is signed off, and because the
+area-mapped tile fills the frozen outline to 49.1% at floorplan, where the
+specification starts a partition at 54%.
+
 The FFT keeps a three-multiplier rotation in reserve, which would save about
 1,500 cells a tile for two more cycles of latency.
 
@@ -235,14 +247,15 @@ Placed size
 ~~~~~~~~~~~
 
 The specification sizes the block at about 81,000 cells and 18 SRAMs as
-placed. The recorded clean build at commit 3ac4e2c (tile a-route-13, top
-t-route-30) places 140,435 standard cells and the 18 SRAMs, with each tile
+placed. The release 1.1 build at commit 50d96cf (tile a-route-14, top
+t-route-31) places 140,435 standard cells and the 18 SRAMs, with each tile
 counted four times and fill cells left out. No tap or decap cells are placed.
 ``make census`` reads the final database of each level and puts every instance
 into one class, by its master and by the name that synthesis, OpenROAD or the
 flow gave it. It stops on an instance that fits no class. Its tables for this
 build are in runs/ (census.txt, and census_power.txt from ``make
-census-power``).
+census-power``). The recorded clean build at commit 3ac4e2c (a-route-13,
+t-route-30), whose layouts the release build repeats, gives the same tables.
 
 ================================= ========= ========= ==========
 Class                             Tile      Top       Block
@@ -292,7 +305,7 @@ reaches several, so a read multiplexer counts with the unit that captures its
 output. Repair and hold cells are shared the same way. Because of the sharing
 the rounded unit figures can miss the totals by one.
 
-The tables below are of the same build (a-route-13, t-route-30). The
+The tables below are of the same build (a-route-14, t-route-31). The
 hierarchical synthesis is the flow's synthesis script with slang and ``synth``
 keeping the modules, run by ``make census`` in the build folder. It gives a
 second figure, each unit mapped on its own. That comes to 26,635 logic cells
@@ -495,9 +508,9 @@ Workload power
 
 Sign-off measures power at the typical corner (1.20 V, 25 C) on the bench's
 sustained workload run (``test=workload``, 739.9 us), with extracted
-parasitics and that run's activity. On the recorded clean build at commit
-3ac4e2c it gives the tile 36.709 mW (a-route-13) and the block 165.048 mW
-(t-route-30), which is the top's own cells (18.214 mW) and four times the
+parasitics and that run's activity. On the release 1.1 build at commit
+50d96cf it gives the tile 36.709 mW (a-route-14) and the block 165.048 mW
+(t-route-31), which is the top's own cells (18.214 mW) and four times the
 tile. Its run folder holds the power of every instance, and ``make
 census-power`` adds these up by the census's classes and units. They add up to
 sign-off's totals, and sign-off's clock, sequential and combinational groups
@@ -568,11 +581,11 @@ Total                                18.214  7.351     8.975   0.151  0.647   1.
 Clock gating
 ^^^^^^^^^^^^
 
-In the tile (a-route-13) 2,427 of the 2,736 registers sit below one of its
+In the tile (a-route-14) 2,427 of the 2,736 registers sit below one of its
 seven clock gates. On the workload run, though, the gates of the FFT and of
 the correlator's sums pass 58% of clk's edges, and they hold 2,075 of those
 registers, so gating saves less than the count suggests. At the top
-(t-route-30) 1,118 of the 2,578 registers are gated, and the candidate list's
+(t-route-31) 1,118 of the 2,578 registers are gated, and the candidate list's
 768, below 16 gates, see almost no edges on this workload. The top's other
 1,460 registers run on free clocks: 1,312 on clk (``u_candidates`` and its
 divider 415, the list's own 131, ``u_registers`` 212, ``u_sequencer`` 183,
@@ -598,8 +611,8 @@ top ``u_pass_engine.u_code_start``               35         3.3%
 Where the added cells come from
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Most repair buffers go in at placement: 2,728 of the tile's 2,812 (a-route-13)
-and 3,046 of the top's 4,385 (t-route-30), nearly all from the timing-driven
+Most repair buffers go in at placement: 2,728 of the tile's 2,812 (a-route-14)
+and 3,046 of the top's 4,385 (t-route-31), nearly all from the timing-driven
 global placement's own repair (the ``place`` buffers) and from repair_design
 after it. The clock tree stage adds 60 and 1,152, routing 20 and 185, and the
 ECO 4 and 2. The census groups them by the net whose driver they serve, with

@@ -75,6 +75,8 @@ t-route-29  top, ECO (hand-off views)  +0.287     0         +0.051    0         
 a-route-13  tile, GDS and sign-off     +0.313     0         +0.050    0         0          n/r    445,100
 t-route-30  top, ECO, GDS and sign-off +0.287     0         +0.051    0         0          n/r    365,429
 a-route-g   tile, ECO and GDS          +0.460     0         +0.069    0         not run    19,689 366,741
+a-route-14  tile, GDS and sign-off     +0.313     0         +0.050    0         0          29,535 445,100
+t-route-31  top, ECO, GDS and sign-off +0.287     0         +0.051    0         0          22,295 365,429
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -131,3 +133,9 @@ tie cells at the top, placed on a-route-13's views. a-route-g is a-place-g's
 placement taken on through the clock tree, routing, the ECO and the final
 stage by the top's placement target, with the flow's own figures and without
 sign-off.
+a-route-14 and t-route-31 are the release 1.1 build at 50d96cf, ``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder with SIGNOFF PASS at both
+levels and every own check passing, and ``make release`` after it. Their final
+DEF and netlists are those of a-route-13 and t-route-30, and every sign-off
+figure is the same; the tile's abstract now carries antenna figures, which the
+top's database holds with the tile's master.

@@ -10,16 +10,16 @@ CENSUS ?= $(BUILD)/census
 # script with two lines changed: slang keeps the modules (the flow has it flatten
 # them, and the assertions' cross-module references then have to go, as chformal
 # removes them anyway) and synth does not flatten.
-$(CENSUS)/%/hier.json: flow/synth.tcl flow/common/abc.script $$($$*_DESIGN) $$(call design_files,$$*)
+$(CENSUS)/%/hier.json: flow/synth.tcl $$(call abc_script,$$*) $$($$*_DESIGN) $$(call design_files,$$*)
 	@mkdir -p $(@D)
 	sed -e 's/^read_slang --top \$$top /read_slang --keep-hierarchy --ignore-assertions --top $$top /' \
-	    -e 's/^synth -top \$$top -flatten -run :fine$$/synth -top $$top -run :fine/' flow/synth.tcl > $(@D)/synth_hier.tcl
+	    -e 's/^synth -top \$$top -flatten /synth -top $$top /' flow/synth.tcl > $(@D)/synth_hier.tcl
 	grep -q -- '--keep-hierarchy' $(@D)/synth_hier.tcl || { echo "census: flow/synth.tcl has no read_slang line to change"; exit 1; }
 	! grep -q -- '-flatten' $(@D)/synth_hier.tcl || { echo "census: flow/synth.tcl still flattens"; exit 1; }
 	echo 'write_json $$out/hier.json' >> $(@D)/synth_hier.tcl
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBERTY=$(SLOW_CELLS) SYNTH_MACRO_LIBERTY="$(call sram_libs,$*)" \
 	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$($*_BLOCKS)" SYNTH_PERIOD_PS=$($*_PERIOD_PS) \
-	SYNTH_ABC_SCRIPT=flow/common/abc.script $(YOSYS) -c $(@D)/synth_hier.tcl > $(@D)/synth_hier.log 2>&1 \
+	SYNTH_ABC_SCRIPT=$(call abc_script,$*) AREA_RECOVERY=$(AREA_RECOVERY) $(YOSYS) -c $(@D)/synth_hier.tcl > $(@D)/synth_hier.log 2>&1 \
 	|| { tail -20 $(@D)/synth_hier.log; exit 1; }
 
 # CENSUS_RUNS names the runs that made the databases, for the tables' header.

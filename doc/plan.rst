@@ -235,10 +235,13 @@ cells among nearby pins, ordering the scan chains by clock leaf after the clock
 tree and building the tree without dummy loads gives 19,111 standard cells a
 tile after the clock tree against 29,284 (setup +0.302 ns), and shared ties
 take the top's placement from 18,766 to 17,380 cells. ``make AREA_RECOVERY=1``
-selects these changes. They stay off in the default build, which is the
-release 1.1 design, until a build with them is signed off, and because the
-area-mapped tile fills the frozen outline to 49.1% at floorplan, where the
-specification starts a partition at 54%.
+selects these changes. Through the whole flow (a-route-j, t-route-b) they give
+97,873 standard cells in the block and 154.0 mW, and sign-off passes every
+check but the comparison with the recorded figures. They stay off in the
+default build, which is the release 1.1 design, because the area-mapped tile
+fills the frozen outline to 49.1% at floorplan, where the specification starts
+a partition at 54%, and because one shift-mode arc of the block's view misses
+flat timing by 0.236 ns (runs/, closure record).
 
 The FFT keeps a three-multiplier rotation in reserve, which would save about
 1,500 cells a tile for two more cycles of latency.

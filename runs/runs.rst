@@ -77,6 +77,8 @@ t-route-30  top, ECO, GDS and sign-off +0.287     0         +0.051    0         
 a-route-g   tile, ECO and GDS          +0.460     0         +0.069    0         not run    19,689 366,741
 a-route-14  tile, GDS and sign-off     +0.313     0         +0.050    0         0          29,535 445,100
 t-route-31  top, ECO, GDS and sign-off +0.287     0         +0.051    0         0          22,295 365,429
+a-route-j   tile, sign-off (trial)     +0.374     0         +0.047    0         0          19,275 359,476
+t-route-b   top, sign-off (trial)      +0.252     0         +0.047    0         0          20,773 352,832
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -139,3 +141,8 @@ levels and every own check passing, and ``make release`` after it. Their final
 DEF and netlists are those of a-route-13 and t-route-30, and every sign-off
 figure is the same; the tile's abstract now carries antenna figures, which the
 top's database holds with the tile's master.
+a-route-j and t-route-b are ``make signoff`` with ``AREA_RECOVERY=1`` from an
+empty build folder at 85c51a8, not recorded: the area-recovery trials of
+a-place-j and t-place-b taken through routing, the ECO and sign-off. Their
+cell counts are the census's standard cells, fill apart; the closure record
+gives what passed and what did not.

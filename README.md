@@ -133,10 +133,16 @@ the tile mapped for area with Booth-encoded multipliers, shared tie cells,
 scan chains ordered by clock leaf and a clock tree without dummy loads reach
 the clock tree with 19,111 cells a tile and setup +0.302 ns, and shared ties
 take the top's placement from 18,766 to 17,380 cells. `make AREA_RECOVERY=1`
-selects these changes. They are off in the default build, which is release
-1.1, because no build with them has been signed off yet, and because the
+selects these changes. Taken through the whole flow and sign-off (trial build
+a-route-j and t-route-b at 85c51a8, not recorded), they give 97,873 standard
+cells in the block and 154.0 mW, with every sign-off check of both levels
+passing but the comparison with the recorded figures (tile setup +0.374 ns,
+top +0.252 ns, hold +0.047 ns at both). They are off in the default build,
+which is release 1.1, because that build fails two own checks: the
 area-mapped tile fills the frozen outline to only 49.1% at floorplan against
-the specification's starting 54%, which the floorplan check holds.
+the specification's starting 54%, which the floorplan check holds, and one
+shift-mode arc of the block's view (`rst_n` into tile 3's FFT clock gate) is
+0.236 ns pessimistic against flat timing (closure record).
 
 ## Releases
 

@@ -13,13 +13,15 @@ OPENROAD ?= openroad -no_init -threads 4 -exit
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Area recovery
-# AREA_RECOVERY=1 selects the area map with Booth multipliers, the setup margin at
-# placement, shared tie cells, scan chains by clock leaf and a tile clock tree without
-# dummy loads (runs a-place-b to a-place-j, t-place-b). It stays off until those
-# changes are signed off, since the smaller tile misses its utilization target in the
-# frozen outline. The stages that read it carry it in their stamps.
-AREA_RECOVERY ?=
+# Area and power recovery
+# AREA_RECOVERY=1, the default since release 1.2, selects the area map with Booth
+# multipliers, the setup margin at placement, shared tie cells, scan chains by clock
+# leaf, a tile clock tree without dummy loads (runs a-place-b to a-place-j,
+# t-place-b) and clock trees with buf_4 leaves and a buf_8 trunk at both levels.
+# AREA_RECOVERY=0 gives release 1.1's stages; release 1.1 itself is built from its
+# commit. The smaller tile fills 49% of its frozen outline, which the floorplan check
+# reports as a listed miss. The stages that read the switch carry it in their stamps.
+AREA_RECOVERY ?= 1
 area_recovery_setting := area_recovery=$(AREA_RECOVERY)
 
 # Levels

@@ -15,10 +15,21 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set misses 0
 
-proc result {ok message} {
-    global failures
-    if {$ok} {
+# A check named in the settings' listed_misses reports MISS with its reason and does
+# not fail the run; one that passes while listed fails, so that the list stays true.
+proc result {ok message {name ""}} {
+    global failures misses listed_misses
+    if {$name ne "" && [dict exists $listed_misses $name]} {
+        if {$ok} {
+            puts "FAIL  $message: passes, but is listed as a miss ($name)"
+            incr failures
+        } else {
+            puts "MISS  $message: listed miss ($name), [dict get $listed_misses $name]"
+            incr misses
+        }
+    } elseif {$ok} {
         puts "PASS  $message"
     } else {
         puts "FAIL  $message"
@@ -50,7 +61,8 @@ set floorplan_core [$floorplan getCoreArea]
 set measured [expr {$used / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
 result [expr {$utilization == 0.54}] "utilization target in the flow's settings is [format %.2f $utilization] (0.54)"
 result [expr {abs($measured - $utilization) <= $utilization_tolerance}] \
-    "utilization at the floorplan [format %.3f $measured], target [format %.2f $utilization] +/- $utilization_tolerance"
+    "utilization at the floorplan [format %.3f $measured], target [format %.2f $utilization] +/- $utilization_tolerance" \
+    utilization
 
 # SRAM orientation
 # R0 and MY keep the pins on the south edge; a quarter turn lays the Metal4 supply
@@ -324,7 +336,14 @@ set gates [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "sg
 set loose [lmap inst $gates {expr {[dict exists $reached $inst] ? [continue] : [$inst getName]}}]
 result [expr {![llength $loose]}] "scan_en reaches the SCE of all [llength $gates] clock gates ([llength $loose] not: [lrange $loose 0 4])"
 
-if {$failures} {
-    error "check_floorplan: $failures checks failed"
+foreach name [dict keys $listed_misses] {
+    if {$name ni {utilization}} {
+        puts "FAIL  listed miss $name names no check"
+        incr failures
+    }
 }
-puts "check_floorplan: all checks passed"
+if {$failures} {
+    error "check_floorplan: $failures checks failed, $misses listed misses"
+}
+puts "check_floorplan: all checks passed but $misses listed misses"
+

@@ -310,3 +310,44 @@ What failed or was not run:
   hops, so the same reordering should pay more there.
 - Routing, the ECO and sign-off were not run on a-place-h to a-place-j, so
   extracted hold and the routed cell count are not known for them.
+
+Clock tree buffers (a-place-k, a-place-l)
+=========================================
+
+The workload power of the area-recovery trial build (a-route-j, closure
+record) put 11.4 mW of the tile's 34.0 mW in the clock network, and the power
+table of its sign-off run showed why: every one of the tree's 725 buffers was
+a ``sg13g2_buf_16``, the buffer that the tree builder characterizes with, and
+their internal power alone was 7.8 mW. The kit's buf_16 takes about 0.078 pJ a
+transition inside the cell, the buf_8 0.040 and the buf_4 0.020 (typical
+Liberty), and a leaf buffer drives at most 8 clock pins within 50 um. The
+trials give the builder a leaf buffer (``-sink_clustering_buffer``) and a trunk
+buffer (``-tree_buf sg13g2_buf_8``), on a-place-j's placement with a-place-j's
+flow otherwise: buf_4 leaves in a-place-k and buf_2 leaves in a-place-l. Both
+ran the clock-tree stage with four threads on a copy of the area-recovery
+trial build's placed database. Power is OpenROAD's ``report_power`` at the
+typical corner on the stage's database with placement parasitics and the
+default activities (every clock edge, data at 0.1), which overstates the
+workload's figure but compares the trees:
+
+================================== ========== ========== ==========
+Figure                             a-place-j  a-place-k  a-place-l
+================================== ========== ========== ==========
+Leaf / trunk buffer                buf_16     buf_4/8    buf_2/8
+Clock buffers (buf_16, 8, 4 or 2)  725, 0, 0  77/228/424 80/228/424
+Hold cells after the clock tree    220        195        229
+Standard cells after the tree      19,111     19,088     19,125
+Standard-cell area, tree (um2)     357,108    338,801    337,184
+WNS after the clock tree (ns)      +0.302     +0.282     +0.200
+Hold after the clock tree (ns)     +0.100     +0.100     +0.100
+Clock group, default activity (mW) 15.1       8.1        7.2
+Tile, default activity (mW)        161.0      150.0      145.0
+================================== ========== ========== ==========
+
+The tree keeps its shape (the same clusters and 10 to 11 buffers from the root
+to a register); only the masters change, and the buf_16 that remain are the
+root and the builder's delay buffers. buf_2 leaves save another 0.9 mW a tile
+but cost 0.08 ns of setup and 34 more hold cells than buf_4, whose slack is
+within 0.02 ns of a-place-j's. We take buf_4 leaves and buf_8 trunks, at both
+levels (the top's tree was all buf_8), under ``AREA_RECOVERY``. The figures of
+the routed and signed-off design are in the closure record (release 1.2).

@@ -22,6 +22,8 @@ a-place-g   tile, placement, ties      +0.329     0         -0.484    n/a       
 a-place-h   tile, clock tree           +0.282     0         +0.101    n/a       not run    19,355 361,343
 a-place-i   tile, placement, ties      +0.329     0         -0.484    n/a       not run    18,098 319,813
 a-place-j   tile, clock tree           +0.302     0         +0.100    n/a       not run    19,111 357,108
+a-place-k   tile, clock tree           +0.282     0         +0.100    n/a       not run    19,088 338,801
+a-place-l   tile, clock tree           +0.200     0         +0.100    n/a       not run    19,125 337,184
 a-route-1   tile, GDS and sign-off     +0.264     0         +0.038    0         0          29,200 442,250
 a-route-2   tile, GDS and sign-off     +0.144     0         +0.026    0         0          29,414 442,450
 a-route-3   tile, GDS and sign-off     +0.278     0         +0.045    0         0          29,615 443,650
@@ -141,6 +143,9 @@ levels and every own check passing, and ``make release`` after it. Their final
 DEF and netlists are those of a-route-13 and t-route-30, and every sign-off
 figure is the same; the tile's abstract now carries antenna figures, which the
 top's database holds with the tile's master.
+a-place-k and a-place-l are a-place-j's clock-tree stage with buf_4 and buf_2
+leaf buffers and buf_8 trunks in place of the buf_16 that the tree builder
+took for every buffer, on a copy of a-route-j's placed database.
 a-route-j and t-route-b are ``make signoff`` with ``AREA_RECOVERY=1`` from an
 empty build folder at 85c51a8, not recorded: the area-recovery trials of
 a-place-j and t-place-b taken through routing, the ECO and sign-off. Their

@@ -14,10 +14,15 @@ file mkdir $reports
 # Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most and the trunk
 # is rebuffered every 100 um to keep each stage's load and slew down. With area
 # recovery no dummy loads are hung on the leaves: they took 241 cells and moved the
-# registers' arrival spread by 2 ps (run a-place-j).
+# registers' arrival spread by 2 ps (run a-place-j). The builder also picked the
+# buf_16 that it characterizes with for all 725 buffers of the tree, whose internal
+# power was 7.8 mW of the tile's 34.0 on the workload (trial build a-route-j): with
+# area recovery the leaves, which drive at most 8 clock pins within 50 um, are buf_4
+# and the trunk buf_8, which took the clock group from 15.1 to 8.1 mW at the tree
+# with default activities (trial a-place-k).
 set tree_options {}
 if {$area_recovery} {
-    lappend tree_options -dont_use_dummy_load
+    lappend tree_options -dont_use_dummy_load -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8
 }
 estimate_parasitics -placement
 repair_clock_inverters

@@ -13,7 +13,19 @@ set_thread_count 8
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set ::clock_tree_built 1
-open_design $build/$eco_in.odb $::env(SDC) {slow fast}
+
+# Parasitics of the routed layout, extracted in a session of their own, with each
+# corner's wire capacitance as sign-off reads it (see below). They are read ahead of
+# the constraints, so that the port delays count from the register nearest the mean
+# clock arrival on the extraction. Read after them, the reference came from the
+# latencies without wires: in a-route-k the ECO then timed bc_replica[0] into
+# in_replica[0] at +0.027 ns, and sign-off at -0.044 ns.
+set extracted {}
+foreach corner {slow fast} {
+    scaled_parasitics $build/$eco_in.spef $build/${eco_out}_$corner.spef $corner
+    lappend extracted $corner $build/${eco_out}_$corner.spef
+}
+open_design $build/$eco_in.odb $::env(SDC) {slow fast} $extracted
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -47,9 +59,6 @@ flow_constraints
 # it alone where the extraction read -0.281, and it came out at -0.252. A placement
 # estimate stopped repair_design with EST-0104 once hold cells had been swapped.
 global_route -start_incremental
-foreach corner {slow fast} {
-    scaled_parasitics $build/$eco_in.spef $build/${eco_out}_$corner.spef $corner
-}
 proc read_extracted {} {
     global build eco_out
     foreach corner {slow fast} {
@@ -388,6 +397,7 @@ foreach clock [get_clocks *] {
     }
 }
 repair_around_bad_routes repair_timing -hold -hold_margin 0.05
+mend_hold_endpoints 0.05 sg13g2_dlygate4sd1_1 0.5 eco_hold_$eco_out
 
 # The reset pins' shift-mode removal paths, as in the top's routing stage
 if {[llength $eco_shift_resets]} {

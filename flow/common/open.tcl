@@ -59,8 +59,10 @@ proc read_constraints {sdc} {
     }
 }
 
-# A netlist or a stage database, with its constraints and wire model
-proc open_design {input sdc corners} {
+# A netlist or a stage database, with its constraints and wire model. Parasitics
+# given as {corner SPEF ...} are read ahead of the constraints, whose port delays
+# then count from the register nearest the mean clock arrival with those wires.
+proc open_design {input sdc corners {spefs {}}} {
     global level platform
     read_timing $corners
     if {[file extension $input] eq ".v"} {
@@ -69,6 +71,9 @@ proc open_design {input sdc corners} {
         link_design $level
     } else {
         read_db $input
+    }
+    foreach {corner spef} $spefs {
+        read_spef -corner $corner $spef
     }
     read_constraints $sdc
     source $platform/setRC.tcl

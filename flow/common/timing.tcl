@@ -7,8 +7,14 @@
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set outside [at_mean_arrival clk]
+    # The level's constraints may lower minimum input delays by the reference's
+    # lateness over the mean (reference_lateness, in the tile's).
+    set hold 0.0
+    if {[llength [info procs ::reference_lateness]]} {
+        set hold [expr {-[::reference_lateness $outside]}]
+    }
     set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
-    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$outside -min $hold [get_ports scan_en]
 }
 
 # Clock pins of the registers that a net reaches, through hold and repair buffers
@@ -193,4 +199,35 @@ proc buffer_sram_inputs {master_name} {
         }
     }
     puts "sram inputs: $added buffered behind delay cells"
+}
+
+# Hold endpoints that repair_timing leaves under its margin (RSZ-0064): each gets a
+# delay cell of its own at the endpoint pin, where the setup slack through that pin
+# has room for it. In the tile's trial with buf_4 clock leaves, two ECO rounds of
+# repair_timing -hold left cfg_shift[0] into in_shift[0] at +0.021 ns for a 0.05 ns
+# margin, with 0.92 ns of setup slack on the same pin. The cells are named
+# PREFIX_N, and their nets PREFIX_net_N.
+proc mend_hold_endpoints {margin cell setup_room prefix} {
+    # The paths go stale once anything else is timed (a setup slack, an inserted
+    # cell), so the endpoints are listed first.
+    set found {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend found [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    set mended 0
+    set left 0
+    foreach item $found {
+        lassign $item name hold
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup eq "" || $setup < $setup_room} {
+            puts "eco: hold at $name left at [format %.3f $hold] ns: setup slack [format %.3f $setup] ns through it"
+            incr left
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name ${prefix}_$mended -net_name ${prefix}_net_$mended
+        puts "eco: $cell at $name, hold [format %.3f $hold] ns, setup [format %.3f $setup] ns"
+        incr mended
+    }
+    puts "eco: $mended hold endpoints under $margin ns given a $cell, $left left"
+    return $mended
 }

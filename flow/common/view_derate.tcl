@@ -5,8 +5,11 @@
 # derate, so the level's own clock tree and input paths would go into the timing
 # above at their nominal delay. For each input and each clock that captures it we
 # find the worst setup and hold requirement (recovery and removal included) with the
-# 5% derates and without, and write the difference, which flow/common/view_derate.py
-# adds to the view's arcs.
+# 5% derates and without, for a rising and a falling input apart, and write the
+# differences, which flow/common/view_derate.py adds to the view's rise and fall
+# constraints. One difference for both edges took the larger to the other: a reset
+# pin's rising edge reaches a far flop's recovery check and its falling edge a near
+# clock gate, and the falling arc then came out 0.24 ns pessimistic.
 source flow/common/open.tcl
 
 set view $::env(VIEW)
@@ -55,10 +58,10 @@ set_input_delay 0.0 [get_ports $inputs]
 # the arrival, plus the margin. Recovery and removal checks share one path group
 # across clocks, and in shift a reset pin reaches thousands of them through the reset
 # bypass, so each group gives the path of every endpoint.
-proc worst_slacks {port side} {
+proc worst_slacks {port side edge} {
     set worst {}
-    set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count [sta::endpoint_count] \
-        -endpoint_path_count 1]
+    set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+        -group_path_count [sta::endpoint_count] -endpoint_path_count 1]
     foreach end $ends {
         set clock [$end target_clk]
         if {$clock eq "NULL"} continue
@@ -74,7 +77,13 @@ proc worst_slacks {port side} {
 proc slacks {ports} {
     set found {}
     foreach port $ports {
-        dict set found $port [list [worst_slacks $port max] [worst_slacks $port min]]
+        set sides {}
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                lappend sides [worst_slacks $port $side $edge]
+            }
+        }
+        dict set found $port $sides
     }
     return $found
 }
@@ -87,20 +96,24 @@ set derated [slacks $inputs]
 unset_timing_derate
 set nominal [slacks $inputs]
 
-# One line for each input and capturing clock, with "-" where that clock has no check
-# of the kind
+# One line for each input and capturing clock: setup for a rising and a falling input,
+# then hold for each, with "-" where that clock has no check of the kind
 set output [open $::env(DERATE_OUT) w]
 foreach port $inputs {
-    lassign [dict get $derated $port] setup hold
-    lassign [dict get $nominal $port] nominal_setup nominal_hold
-    set capturing [lsort -unique [concat [dict keys $setup] [dict keys $hold]]]
+    set derated_sides [dict get $derated $port]
+    set nominal_sides [dict get $nominal $port]
+    set capturing {}
+    foreach side $derated_sides {
+        lappend capturing {*}[dict keys $side]
+    }
+    set capturing [lsort -unique $capturing]
     if {![llength $capturing]} {
         puts "view_derate: $port has no setup or hold check behind the pin"
         continue
     }
     foreach clock $capturing {
         set added {}
-        foreach derated_slacks [list $setup $hold] nominal_slacks [list $nominal_setup $nominal_hold] {
+        foreach derated_slacks $derated_sides nominal_slacks $nominal_sides {
             if {[dict exists $derated_slacks $clock] && [dict exists $nominal_slacks $clock]} {
                 lappend added [format %.5f [expr {[dict get $nominal_slacks $clock] - [dict get $derated_slacks $clock]}]]
             } else {

@@ -98,12 +98,19 @@ proc report_tile_clocks {file} {
 # rebuffered every 200 um. The tiles are macro sinks, and the builder takes each
 # one's insertion delay from its Liberty.
 # The builder balances with chains of the root buffer, about 140 of them here, so
-# the root is a buf_8 and not a buf_16.
+# the root is a buf_8 and not a buf_16. With area recovery the leaves, at most 8 sinks
+# within 100 um, are buf_4, as in the tile: every one of the tree's 1,002 buffers was
+# a buf_8 (trial build t-route-b). No dummy loads are hung on the leaves either, as in
+# the tile (run a-place-j); t-route-b had 62 of them, for 0.18 mW.
 estimate_parasitics -placement
 repair_clock_inverters
+set tree_options {}
+if {$area_recovery} {
+    lappend tree_options -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 -dont_use_dummy_load
+}
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-    -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 200 -repair_clock_nets -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Leaf buffers far from their registers, nets over the fanout limit, and repeaters

@@ -1,6 +1,6 @@
 # Top-level targets that the stages build to
 
-# Area recovery (make AREA_RECOVERY=1), off until it is signed off
+# Area and power recovery (AREA_RECOVERY=1, the default; see the Makefile)
 set area_recovery [expr {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY) eq "1"}]
 
 # Floorplan

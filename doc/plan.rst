@@ -226,22 +226,16 @@ planned size. The tile's flow maps for delay, which adds about a quarter more
 cells (25,013 for the tile); the run records give the count of each run. An
 area-recovering map of the same RTL gave 19,723 cells and still met setup at
 placement (+0.009 ns, run a-place-a), but it was not taken further
-than placement, so the routed tile is the delay-mapped one.
+than placement, so release 1.1's routed tile is the delay-mapped one.
 
 Later trials (a-place-b to a-place-j, and t-place-a and t-place-b at the top)
-show where the back end's cells can come back. Mapping the tile for area with
+showed where the back end's cells can come back, and release 1.2 builds with
+them (Area and power recovery, below). Mapping the tile for area with
 Booth-encoded multipliers, repairing setup to 0.3 ns at placement, sharing tie
 cells among nearby pins, ordering the scan chains by clock leaf after the clock
-tree and building the tree without dummy loads gives 19,111 standard cells a
+tree and building the tree without dummy loads gave 19,111 standard cells a
 tile after the clock tree against 29,284 (setup +0.302 ns), and shared ties
-take the top's placement from 18,766 to 17,380 cells. ``make AREA_RECOVERY=1``
-selects these changes. Through the whole flow (a-route-j, t-route-b) they give
-97,873 standard cells in the block and 154.0 mW, and sign-off passes every
-check but the comparison with the recorded figures. They stay off in the
-default build, which is the release 1.1 design, because the area-mapped tile
-fills the frozen outline to 49.1% at floorplan, where the specification starts
-a partition at 54%, and because one shift-mode arc of the block's view misses
-flat timing by 0.236 ns (runs/, closure record).
+took the top's placement from 18,766 to 17,380 cells.
 
 The FFT keeps a three-multiplier rotation in reserve, which would save about
 1,500 cells a tile for two more cycles of latency.

@@ -206,3 +206,37 @@ proc feed_block_clock_pins {pins limit spacing gap} {
     }
     puts "clock tree: $fed block clock pins fed by repeaters"
 }
+
+# Clock buffers of one master whose net feeds other buffers or spans more than a
+# limit get a stronger master. With buf_4 leaves, the repeaters that the corrections
+# above hang on a leaf's net gave it two buf_8 inputs and 500 um of wire, and
+# sign-off read a 202 ps edge at u_candidates.ratio_done/CLK, over the 150 ps limit
+# (trial t-route-c).
+proc size_up_clock_drivers {from to span_um} {
+    set block [ord::get_db_block]
+    set stronger [[ord::get_db] findMaster $to]
+    set span [dbu $span_um]
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $from} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set feeds_buffer 0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [instance_centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+            if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set feeds_buffer 1
+            }
+        }
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$feeds_buffer || $extent > $span} {
+            $inst swapMaster $stronger
+            incr sized
+        }
+    }
+    puts "clock tree: $sized $from clock buffers driving buffers or over $span_um um made $to"
+}

@@ -118,6 +118,9 @@ set_propagated_clock [all_clocks]
 rebuffer_far_clock_sinks 150 400
 split_clock_fanout 8
 feed_block_clock_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk} 150 400 4.0
+if {$area_recovery} {
+    size_up_clock_drivers sg13g2_buf_4 sg13g2_buf_8 200
+}
 estimate_parasitics -placement
 
 # axi_aclk and sample_clk follow clk

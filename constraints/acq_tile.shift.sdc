@@ -30,14 +30,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Input hold against the mean at each corner
-# With several corners loaded, as in the flow, at_mean_arrival takes the register
-# nearest the mean at all of them. That register's arrival can lie after the mean at
+# With several corners loaded, as in the flow, the port delays count from the
+# register nearest the mean at all of them. That register's arrival can lie after the mean at
 # one corner, and the flow then timed input hold from a later edge than sign-off,
 # which loads one corner and takes the register nearest its own mean: in a-route-k
 # the flow's reference was 0.032 ns late at the fast corner, its ECO left
 # bc_replica[0] into in_replica[0] at +0.027 ns and sign-off read -0.044 ns. The
 # minimum input delay is lowered by the reference's lateness at the corner where it
-# is latest, which with one corner loaded is at most a rounding error.
+# is latest, which with one corner loaded is at most a rounding error. The hand-off
+# copy of this file (flow/handoff/sdc.tcl) carries the figure of its slow and fast
+# corners in place of the procedure.
 proc reference_lateness {outside} {
     if {[lsearch $outside -reference_pin] < 0} {
         return 0.0

@@ -348,6 +348,58 @@ At the top, ``u_registers`` counts 1,700 cells placed against 894 in its own
 module, because the candidate list's read multiplexer feeds its read data
 register.
 
+Area and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 builds with ``AREA_RECOVERY=1``, the Makefile's default since
+commit a1a345d; ``AREA_RECOVERY=0`` gives release 1.1's stages. Against
+release 1.1 the flow:
+
+- maps the tile for area with Booth-encoded multipliers and repairs setup to
+  a 0.3 ns margin at placement (a-place-b to a-place-f);
+- shares tie cells among nearby pins at both levels (a-place-g, a-place-i,
+  t-place-a, t-place-b);
+- orders the tile's scan chains by clock leaf after the clock tree, which
+  takes hold cells off the hops between clock branches (a-place-h);
+- builds both clock trees without dummy loads, with buf_4 leaves and buf_8
+  trunks, where the tree builder had taken its characterization buffer for
+  every buffer: buf_16 in the tile, buf_8 at the top (a-place-j, a-place-k);
+  at the top a leaf that feeds the corrections' repeaters or spans over
+  200 um is a buf_8 again (t-route-c);
+- times the tile's input hold against the mean clock arrival at each corner,
+  reads the ECO's constraints after the extraction, runs two ECO rounds in the
+  tile and gives each hold endpoint that timing repair leaves under its margin
+  a delay cell of its own (a-route-k to a-route-m);
+- measures the views' on-chip-variation derates for a rising and a falling
+  input apart, which took the block view's one miss of release 1.1's trials
+  (0.236 ns, ``rst_n`` in shift) back within 0.03 ns.
+
+The RTL, the outline, the pins, the port budgets, the modes, the constraints'
+budgets and uncertainties and the testbench are those of release 1.1.
+Runs/ has the record of each trial and the closure record the builds.
+
+RESULTS_TABLE
+
+Utilization. The specification starts a partition at 54% utilization and
+fixes the outline at RTL freeze. The tile's outline was sized at 54% from the
+netlist of the freeze (53.7% at the floorplan in release 1.1, a-route-14), and
+the area-mapped netlist fills 49.1% of that outline at the floorplan. The
+outline stays as frozen: the tile row, the channels, the band and every pin of
+both levels were planned on it, and a smaller tile would move them all after
+the freeze. The floorplan check keeps its test of 0.54 +/- 0.01 and reports it
+as a listed miss with this reason (``listed_misses`` in the tile's settings);
+listed while it passes, the test fails, so the list cannot go stale.
+
+Not done. The FFT's three-multiplier rotation, which would take about 1,500
+cells a tile for two cycles of latency, is an RTL change that would need its
+own review; the block is within 115,000 cells without it. Clock gating by
+synthesis (Yosys ``clockgate`` with ``sg13g2_slgcp_1``) was counted but not
+built: it found 1,023 of the top's registers and 57 of each tile's in groups
+with a common enable, whose flops drew 4.2 mW and 0.25 mW a tile of internal
+power on the workload of a-route-j and t-route-b, so it could save a few mW
+more. The top's scan chains are still stitched by placement, and 367 of its
+hold cells sit on hops between clock branches (t-route-b census).
+
 Floorplan
 ---------
 

@@ -21,8 +21,26 @@ set lines [split [read $channel] \n]
 close $channel
 set resolved {}
 set sourced 0
+set in_procedure 0
 foreach line $lines {
-    if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
+    # The reference's lateness over the mean (the tile's constraints) is measured
+    # here, at the slow and fast corners, and written as a figure.
+    if {$in_procedure} {
+        if {$line eq "\}"} {
+            set in_procedure 0
+        }
+        continue
+    }
+    if {[regexp {^\s*#} $line]} {
+        # Comments need no resolving.
+        lappend resolved $line
+    } elseif {[regexp {^proc reference_lateness } $line]} {
+        set in_procedure 1
+        lappend resolved "# The reference's lateness over the mean clock arrival, measured on the routed"
+        lappend resolved "# database at the slow and fast corners by flow/handoff/sdc.tcl."
+    } elseif {[regexp {^(\s*)set\s+(\w+)\s+\[expr \{-\[reference_lateness \$\w+\]\}\]\s*$} $line -> indent variable]} {
+        lappend resolved "${indent}set $variable [set ::$variable]"
+    } elseif {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
         lappend resolved "# Clocks are propagated through the block's own tree. Each budget counts from the"
         lappend resolved "# clock pin of the register nearest its clock's mean arrival, at every corner."
         lappend resolved "set_propagated_clock \[all_clocks\]"
@@ -34,7 +52,7 @@ foreach line $lines {
         }
         set pin [string range [lindex $pins 0] [string length $clock,] end]
         lappend resolved "${indent}set $variable \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
-    } elseif {[string match *at_mean_arrival* $line] || [string match *mean_clock_arrival* $line]} {
+    } elseif {[string match *at_mean_arrival* $line] || [string match *mean_clock_arrival* $line] || [string match *reference_lateness* $line]} {
         error "$sdc: cannot resolve '$line'"
     } else {
         lappend resolved $line

@@ -56,7 +56,8 @@ STANDARD = ("register", "clock_gate", "logic", "synth_buffer", "repair", "hold",
 # output), repair_design (fanout, wire, load_slew, max_length), repair_timing
 # (rebuffer, split, clone, hold), clock_tree_synthesis (clkbuf_, clkload, delaybuf_),
 # repair_antennas (ANTENNA_). The flow: clkfix_ (clock_tree.tcl), sram_input_
-# (timing.tcl), eco_*_drive and eco_*_load (eco.tcl), tile_antenna_ (the top's route).
+# (timing.tcl), eco_*_drive and eco_*_load (eco.tcl), eco_hold_ (mend_hold_endpoints in
+# timing.tcl, run by eco.tcl), tile_antenna_ (the top's route).
 BUFFER = r"sg13g2_(buf|inv)_\d+"
 INSERTED = [
     (r"clkbuf_.*", BUFFER, "clock_tree", "CTS buffers (clkbuf_)"),
@@ -71,6 +72,7 @@ INSERTED = [
     (r"eco_\w+_(drive|load)\d*", BUFFER, "repair", "ECO drivers and loads (eco_)"),
     (r"sram_input_\d+", BUFFER, "repair", "SRAM input buffers behind hold cells (sram_input_)"),
     (r"hold\d+", r"sg13g2_(dlygate\w+|buf_\d+)", "hold", None),
+    (r"eco_hold_\w+", r"sg13g2_(dlygate\w+|buf_\d+)", "hold", None),
     (r"ANTENNA_.*", r"sg13g2_antennanp", "antenna", "antenna repair (ANTENNA_)"),
     (r"tile_antenna_\d+", r"sg13g2_antennanp", "antenna", "tile pin diodes (tile_antenna_)"),
 ]

@@ -81,6 +81,10 @@ a-route-14  tile, GDS and sign-off     +0.313     0         +0.050    0         
 t-route-31  top, ECO, GDS and sign-off +0.287     0         +0.051    0         0          22,295 365,429
 a-route-j   tile, sign-off (trial)     +0.374     0         +0.047    0         0          19,275 359,476
 t-route-b   top, sign-off (trial)      +0.252     0         +0.047    0         0          20,773 352,832
+a-route-k   tile, sign-off (trial)     +0.324     0         -0.044    0         0          n/r    340,929
+t-route-c   top, sign-off (trial)      +0.054     0         +0.052    0         0          n/r    355,860
+a-route-l   tile, timing only (trial)  +0.342     0         +0.000    0         not run    n/r    n/r
+a-route-m   tile, timing only (trial)  +0.342     0         +0.052    0         not run    n/r    n/r
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -151,3 +155,10 @@ empty build folder at 85c51a8, not recorded: the area-recovery trials of
 a-place-j and t-place-b taken through routing, the ECO and sign-off. Their
 cell counts are the census's standard cells, fill apart; the closure record
 gives what passed and what did not.
+a-route-k and t-route-c are ``make signoff`` with ``AREA_RECOVERY=1``, not
+recorded, on a copy of a-route-j's placement, with buf_4 leaf and buf_8 trunk
+clock buffers and per-edge view derates; a-route-l and a-route-m are the tile
+alone, rebuilt from its floorplan and from its clock tree with the input-hold
+changes of the closure record, and judged by sign-off's timing, electrical and
+clock checks only (a-route-l's hold is +0.000136 ns). Their areas are
+sign-off's cell area, macros apart.

@@ -129,8 +129,8 @@ Chains      Clock          Flops       Pins
 19          ``sample_clk`` 47          south edge, middle
 =========== ============== =========== =================================================
 
-The flop counts are those of the routed netlists of release 1.1 (a-route-14
-and t-route-31).
+The flop counts are those of the routed netlists of release 1.2 (a-route-15
+and t-route-32), the same as release 1.1's.
 
 Chip grid
 ---------
@@ -177,8 +177,9 @@ The chip must check every net that reaches a block pin with these figures
 under the technology LEF's antenna rules, and repair it as it repairs its own
 nets, because the block places no diode for the chip's wiring. For example,
 ``clk`` gives 1.4508 um2 of gate (two ``sg13g2_buf_8``), each ``cand_data``
-output 2.8272 um2 of diffusion, and ``sample_data[0]``, whose net carries a
-diode, gives both (t-route-30). The four address inputs that the block leaves
+output 2.8272 um2 of diffusion, and ``sample_data[0]`` and ``sample_data[1]``,
+whose nets carry a diode, give both (t-route-32, release 1.2; in release 1.1
+only ``sample_data[0]`` had one). The four address inputs that the block leaves
 unread (``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``) reach no cell and
 carry no figure.
 
@@ -196,7 +197,7 @@ databases of both levels, with a README that gives each file's source and
 sha256. ``make update-views`` copies the abstract, the timing views and both
 pin tables into the repository, and sign-off checks that the committed copies
 equal the ones just built. The committed abstract, timing views and pin tables
-belong to release 1.1 (commit 50d96cf, runs a-route-14 and t-route-31).
+belong to release 1.2 (commit 73f2423, runs a-route-15 and t-route-32).
 
 The files of the block are in build/handoff/mendipite_acq, and the same set
 for the tile in build/handoff/acq_tile.
@@ -314,6 +315,17 @@ failed on 12 arcs, every one a scan input's setup at the slow corner (0.101 to
 a sharp edge while the block drove it with up to 0.32 ns. The tiles' input
 transition budget of 0.15 ns (implementation plan, Tile port budgets) closed it.
 
+On release 1.2's hand-off (t-route-32, commit 73f2423), with the tile's view
+derates measured for a rising and a falling input apart, the same 820 and 848
+arcs a corner are compared and every one is within 0.057 ns; the largest is
+``scan_out[5]``'s late arrival (functional, slow, the view 0.057 ns early).
+In shift the resets group comes within 0.014 ns at the slow corner and
+0.008 ns at the fast one, and ``scan_en`` within 0.009 ns. Before the
+per-edge derates, an area-mapped trial's view (t-route-b) had ``rst_n``'s
+falling setup arc 0.236 ns pessimistic: one derate for both edges had carried
+the rising edge's, from the far recovery checks, to the falling edge, which
+reaches the FFT clock gate's enable.
+
 The committed SDC sources the sign-off tool's own Tcl (/opt/signoff/sdc.tcl)
 to find, on the layout, the register nearest each clock's mean arrival, and
 counts every port budget from that register's clock pin. The chip does not
@@ -328,23 +340,25 @@ for the block and the budgets above are what the chip's side must meet.
 Measured figures
 ----------------
 
-Every figure comes from the release 1.1 build at commit 50d96cf (tile
-a-route-14, top t-route-31), whose databases the hand-off files are written
-from, as sign-off reports it. The top's figures rest on the tiles' timing
-views, and the block's power is the top's own cells and four times the tile's.
+Every figure comes from the release build named in its column, whose
+databases the hand-off files of that release are written from, as sign-off
+reports it: release 1.1 at commit 50d96cf (tile a-route-14, top t-route-31)
+and release 1.2 at commit 73f2423 (tile a-route-15, top t-route-32). The
+top's figures rest on the tiles' timing views, and the block's power is the
+top's own cells and four times the tile's.
 
-============================================== =================
-Figure                                         Release 1.1
-============================================== =================
-Static IR drop, top (limit 1.5%)               0.541% (6.49 mV)
-Static IR drop, tile (limit 1.5%)              0.470% (5.63 mV)
-Power of the block, workload, typical corner   165.0 mW
-Power of one tile, workload, typical corner    36.7 mW
-Setup slack, func, slow, top / tile            +0.287 / +0.313 ns
-Hold slack, func, fast, top / tile             +0.051 / +0.050 ns
-Hold slack, worst over modes and corners, top  +0.051 ns
-Clock latency at the slow corner, top / tile   4.72 / 2.32 ns
-============================================== =================
+============================================= ================== ==================
+Figure                                        Release 1.1        Release 1.2
+============================================= ================== ==================
+Static IR drop, top (limit 1.5%)              0.541% (6.49 mV)   0.523% (6.28 mV)
+Static IR drop, tile (limit 1.5%)             0.470% (5.63 mV)   0.259% (3.10 mV)
+Power of the block, workload, typical corner  165.0 mW           132.7 mW
+Power of one tile, workload, typical corner   36.7 mW            28.8 mW
+Setup slack, func, slow, top / tile           +0.287 / +0.313 ns +0.169 / +0.342 ns
+Hold slack, func, fast, top / tile            +0.051 / +0.050 ns +0.052 / +0.052 ns
+Hold slack, worst over modes and corners, top +0.051 ns          +0.052 ns
+Clock latency at the slow corner, top / tile  4.72 / 2.32 ns     5.09 / 2.59 ns
+============================================= ================== ==================
 
 The clock latency is the latest of the clocks' mean arrival at their
 registers (``axi_aclk`` at the top, ``clk`` in the tile).

@@ -230,7 +230,7 @@ than placement, so release 1.1's routed tile is the delay-mapped one.
 
 Later trials (a-place-b to a-place-j, and t-place-a and t-place-b at the top)
 showed where the back end's cells can come back, and release 1.2 builds with
-them (Area and power recovery, below). Mapping the tile for area with
+them (Area recovery, below). Mapping the tile for area with
 Booth-encoded multipliers, repairing setup to 0.3 ns at placement, sharing tie
 cells among nearby pins, ordering the scan chains by clock leaf after the clock
 tree and building the tree without dummy loads gave 19,111 standard cells a
@@ -348,8 +348,8 @@ At the top, ``u_registers`` counts 1,700 cells placed against 894 in its own
 module, because the candidate list's read multiplexer feeds its read data
 register.
 
-Area and power recovery
-~~~~~~~~~~~~~~~~~~~~~~~
+Area recovery
+~~~~~~~~~~~~~
 
 Release 1.2 builds with ``AREA_RECOVERY=1``, the Makefile's default since
 commit a1a345d; ``AREA_RECOVERY=0`` gives release 1.1's stages. Against
@@ -378,7 +378,40 @@ The RTL, the outline, the pins, the port budgets, the modes, the constraints'
 budgets and uncertainties and the testbench are those of release 1.1.
 Runs/ has the record of each trial and the closure record the builds.
 
-RESULTS_TABLE
+The release builds compare so (census tables in runs/: census.txt and
+census_power.txt for release 1.1, census_1_2.txt and census_1_2_power.txt for release 1.2; power
+groups as sign-off reports them):
+
+=========================================== ============= =============
+Figure                                      Release 1.1   Release 1.2
+                                            (a-route-14,  (a-route-15,
+                                            t-route-31)   t-route-32)
+=========================================== ============= =============
+Standard cells of the block, fill apart     140,435       97,992
+Tile / top standard cells                   29,535/22,295 19,245/21,012
+Logic from synthesis, block                 112,256       77,044
+Repair buffers, block                       15,633        13,988
+Hold cells, block                           2,902         2,094
+Clock tree cells, block                     4,779         3,935
+Tie cells, block                            4,344         602
+Tile power, workload (mW)                   36.709        28.754
+of which clock group                        12.582        6.320
+of which sequential group                   12.266        12.153
+of which combinational group                6.654         5.074
+of which SRAMs                              5.207         5.207
+Top's own cells and SRAMs (mW)              18.212        17.640
+Block power, workload (mW)                  165.048       132.656
+Tile setup / hold (ns)                      +0.313/+0.050 +0.342/+0.052
+Top setup / hold (ns)                       +0.287/+0.051 +0.169/+0.052
+Tile utilization at floorplan               53.7%         49.1%
+=========================================== ============= =============
+
+The cells come within the 115,000 of the release's target and the power
+within its 150 mW. Most of the 32.4 mW saved, 25.0 mW, is the tiles' clock
+group, which halves with buf_4 leaves and buf_8 trunks. The top's setup margin shrinks, on the
+candidate list's insertion path, whose launching register sits behind two of
+the far-register repeaters of the top's tree; the README's release table
+gives the figures and why the margin is accepted.
 
 Utilization. The specification starts a partition at 54% utilization and
 fixes the outline at RTL freeze. The tile's outline was sized at 54% from the

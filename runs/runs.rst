@@ -85,6 +85,10 @@ a-route-k   tile, sign-off (trial)     +0.324     0         -0.044    0         
 t-route-c   top, sign-off (trial)      +0.054     0         +0.052    0         0          n/r    355,860
 a-route-l   tile, timing only (trial)  +0.342     0         +0.000    0         not run    n/r    n/r
 a-route-m   tile, timing only (trial)  +0.342     0         +0.052    0         not run    n/r    n/r
+a-route-n   tile, sign-off (trial)     +0.342     0         +0.052    0         0          19,245 341,011
+t-route-d   top, sign-off (trial)      +0.169     0         +0.052    0         0          21,012 356,237
+a-route-15  tile, GDS and sign-off     +0.342     0         +0.052    0         0          19,245 341,011
+t-route-32  top, ECO, GDS and sign-off +0.169     0         +0.052    0         0          21,012 356,237
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -162,3 +166,12 @@ alone, rebuilt from its floorplan and from its clock tree with the input-hold
 changes of the closure record, and judged by sign-off's timing, electrical and
 clock checks only (a-route-l's hold is +0.000136 ns). Their areas are
 sign-off's cell area, macros apart.
+a-route-n and t-route-d are ``make signoff`` from an empty build folder at
+a1a345d with the top's clock tree of 83afd7d, not recorded; the closure
+record gives what it passed, and its hand-off views are the ones release 1.2
+holds. Their cell counts are the census's standard cells, fill apart.
+a-route-15 and t-route-32 are the release 1.2 build at 73f2423, ``make
+signoff SIGNOFF_ARGS=--record`` from an empty build folder with SIGNOFF PASS
+at both levels and every own check passing, and ``make release`` after it.
+Their final DEF and netlists are those of a-route-n and t-route-d, and every
+sign-off figure is the same.

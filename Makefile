@@ -55,6 +55,7 @@ mendipite_acq_PERIOD_PS := 8333
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/census.mk
+-include flow/eco.mk
 
 # ABC script of a level: the delay map, unless the level names its own
 abc_script = $(or $($(1)_ABC_SCRIPT),flow/common/abc.script)
@@ -193,6 +194,14 @@ views-%: $(BUILD)/%/views.done ;
 power-sources-acq_tile: $(BUILD)/acq_tile/7_final.odb
 	LEVEL=acq_tile BUILD_DIR=$(BUILD)/acq_tile FLOW_SRAMS="$(acq_tile_SRAMS)" FLOW_BLOCKS= \
 	SDC=constraints/acq_tile.func.sdc $(OPENROAD) flow/acq_tile/power_sources.tcl
+
+# Clock arrivals at a level's registers, one corner a session (implementation plan,
+# Clock trees), into the level's reports
+clock-report-%: $(BUILD)/%/7_final.odb
+	for corner in slow typ fast; do \
+	    $(stage_env) CLOCK_CORNER=$$corner $(OPENROAD) flow/common/clock_report.tcl \
+	        > $(BUILD)/$*/logs/clock_report_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/logs/clock_report_$$corner.log; exit 1; }; \
+	done
 
 # Floorplan and scan targets of a placed level
 check-floorplan-%: $(BUILD)/%/4_place.odb

@@ -9,7 +9,10 @@ plan after the first routed top (the wider tile and its band, the balance
 chains of ``axi_aclk`` and ``sample_clk``, the tile scan pins under their
 tiles and the ECO stage) added R3-1 to R3-4. Flat timing of the clean builds t-route-19 and t-route-23
 added R3-5, and flat timing of trials t-route-22 and t-route-24 added R3-6 and
-R3-7. The last column names the
+R3-7. The lockstep check, taken into release 1.2 as a functional ECO, had its
+plan read before it was built (ER-1 to ER-5), and its RTL and netlist patch
+read after the first trial by a reviewer who had no part in them (R4-1 to
+R4-4). The last column names the
 test or run that covers each row, and says plainly where that is still open.
 
 .. list-table::
@@ -255,3 +258,94 @@ test or run that covers each row, and says plainly where that is still open.
      - ``make check-flat`` on t-route-24, t-route-29 and t-route-30;
        sign-off's exceptions and constrained checks on t-route-29 and
        t-route-30.
+   * - ER-1
+     - The tiles can only be made to disagree from inside the design (forcing
+       one tile's ``rd_valid``), which the sign-off bench may not do, so the
+       new bit, its W1C collision and its enable could not be tested and every
+       mutant of the new logic would survive.
+     - high
+     - ``LOCKSTEP_TEST`` (0x003C, bits 3:0) inverts tile t's registered valid
+       at the comparator's input while bit t is 1; a held bit gives an event
+       in every cycle, so a W1C meets an event, and all four give none.
+     - Bench run ``lockstep`` on the patched copy: every mix of test bits
+       while idle and in mid-search, the first access after ``rst_n``, W1C
+       during and after an event, the enable and ``irq``, ``axi_aresetn``,
+       ``sample_rst_n`` and ``ABORT`` with the bit set. It fails on the
+       planted comparator fault (sign-off's ``faults``, eco/faults) and on
+       release 1.2's RTL.
+   * - ER-2
+     - A real upset of tile 0 shifts the sequencer's readout count, which only
+       ``rst_n`` clears, so a search after a real mismatch hangs or reports
+       indices off by one; "the search goes on" would be wrong.
+     - high
+     - The inversion acts at the comparator only and never reaches the
+       sequencer. The interface specification says that after a real mismatch
+       the search's results are invalid and only ``rst_n`` recovers, not
+       ``ABORT``.
+     - Interface specification, Lockstep check; run ``lockstep`` checks that a
+       search with test bits toggled gives the model's list and link.
+   * - ER-3
+     - The layout's timing ECO frees start cells around each added cell and
+       resizes with a move, and the router moves neighbours and trunks, so
+       "no start cell moves" and "only the patch's nets are routed again"
+       fail ``[frozen]`` placement as written.
+     - high
+     - The patch's cells are legalized with every start cell locked, a start
+       cell that the repair resizes is put back and held, and the cells moved
+       and nets routed again are the ECO's own goals, measured.
+     - ``[frozen]`` placement and the goals ``cells_moved`` and
+       ``nets_rerouted`` in signoff/mendipite_acq_eco.toml (ECO record,
+       runs/).
+   * - ER-4
+     - ``[frozen]`` fails on an ``except`` name that matches no change, and
+       placement counts every removed start cell (the swept cones of the read
+       mux and ``irq``).
+     - medium
+     - The clock tree is kept as well, and the swept cells, the new clock
+       sinks and leaf buffer and the fill under the patch are listed under
+       ``except`` by name, with the reason.
+     - ``[frozen]`` in the ECO's sign-off run.
+   * - ER-5
+     - The base configuration's ``rebuilt`` pair, views-committed step and
+       scan check read the base's final database.
+     - low
+     - The ECO has its own hand-off (``make handoff-eco``), views in
+       views/eco with their own ``rebuilt`` pairs, its own chain report, and
+       every own check pointed at its database (``make checks-eco
+       check-views-eco``).
+     - ``rebuilt`` in the ECO's sign-off run; ``make signoff``'s
+       views-committed step covers views/eco.
+   * - R4-1
+     - The copied logic hung straight on start register outputs took them from
+       2 loads to 15 (``u_registers.window_upper``) against Liberty's fanout
+       of 8, and the repair, with every start cell held, stopped on RSZ-3006
+       (trial t-eco-a).
+     - high
+     - A start net that already has loads feeds the patch through one buffer
+       of the patch beside its driver; start cells are no longer held during
+       the repair, only put back if resized.
+     - Sign-off's electrical check on the ECO (fanout, slew, capacitance).
+   * - R4-2
+     - The new registers' reset pins were put on ``core_rst_n``'s root net,
+       driven by an ``inv_1``, across the band: 5.19 ns of slew at
+       ``readout_valid[3]/RESET_B`` and -0.296 ns of recovery slack.
+     - high
+     - The reset reaches them through the patch's buffer on that net, which
+       the repair then buffers along the band.
+     - Sign-off's slack (recovery) and electrical checks on the ECO.
+   * - R4-3
+     - The clock leaf was chosen with no distance limit: ``readout_valid[3]``
+       went on a leaf whose driver is 860 um away, 245 ps of clock slew at the
+       typical corner.
+     - medium
+     - A new register joins the leaf of its nearest registers within 100 um,
+       or a leaf buffer of the patch that copies the nearest full leaf from the
+       same net.
+     - Sign-off's clocks and electrical checks, and flat timing, on the ECO.
+   * - R4-4
+     - The ECO's configuration kept placement and the clock tree with an empty
+       ``except`` and no goals of its own.
+     - medium
+     - The ``except`` list and the goals were filled from the ECO's measured
+       changes.
+     - ``[frozen]`` and ``goals`` in the ECO's sign-off run.

@@ -189,6 +189,36 @@ wiring behind a pin, because the flow's antenna checker (OpenROAD's) does not
 read them, so nothing in the flow could check them. That wiring is checked
 with its gates inside the block.
 
+Release 1.3: the lockstep check
+-------------------------------
+
+Release 1.3 is release 1.2 with the lockstep check of the four tiles taken into
+the routed top as a functional ECO (interface specification, Lockstep check).
+The chip sees these changes:
+
+================================= ==================================================
+Where                             Release 1.3 against release 1.2
+================================= ==================================================
+``ID``                            reads 0x4D410101 (0x4D410100)
+``IRQ_STATUS`` bit 5              ``LOCKSTEP_ERROR``, W1C (read 0)
+``IRQ_ENABLE`` bit 5              enables ``LOCKSTEP_ERROR`` into ``irq`` (read 0)
+0x003C                            ``LOCKSTEP_TEST``, RW bits 3:0 (DECERR)
+Pins, outline, layers, grid       unchanged; the pin table is the same file
+Tiles                             unchanged, byte for byte
+Scan                              the same 20 chains; chains 16 and 17 of ``clk``
+                                  carry the nine new registers
+================================= ==================================================
+
+Software that finds ``ID`` = 0x4D410101 may enable bit 5. A set
+``LOCKSTEP_ERROR`` that no test bit explains means that a tile has fallen out
+of step: the search's results are invalid, and only ``rst_n`` recovers the
+block.
+
+The ECO's hand-off is written by ``make handoff-eco`` into
+build/handoff/mendipite_acq_eco with the same file names as the base's, and its
+abstract and timing views are committed in views/eco. The timing views change
+where the patch's logic meets a port. ECO_VIEWS_PLACEHOLDER
+
 What the chip receives
 ----------------------
 

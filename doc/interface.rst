@@ -293,15 +293,15 @@ written and read as 0.
 ======= ================= ===== ============ ==========================================================
 Offset  Name              Type  Reset        Fields
 ======= ================= ===== ============ ==========================================================
-0x0000  ``ID``            RO    0x4D410100   identification
+0x0000  ``ID``            RO    0x4D410101   identification (0x4D410100 before the lockstep check)
 0x0004  ``CTRL``          W1S   0            bit 0 ``SEARCH_START``, bit 1 ``CAPTURE_START``,
                                              bit 2 ``ABORT``
 0x0008  ``STATUS``        RO    0            bit 0 ``CAPTURE_BUSY``, bit 1 ``SEARCH_BUSY``,
                                              bit 2 ``LINK_BUSY`` (sending candidates)
 0x000C  ``IRQ_STATUS``    W1C   0            bit 0 ``CAPTURE_DONE``, bit 1 ``SEARCH_DONE``,
                                              bit 2 ``START_REJECTED``, bit 3 ``CAPTURE_LOST``,
-                                             bit 4 ``WINDOW_REJECTED``
-0x0010  ``IRQ_ENABLE``    RW    0            bits 4:0 enable the ``IRQ_STATUS`` bits
+                                             bit 4 ``WINDOW_REJECTED``, bit 5 ``LOCKSTEP_ERROR``
+0x0010  ``IRQ_ENABLE``    RW    0            bits 5:0 enable the ``IRQ_STATUS`` bits
 0x0014  ``SNAP``          RW    0            bits 2:0 ``LENGTH`` (ms - 1), bit 8 ``VALID``
 0x0018  ``CAPTURE``       RW    7            bits 2:0 ``LENGTH`` (ms - 1)
 0x001C  ``CARRIER_STEP``  RW    0x40000000   carrier NCO step per input sample
@@ -313,6 +313,7 @@ Offset  Name              Type  Reset        Fields
 0x0030  ``READOUT_SHIFT`` RW    4            bits 3:0, driven to the tiles' ``cfg_shift``
 0x0034  ``THRESHOLD``     RW    0x600        bits 25:0, ratio with 8 fractional bits
 0x0038  ``CAND_COUNT``    RO    0            bits 4:0, entries in the list (0 to 16)
+0x003C  ``LOCKSTEP_TEST`` RW    0            bits 3:0, bit t inverts tile t's valid at the lockstep check
 0x0080  ``CAND_LO[e]``    RO    0            entry e = 0 to 15 at 0x0080 + 8e: ``cand_data`` bits 31:0
 0x0084  ``CAND_HI[e]``    RO    0            at 0x0084 + 8e: bits 15:0 are ``cand_data`` bits 47:32
 0x2000  snapshot window   RW                 1,024 words of 64 bits, to 0x3FFF
@@ -321,6 +322,61 @@ Offset  Name              Type  Reset        Fields
 ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1.
 Entries at or beyond ``CAND_COUNT`` read as 0. A write to ``SNAP`` sets the
 snapshot's length and validity for data written through the window.
+
+``LOCKSTEP_ERROR`` and ``LOCKSTEP_TEST`` exist from the revision whose ``ID``
+reads 0x4D410101. In the revision that reads 0x4D410100, bit 5 of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes, and 0x003C lies
+outside the register map (DECERR).
+
+Lockstep check
+--------------
+
+The four tiles run on one broadcast, so their readout valids (``rd_valid``)
+agree in every cycle. The top registers each tile's valid as it arrives and
+compares the four. ``LOCKSTEP_ERROR`` is set in every ``clk`` cycle, outside
+``rst_n``, in which the four registered valids, after the test inversion, are
+not all equal. It reads 1 from the next cycle on. A single-event upset in one
+tile's control, which puts that tile out of step, is seen this way.
+
+``LOCKSTEP_TEST`` lets software test the check without disturbing a search.
+While bit t is 1, tile t's registered valid is inverted at the comparator's
+input and nowhere else: the sequencer, the noise floor and the candidate list
+still see the true valids. A single bit set, or any mix other than none or
+all four, therefore gives an error in every cycle in which it is held, with or
+without a search. All four bits set give no error. A change of
+``LOCKSTEP_TEST`` acts from the cycle after its write.
+
+=========================================== =========================================================
+Case                                        Outcome of ``LOCKSTEP_ERROR``
+=========================================== =========================================================
+Valids equal after the inversion            unchanged
+Valids not all equal after the inversion    set; ``irq`` rises one cycle later if ``IRQ_ENABLE``
+                                            bit 5 is 1
+W1C of bit 5 in a cycle with a mismatch     stays set (the event wins)
+W1C of bit 5 with no mismatch               cleared; with a test bit still held it is set again
+                                            in the next cycle
+W1C of other bits                           unchanged
+Write of ``IRQ_ENABLE`` bit 5               ``irq`` follows from the next cycle; the status bit is
+                                            unchanged
+``rst_n``                                   cleared, with ``IRQ_ENABLE`` bit 5 and
+                                            ``LOCKSTEP_TEST``; not set while ``rst_n`` lasts
+``axi_aresetn`` alone                       unchanged, as are ``IRQ_ENABLE`` and
+                                            ``LOCKSTEP_TEST``
+``sample_rst_n``                            unchanged
+``ABORT``                                   unchanged, as is ``LOCKSTEP_TEST``
+Scan mode                                   the bit, its enable, ``LOCKSTEP_TEST`` and the
+                                            registered valids are flops of the top's scan chains
+                                            and take test data; the check acts on whatever they
+                                            hold. ``rst_n`` must be applied after a test, as for
+                                            every register
+=========================================== =========================================================
+
+A real mismatch leaves the search in an unknown state. The sequencer counts a
+pass's readout from tile 0's valid alone, and that count is cleared only by
+``rst_n``. After a tile has fallen out of step, every later search may hang or
+report cell indices that are off by one, so the results of the search in
+progress and of any later one are invalid. ``ABORT`` does not recover from it:
+software must apply ``rst_n`` and then start the search again.
 
 AXI4-Lite slave
 ---------------

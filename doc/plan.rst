@@ -144,9 +144,11 @@ Port group                func, outside  shift, outside  hold (-min)
 The delays count from the mean clock arrival at the tile's registers. The
 minimum of 0 ns asks the top to deliver no input before that mean clock, and
 lets the tile's outputs change right after it. The top's registers on tile
-nets are clocked from its own tree, up to about 0.3 ns from the tile's
-registers, so the top repairs the hold time that remains on its side, timed on
-the tile's views.
+nets are clocked from its own tree, which was planned to within about 0.3 ns of
+the tile's registers. In release 1.2 they are 0.44 to 0.82 ns later at the
+slow corner (Clock trees, Balance between the top and the tiles). The top
+repairs the hold time that remains on its side, timed on the tile's views, and
+flat timing holds every tile port within its budget.
 
 The tile's views give each input's setup and hold as one number, for a sharp
 edge at the pin, while the first cell inside (an input buffer or a hold delay
@@ -202,6 +204,205 @@ every pin.) The estimate above of more than 2 ns to spare on the longest data
 route came out at 1.853 ns for the broadcast inputs and 1.130 ns for the
 configuration inputs at the slow corner, derate and skew included; the scan
 inputs, which start from the block pin's 3.333 ns, keep 0.733 ns.
+
+Clock trees
+-----------
+
+Each level builds its own tree with OpenROAD's tree builder and then corrects
+it with the flow's own steps (flow/acq_tile/cts.tcl, flow/mendipite_acq/cts.tcl
+and flow/common/clock_tree.tcl). The figures in this section are of the
+release 1.2 build, tile a-route-15 and top t-route-32, unless release 1.1
+(a-route-14, t-route-31) is named. They come from
+flow/common/clock_report.tcl, run on each level's final database with its
+extracted parasitics scaled to the corner's wire capacitance, one corner a
+session. A register's arrival is the rising edge at its clock pin, midway
+between the early and late arrival, as sign-off counts a register's latency.
+The skew is the spread from the earliest register to the latest.
+
+In the tile, ``clk`` enters at the middle of the south edge and feeds two
+trees. One, from a buf_16 root, reaches the seven clock gates and the six SRAM
+clock pins, and each gate then drives a tree of its own (the FFT's gate alone
+drives 1,839 registers through 270 leaf buffers). The other reaches the 309
+registers on the free clock behind a chain of 14 buf_16 delay buffers, 1.4 ns
+at the slow corner, which the builder adds to bring them level with the gated
+registers. A leaf drives at most 8 clock pins within 50 um, and a register
+sits 15 to 23 cells below the pin.
+
+The top's ``clk`` enters at the middle of the south edge too. One tree, from a
+buf_8 root, reaches the four tile clock pins, the two snapshot SRAMs and the
+21 clock gates. The other reaches the 1,312 free registers behind a chain of
+30 buf_8 delay buffers, which the builder inserts to balance the registers
+against the tiles (below). After the builder the flow feeds every group of
+registers more than 150 um from its leaf through its own repeaters (170
+groups), puts two repeaters in front of each of the outer tiles' clock pins,
+which hung 755 and 767 um from their driver, and makes a buf_4 leaf a buf_8
+where it drives other buffers or spans over 200 um (38 leaves). ``axi_aclk``
+and ``sample_clk`` have small trees of their own behind chains of the flow's
+buf_8 repeaters at their roots, 41 and 38 of them, which bring their
+registers' mean arrival to clk's. A leaf buffer below drives at least one
+register or macro clock pin, and a trunk buffer only other tree cells.
+
+=========================================== ========= ========= ========= ==========
+Tree                                        Tile      Top       Top       Top
+                                            ``clk``   ``clk``   axi_aclk  sample_clk
+=========================================== ========= ========= ========= ==========
+Registers                                   2,736     2,430     101       47
+of them below a clock gate                  2,427     1,118     0         0
+Clock gates (``sg13g2_slgcp_1``)            7         21        0         0
+Macro clock pins                            6         6         0         0
+Leaf buffers, buf_4                         422       133       0         0
+Leaf buffers, buf_8                         26        392       22        8
+Leaf buffers, buf_16                        4         0         0         0
+Trunk buffers, buf_4                        2         2         0         0
+Trunk buffers, buf_8                        202       360       54        39
+Trunk buffers, buf_16                       73        8         0         1
+of all buffers, CTS delay buffers           67        133       0         0
+of all buffers, the flow's repeaters        0         195       49        38
+of all buffers, repair on long clock nets   0         8         0         1
+Cells from the clock pin to a register      15 to 23  37 to 45  45 to 47  41
+=========================================== ========= ========= ========= ==========
+
+The tile's macro clock pins are its SRAMs' and the top's are the four tiles'
+and the two snapshot SRAMs'. The buffers add up to the census's clock tree
+cells, 729 in the tile and 1,019 at the top.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ====== ===== ===== ===== ===== ============ ============
+Clock (ns)         Corner Min   Mean  Max   Skew  Mean,        Skew,
+                                                  release 1.1  release 1.1
+================== ====== ===== ===== ===== ===== ============ ============
+Tile ``clk``       slow   2.504 2.589 2.774 0.271 2.322        0.473
+Tile ``clk``       typ    1.561 1.619 1.738 0.177
+Tile ``clk``       fast   1.034 1.079 1.183 0.149 1.036        0.240
+Top ``clk``        slow   4.578 5.003 5.753 1.175 4.624        1.106
+Top ``clk``        typ    2.859 3.127 3.612 0.752
+Top ``clk``        fast   1.931 2.118 2.450 0.519 1.956        0.542
+Top axi_aclk       slow   5.043 5.093 5.387 0.344 4.724        0.320
+Top axi_aclk       typ    3.183 3.215 3.396 0.213
+Top axi_aclk       fast   2.191 2.213 2.331 0.140 2.034        0.131
+Top sample_clk     slow   4.339 4.340 4.342 0.003 3.918        0.012
+Top sample_clk     typ    2.735 2.739 2.740 0.005
+Top sample_clk     fast   1.884 1.889 1.891 0.006 1.706        0.014
+================== ====== ===== ===== ===== ===== ============ ============
+
+The means, and the skews of ``clk``, equal sign-off's figures for the same
+build, and the clock latencies of the integration notes (5.09 ns at the top,
+2.59 ns in the tile, slow corner) are the top's ``axi_aclk`` mean and the
+tile's ``clk`` mean. Release 1.1 was not measured at the typical corner. The
+tile's insertion grew by 0.27 ns with the buf_4 leaves and buf_8 trunk that
+replaced the builder's buf_16 everywhere, while its skew fell from 0.47 to
+0.27 ns. In the tile the gated registers average 2.583 ns at the slow corner
+and the free ones 2.632 ns. Every SRAM clock pin is ahead of its data
+registers, as the read margin asks, by 0.33 to 0.41 ns at the slow corner in
+the tile and by 0.30 and 0.43 ns at the top (the finish stage's SRAM clock
+reports).
+
+Balance between the top and the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No level sets a clock latency in its constraints. Every clock is propagated,
+and the port budgets of both levels count from the mean arrival at each
+level's own registers (Tile port budgets), so whatever skew remains between a
+top register and a tile register on one net is part of the top's 70%. The
+tile's timing views give its insertion delay from a sharp edge at its clock
+pin as the earliest and latest clock tree path, 2.027 and 2.670 ns at the slow
+corner and 0.901 and 1.163 ns at the fast one. The top's tree builder takes
+each tile's clock pin as a macro sink with that insertion delay, builds the
+tree of the tiles, SRAMs and gates apart from the registers' tree, and then
+balances the branches with delay buffers (138 at the clock tree stage, of
+which 5 were removed again to clock the SRAMs early). After the corrections
+the clock tree stage reports each tile's pin plus the view's latest insertion
+against the mean of the top's registers (reports/cts_tile_clocks.rpt). At
+t-route-32 the top's registers were 0.38 to 0.45 ns later at the slow corner
+and 0.08 to 0.27 ns later at the fast one, with estimated wires.
+
+With the extracted wires, the tiles' clock pins and registers and the top's
+registers on tile nets compare as below. A tile's registers are its pin plus
+the tile's own mean insertion from a sharp edge at the pin, 2.473 ns at the
+slow corner and 1.047 ns at the fast one (the tile measured with its views'
+constraints, which leave out the pin's driving cell). The top's registers are
+the mean of those that launch into the tile (the 17 broadcast and
+configuration registers) and of those that capture its readout (the 20 power
+registers, and tile 0's valid).
+
+======== ======= ========= ============ ======= ========= ============
+Tile     Pin,    Registers Top's        Pin,    Registers Top's
+         slow    inside,   launch and   fast    inside,   launch and
+                 slow      capture,             fast      capture,
+                           slow                           fast
+======== ======= ========= ============ ======= ========= ============
+u_tile0  1.730   4.20      4.88, 4.97   0.759   1.81      2.04, 2.08
+u_tile1  1.928   4.40      4.85, 4.84   0.802   1.85      2.03, 2.04
+u_tile2  1.912   4.39      5.12, 4.96   0.804   1.85      2.17, 2.09
+u_tile3  1.697   4.17      4.91, 4.99   0.739   1.79      2.06, 2.09
+======== ======= ========= ============ ======= ========= ============
+
+The top's registers on tile nets thus see the clock 0.44 to 0.82 ns after the
+tile's registers at the slow corner and 0.19 to 0.32 ns after at the fast one,
+more than the 0.3 ns that the port budgets were planned with. Even against the views'
+latest insertion they are 0.24 to 0.62 ns late at the slow corner. The
+broadcast therefore leaves the top late, which costs setup at the tile inputs,
+and the readout is captured late, which helps its setup and costs hold (the 99
+hold cells on ``rd_power``). Flat timing of this build (``make check-flat``)
+still holds every tile port within its budget, by at least 0.124 ns.
+
+What sets the top's 5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's registers are balanced against the tiles' registers, so their
+insertion is the way to a tile's clock pin, plus the tile's own insertion,
+plus what the top's tree leaves beyond the balance. At the slow corner:
+
+- The tile's own insertion from its pin is about 2.5 ns (2.473 ns from a sharp
+  edge). Its free registers wait behind 1.4 ns of delay buffers to meet the
+  gated ones, which pass a clock gate (0.34 ns) and the gate's own tree (10 or
+  11 levels below the FFT's gate).
+- The way to the tile pins takes 1.70 to 1.93 ns. Two root buffers and a leaf
+  bring the edge to 0.80 ns in the middle of the band. From that leaf a net
+  reaches a buf_16 on each side, about 0.4 mm out, which the builder's repair
+  of long clock nets put in (1.06 ns at its output). For the outer tiles a second buf_16 1.2 mm farther
+  on and the flow's two repeaters over the last 0.75 mm end at 1.70 and
+  1.73 ns. The inner tiles' pins lie about 0.4 mm from the first buf_16, and
+  the builder holds them back with seven delay buffers each, to 1.93 and
+  1.91 ns. The tiles' registers therefore see the edge at 4.17 to 4.40 ns.
+- The registers' own tree spans the 6.3 mm band in 10 levels of buf_8 with
+  buf_4 or buf_8 leaves, about 1.7 ns from its root buffer to the registers.
+  The 30 delay buffers ahead of it take 3.0 ns (3.18 ns at the output of
+  ``clkbuf_regs_0_clk``), and the free registers average 4.91 ns. The clock
+  gates hang from the other tree behind chains of delay buffers of their own
+  (26 ahead of the replica gate), and the gated registers average 5.12 ns.
+- The tree as built and corrected leaves the top's registers later than the
+  tiles'. At the clock tree stage they already averaged 4.95 ns against 4.50
+  to 4.57 ns for the tiles' latest registers by the views (above). The
+  far-register repeaters add 0.3 to 0.4 ns where they sit (0.29 ns ahead of
+  ``new_entry[4]`` below, 0.38 ns ahead of the latest register, at 5.75 ns).
+  The mean ends at 5.00 ns, 0.6 to 0.8 ns after the tiles' registers, and
+  ``axi_aclk`` follows it through its root chain to 5.09 ns.
+
+In release 1.1 the same structure gave 4.62 ns (``clk``) and 4.72 ns
+(``axi_aclk``). The 0.38 ns added since then matches the tile's insertion,
+0.27 ns longer, plus tile pins 0.07 to 0.16 ns later.
+
+The top's worst setup path at the slow corner runs from
+``u_candidates.u_list.new_entry[4]`` to ``u_candidates.u_list.g_entry[7].shift``
+(+0.169 ns in sign-off). Both hang from the registers' tree and part at
+``clkbuf_2_3_0_clk_regs`` (4.21 ns). The launching register sits behind
+``clkbuf_5_25_0_clk_regs``, which drives 1.0 mm of net to a buf_8 leaf, and two
+of the flow's far-register repeaters, and sees the edge at 5.47 ns. The
+capturing one hangs from a buf_4 leaf 89 um away at 4.93 ns. The 0.54 ns
+between them becomes 1.12 ns in sign-off, since the launch is timed late and
+the capture early with the 5% derate, and 0.47 ns of that comes back as
+reconvergence credit on the 4.21 ns that the two share. The path therefore
+pays 0.65 ns of skew.
+
+The reports of a level at all three corners are written by ``make
+clock-report-mendipite_acq`` (or ``clock-report-acq_tile``) into the level's
+reports folder. Each lists the tree's cells by role and master, the arrivals by clock, gated
+and free, the macro clock pins, the stages from the port to the earliest and
+latest register and to each tile pin, and each tile against the top's
+registers. ``CLOCK_TRACE`` adds the stages to any other clock pins.
 
 Size
 ----
@@ -571,6 +772,68 @@ carry a start value into a result. The tile's layout and sign-off were made
 from the frozen RTL, so the tile has to be built and signed off again before
 the top's levels check can pass.
 
+The second change came after release 1.2 and is not in ``rtl/``. The
+specification gained a lockstep check of the four tiles (interface
+specification, Lockstep check): ``IRQ_STATUS`` bit 5, ``IRQ_ENABLE`` bit 5,
+the ``LOCKSTEP_TEST`` register at 0x003C and the ``ID`` 0x4D410101. Because the
+block was already released, the change is taken into the routed top as a
+functional ECO (below), and the frozen RTL and scripts stay as they are, so
+that make still builds release 1.2's layouts. The change is the patch
+eco/lockstep.patch, which make applies to a copy of ``rtl/``, ``tb/`` and
+design.json (``make eco-source``, into build/eco). The specification change is
+its reason. It touches ``acq_interrupt``, ``acq_register_file`` and the top,
+and adds the bench run ``lockstep``.
+
+Functional ECO
+--------------
+
+The lockstep check is small in logic and large in reach: its comparator reads
+the four tiles' registered readout valids, which sit at the tiles' pins along
+6.3 mm of band, and its status bit joins the register file's read mux. We take
+it into release 1.2's routed top without touching the tiles or moving a start
+cell. The start is the top's final database (``t-route-32``), which make builds
+from the unchanged RTL and scripts, and the ECO is a chain of make stages in
+build/mendipite_acq_eco:
+
+1. The patched copy is synthesized with the top's own script and settings.
+2. flow/eco/changed.py finds the registers whose next state differs. Yosys
+   proves every register input and output of the new netlist against the
+   start's synthesized netlist, one clock step deep, with registers of equal
+   name taken as equal. The mapper's own net names are hidden first, since
+   they match between the two netlists by chance only.
+3. flow/eco/patch.py copies the fan-in cone of each changed register input
+   from the new netlist into the database. The cone ends at register outputs,
+   ports and nets that the proof found equal. A start net that already has
+   loads feeds the copy through a buffer of the patch beside its driver, so
+   that the patch adds one load to it. New registers become scan flops. Each
+   is clocked from the leaf of the nearest registers of its clock, or, when
+   that leaf is full, from a leaf buffer of the patch that copies it, and each
+   is stitched into the nearest chain ahead of its nearest scan flop. Cells
+   that then drive nothing are swept. Every new cell starts at the mean place
+   of the cells that it connects to.
+4. Three rounds of flow/eco/round.tcl place, repair and route the patch alone.
+   Fill comes out, every start cell is locked, and legalization moves the
+   patch's cells only. The first round repairs slew, capacitance and fanout on
+   global-route estimates, with the untouched start nets held, and the later
+   rounds repair setup and hold as well on the extraction of the round before,
+   as the layout's own ECO does. A start cell that the repair resizes is put
+   back and held, and the repair runs again, so that no start cell changes
+   size. The nets whose pins changed are routed again from new global routes
+   around the wires that stay. The start's fillers go back under their own
+   names wherever no patch cell stands, and new fill closes what is left.
+5. The top's own finish stage writes the final database, netlist, parasitics
+   and GDS, and the hand-off views follow as for the base.
+
+Sign-off judges the ECO with its own configuration,
+signoff/mendipite_acq_eco.toml. It includes the top's locked limits, reads the
+patched copy's bench and RTL, compares the final netlist with the resynthesized
+patched RTL (``equiv``), and adds a ``[frozen]`` table against the start that
+keeps placement, clock tree, pins, pin order and outline. Its own goals bound
+the cells added and moved and the nets routed again. The ECO's views are
+committed in views/eco, apart from the base's, with their own ``rebuilt``
+pairs, and the own checks run on its layout too (``make checks-eco
+check-views-eco``).
+
 Power
 -----
 
@@ -590,90 +853,101 @@ Workload power
 
 Sign-off measures power at the typical corner (1.20 V, 25 C) on the bench's
 sustained workload run (``test=workload``, 739.9 us), with extracted
-parasitics and that run's activity. On the release 1.1 build at commit
-50d96cf it gives the tile 36.709 mW (a-route-14) and the block 165.048 mW
-(t-route-31), which is the top's own cells (18.214 mW) and four times the
-tile. Its run folder holds the power of every instance, and ``make
-census-power`` adds these up by the census's classes and units. They add up to
-sign-off's totals, and sign-off's clock, sequential and combinational groups
-equal the classes below within 0.1 uW, so no power session of our own was
-needed. Registers include the internal power of their own clock pins, as in
-sign-off's sequential group, and the clock network is the clock tree cells and
-the RTL's clock gates. The activity comes from a simulation without cell
-delays, so the figures leave out glitch power.
+parasitics and that run's activity. On the release 1.2 build at commit
+73f2423 it gives the tile 28.754 mW (a-route-15) and the block 132.656 mW
+(t-route-32), which is the top's own cells and SRAMs (17.640 mW) and four times
+the tile. Release 1.1 (commit 50d96cf, a-route-14 and t-route-31) drew
+36.709 mW a tile and 165.048 mW for the block. Each run folder holds the power
+of every instance, and ``make census-power`` adds these up by the census's
+classes and units (runs/census_1_2_power.txt, and runs/census_power.txt for
+release 1.1). They add up to sign-off's totals, and sign-off's clock,
+sequential and combinational groups equal the classes below, so no power
+session of our own was needed. Registers include the internal power of their
+own clock pins, as in sign-off's sequential group, and the clock network is the
+clock tree cells and the RTL's clock gates. The activity comes from a
+simulation without cell delays, so the figures leave out glitch power.
 
-================================== ========= ========= ========= =======
-Group (mW)                         One tile  Top's own Block     Block %
-================================== ========= ========= ========= =======
-Clock network                      12.582    8.975     59.303    35.9
-Registers                          12.266    7.351     56.415    34.2
-SRAMs                              5.207     1.091     21.917    13.3
-Combinational logic                4.594     0.151     18.526    11.2
-Repair buffers                     1.775     0.557     7.655     4.6
-Hold cells                         0.286     0.090     1.232     0.7
-Total                              36.709    18.214    165.048   100.0
-================================== ========= ========= ========= =======
+================================== ========= ========= ========= ======= ===========
+Group (mW)                         One tile  Top's own Block     Block % Block,
+                                                                         release 1.1
+================================== ========= ========= ========= ======= ===========
+Clock network                      6.320     8.465     33.744    25.4    59.303
+Registers                          12.153    7.297     55.910    42.1    56.415
+SRAMs                              5.207     1.091     21.917    16.5    21.917
+Combinational logic                3.529     0.151     14.266    10.8    18.526
+Repair buffers                     1.397     0.545     6.133     4.6     7.655
+Hold cells                         0.149     0.092     0.686     0.5     1.232
+Total                              28.754    17.640    132.656   100.0   165.048
+================================== ========= ========= ========= ======= ===========
 
-The clock network and the registers take 70% of the block's power. In the tile
-the FFT takes 20.2 mW, 55% of the tile. Its first butterfly stage alone takes
-4.9 mW, nearly all of it in the 594 registers of its 64-point delay line and
-their clock, and the two twiddle stages, which hold most of the tile's logic,
-take 7.1 mW. The corner turn's single-port SRAMs take 3.5 mW and the
-accumulator's two-port SRAMs 1.7 mW. At the top the logic takes only
-0.151 mW, since little of it switches on this workload, and the candidate unit
-with its list and divider takes 5.6 mW, nearly all in registers and clock.
+The registers and the clock network take two thirds of the block's power.
+Release 1.2 draws 32.4 mW less than release 1.1, and 25.6 mW of that is the
+clock network, nearly all of it in the tiles, whose trees now have buf_4
+leaves, buf_8 trunks and no dummy loads (Area recovery above). The area-mapped
+tile's logic saves another 4.3 mW.
 
-==================================== ======= ========= ======= ====== ======= ======
-Tile unit (mW)                       Total   Registers Clock   Logic  Repair  SRAMs
-                                                       network        and
+In the tile the FFT takes 15.3 mW, 53% of the tile. Its first butterfly stage
+alone takes 3.8 mW, nearly all of it in the 594 registers of its 64-point
+delay line and their clock, and the two twiddle stages, which hold about half
+of the tile's logic cells, take 5.0 mW. The corner turn's single-port SRAMs
+take 3.5 mW and the accumulator's two-port SRAMs 1.7 mW. At the top the logic
+takes only 0.151 mW, since little of it switches on this workload, and the
+candidate unit with its list and divider takes 5.5 mW, nearly all in registers
+and clock. The unit figures are rounded, so a column can miss its total by a
+few uW. The last column gives each unit's total in release 1.1, whose tile and
+top also drew 0.735 mW and 0.190 mW in CTS dummy loads.
+
+==================================== ======= ========= ======= ====== ======= ====== ===========
+Tile unit (mW)                       Total   Registers Clock   Logic  Repair  SRAMs  Total,
+                                                       network        and            release 1.1
                                                                       hold
-==================================== ======= ========= ======= ====== ======= ======
-``u_fft``                            20.234  9.126     6.448   3.357  1.303   0
-of which ``u_butterfly1_64``         4.913   2.899     1.903   0.064  0.047   0
-of which the two twiddle stages      7.126   1.891     1.551   2.622  1.061   0
-``u_accumulator``                    5.642   1.086     2.257   0.294  0.300   1.705
-``u_corner_turn``                    5.308   0.422     1.184   0.048  0.153   3.501
-``u_correlator``                     3.317   1.229     1.207   0.758  0.123   0
-``u_serializer``                     0.768   0.185     0.381   0.095  0.107   0
-``u_readout``                        0.389   0.104     0.192   0.041  0.052   0
-CTS dummy loads                      0.735   0         0.735   0      0       0
-input registers and reset stage      0.315   0.114     0.177   0      0.024   0
-Total                                36.709  12.266    12.582  4.594  2.061   5.207
-==================================== ======= ========= ======= ====== ======= ======
+==================================== ======= ========= ======= ====== ======= ====== ===========
+``u_fft``                            15.316  9.075     2.934   2.469  0.838   0      20.234
+of which ``u_butterfly1_64``         3.785   2.880     0.829   0.069  0.007   0      4.913
+of which the two twiddle stages      4.993   1.815     0.689   1.779  0.710   0      7.126
+``u_corner_turn``                    5.098   0.416     1.003   0.029  0.149   3.502  5.308
+``u_accumulator``                    4.654   1.051     1.420   0.205  0.273   1.705  5.642
+``u_correlator``                     2.649   1.214     0.585   0.699  0.150   0      3.317
+``u_serializer``                     0.527   0.186     0.168   0.074  0.099   0      0.768
+``u_readout``                        0.276   0.102     0.110   0.051  0.012   0      0.389
+input registers and reset stage      0.234   0.109     0.100   0      0.025   0      0.315
+CTS dummy loads                      0       0         0       0      0       0      0.735
+Total                                28.754  12.153    6.320   3.529  1.546   5.207  36.709
+==================================== ======= ========= ======= ====== ======= ====== ===========
 
-==================================== ======= ========= ======= ====== ======= ======
-Top unit (mW)                        Total   Registers Clock   Logic  Repair  SRAMs
-                                                       network        and
-                                                                      hold
-==================================== ======= ========= ======= ====== ======= ======
-``u_candidates``                     5.648   2.635     2.913   0.031  0.069   0
-``u_sample_path``                    3.624   1.081     1.266   0.047  0.140   1.091
-``u_pass_engine``                    3.020   0.966     1.651   0.051  0.353   0
-``u_registers``                      1.973   1.070     0.859   0.016  0.028   0
-``u_sequencer``                      1.535   0.862     0.672   0      0.001   0
-``u_axi_slave``                      0.739   0.227     0.480   0.006  0.025   0
-``u_axi_transfer``, ``u_interrupt``, 0.212   0.115     0.094   0.001  0.002   0
-``u_reset``
-readout registers of the top         0.795   0.394     0.372   0      0.029   0
-clock repeaters to the tiles         0.478   0         0.478   0      0       0
-CTS dummy loads                      0.190   0         0.190   0      0       0
-Total                                18.214  7.351     8.975   0.151  0.647   1.091
-==================================== ======= ========= ======= ====== ======= ======
+================================================== ======= ========= ======= ====== ======= ====== ===========
+Top unit (mW)                                      Total   Registers Clock   Logic  Repair  SRAMs  Total,
+                                                                     network        and            release 1.1
+                                                                                    hold
+================================================== ======= ========= ======= ====== ======= ====== ===========
+``u_candidates``                                   5.499   2.617     2.783   0.031  0.066   0      5.648
+``u_sample_path``                                  3.528   1.071     1.180   0.047  0.140   1.091  3.624
+``u_pass_engine``                                  3.035   0.956     1.689   0.051  0.337   0      3.020
+``u_registers``                                    1.848   1.060     0.745   0.015  0.028   0      1.973
+``u_sequencer``                                    1.417   0.857     0.553   0      0.006   0      1.535
+``u_axi_slave``                                    0.783   0.227     0.523   0.006  0.027   0      0.739
+``u_axi_transfer``, ``u_interrupt``, ``u_reset``   0.216   0.116     0.096   0.001  0.004   0      0.212
+readout registers of the top                       0.771   0.392     0.350   0      0.029   0      0.795
+clock repeaters to the tiles                       0.543   0         0.543   0      0       0      0.478
+CTS dummy loads                                    0       0         0       0      0       0      0.190
+Total                                              17.640  7.297     8.465   0.151  0.637   1.091  18.214
+================================================== ======= ========= ======= ====== ======= ====== ===========
 
 Clock gating
 ^^^^^^^^^^^^
 
-In the tile (a-route-14) 2,427 of the 2,736 registers sit below one of its
-seven clock gates. On the workload run, though, the gates of the FFT and of
-the correlator's sums pass 58% of clk's edges, and they hold 2,075 of those
-registers, so gating saves less than the count suggests. At the top
-(t-route-31) 1,118 of the 2,578 registers are gated, and the candidate list's
-768, below 16 gates, see almost no edges on this workload. The top's other
-1,460 registers run on free clocks: 1,312 on clk (``u_candidates`` and its
-divider 415, the list's own 131, ``u_registers`` 212, ``u_sequencer`` 183,
-``u_snapshot`` 158, the readout registers 81 and 132 others), 101 on axi_aclk
-and 47 on sample_clk. The share of edges below is the gate's output toggles
-over clk's on the whole run.
+The RTL, and so the gating, is that of release 1.1, and the counts below are
+the same in both releases. In the tile (a-route-15) 2,427 of the 2,736
+registers sit below one of its seven clock gates. On the workload run, though,
+the gates of the FFT and of the correlator's sums pass 58% of clk's edges, and
+they hold 2,075 of those registers, so gating saves less than the count
+suggests. At the top (t-route-32) 1,118 of the 2,578 registers are gated, and
+the candidate list's 768, below 16 gates, see almost no edges on this
+workload. The top's other 1,460 registers run on free clocks: 1,312 on clk
+(``u_candidates`` and its divider 415, the list's own 131, ``u_registers``
+212, ``u_sequencer`` 183, ``u_snapshot`` 158, the readout registers 81 and 132
+others), 101 on axi_aclk and 47 on sample_clk. The share of edges below is the
+gate's output toggles over clk's on the whole run.
 
 ================================================ ========== ============
 Gate                                             Registers  Edges passed
@@ -693,109 +967,110 @@ top ``u_pass_engine.u_code_start``               35         3.3%
 Where the added cells come from
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Most repair buffers go in at placement: 2,728 of the tile's 2,812 (a-route-14)
-and 3,046 of the top's 4,385 (t-route-31), nearly all from the timing-driven
-global placement's own repair (the ``place`` buffers) and from repair_design
-after it. The clock tree stage adds 60 and 1,152, routing 20 and 185, and the
-ECO 4 and 2. The census groups them by the net whose driver they serve, with
-that net's loads and its reach from the driver:
+Most repair buffers go in at placement: 2,269 of the tile's 2,402 (a-route-15)
+and 3,012 of the top's 4,380 (t-route-32), nearly all from the timing-driven
+global placement's own repair (the ``place`` buffers, 1,674 and 1,935) and
+from repair_design after it. The clock tree stage adds 66 and 1,158, routing
+66 and 207, and the ECO 1 and 3. The census groups them by the net whose
+driver they serve, with that net's loads and its reach from the driver:
 
 ============================================= ====== ====== ======
 Nets served by repair buffers                 Tile   Top    Block
 ============================================= ====== ====== ======
-Fan-out over 8                                940    1,334  5,094
-Scan enable (one net at each level)           497    503    2,491
-Resets                                        455    234    2,054
-Long wires (8 loads or fewer, over 300 um)    334    1,323  2,659
-Block and tile ports                          46     555    739
+Fan-out over 8                                1,039  1,324  5,480
+Scan enable (one net at each level)           493    504    2,476
+Resets                                        453    227    2,039
+Long wires (8 loads or fewer, over 300 um)    251    1,336  2,340
+Block and tile ports                          45     551    731
 Nets into the tiles                           0      389    389
-Short nets (slew and capacitance)             540    29     2,189
-Timing repair and ECO                         0      18     18
-Total                                         2,812  4,385  15,633
+Short nets (slew and capacitance)             86     32     376
+Timing repair and ECO                         35     17     157
+Total                                         2,402  4,380  13,988
 ============================================= ====== ====== ======
 
 The kit's Liberty and both levels' constraints allow a fan-out of 8, so a net
 to N loads needs at least N/8 buffers in its last stage. In the tile,
-``scan_en`` (2,743 loads) and the tile reset (2,736 ``RESET_B`` pins) take 952
-buffers between them, a third of the tile's repair. The rest of its fan-out
-repair sits on a decode of the correlator's phase counter that reaches all 16
-lanes (257 loads, 41 buffers), on the FFT's control registers
-(``control_butterfly1_4``, ``rotate``, ``second_half``, with 80 to 94 loads
-and 13 to 16 buffers each) and on the twiddle coefficient registers, with 28
-to 65 loads. At the top the largest fan-out nets are four select nets, decoded
-from an address, of the multiplexers between the candidate list and the
-register file (252 to 323 loads, 42 to 59 buffers each), the list's 16 entry
-shift enables (98 loads each) and ``core_rst_n`` (1,148 loads, 221 buffers),
-and ``scan_en`` takes 16 more from timing repair. The top's long wires run
-along the band: the readout registers drive nets of up to 2.3 mm, and the
-snapshot SRAMs' write data runs 1.25 to 1.38 mm. Its port group holds the
-candidate link to the north edge (up to 1.7 mm) and scan pins up to 1.6 mm
-from their chains. The 74 nets into the tiles run up to 4 mm and take 389
-buffers: the broadcast bus 185, ``cfg_shift`` 89, the tiles' scan inputs 53,
-``scan_mode`` 42 and the tiles' ``rst_n`` 20. Each ends in a buffer near its
-pins to meet the tiles' 0.15 ns input transition budget, and the census cannot
-tell how many of the 389 that budget adds over plain long-wire repair.
+``scan_en`` (2,743 loads) and the tile reset (2,735 loads) take 946 buffers
+between them, two fifths of the tile's repair. The largest other fan-out nets
+are a net of the correlator with 224 loads (38 buffers), twiddle coefficient
+nets of ``u_twiddle_16`` with 65 and 102 loads (10 and 17 buffers), a write
+mask of the corner turn (32 loads, 11 buffers) and a net of the FFT's second
+4-point butterfly with 62 loads (10 buffers). At the top the largest fan-out
+nets are four select nets, decoded from an address, of the multiplexers
+between the candidate list and the register file (252 to 323 loads, 39 to 59
+buffers each) and a net of the sequencer with 180 loads (28 buffers).
+``core_rst_n`` (1,148 loads) takes 215 buffers, and ``scan_en`` takes 17 more
+from timing repair. The top's long wires run along the band, and the largest
+are the snapshot SRAMs' write data, 1.24 to 1.40 mm with 8 to 11 buffers each.
+Its port group holds the candidate link to the north edge (up to 1.64 mm) and
+scan pins up to 1.46 mm from their chains. The 74 nets into the tiles run up
+to 4 mm (``tile_rst_n[0]``, 4,018 um) and take 389 buffers, of which
+``scan_mode`` takes 42 and each bit of ``cfg_shift`` 23 to 25. Each ends in a
+buffer near its pins to meet the tiles' 0.15 ns input transition budget, and
+the census cannot tell how many of the 389 that budget adds over plain
+long-wire repair.
 
-Hold cells go in at the clock tree stage (342 in the tile, 570 at the top), at
-routing (142 and 338) and in the ECO (9 and 22). The census follows each one
+Hold cells go in at the clock tree stage (198 in the tile, 599 at the top), at
+routing (44 and 343) and in the ECO (17 and 116). The census follows each one
 to the start and end of the path that it delays:
 
 ============================================= ====== ====== ======
 Paths delayed by hold cells                   Tile   Top    Block
 ============================================= ====== ====== ======
-Scan shift, register to register              205    425    1,245
-SRAM inputs                                   109    140    576
-Through logic                                 70     224    504
-Register to register, no logic                73     31     323
-Tile outputs into the top (``rd_power``)      0      65     65
-Input ports                                   35     45     185
-Output ports                                  1      0      4
-Total                                         493    930    2,902
+Scan shift, register to register              71     515    799
+SRAM inputs                                   96     137    521
+Through logic                                 53     232    444
+Register to register, no logic                19     32     108
+Tile outputs into the top (``rd_power``)      0      99     99
+Input ports                                   20     43     123
+Total                                         259    1,058  2,094
 ============================================= ====== ====== ======
 
-Scan hops are the largest group. The chains are stitched by location after
-placement, so a hop often joins two registers on different branches of the
-clock tree (below different clock gates, or on different clocks). With
-nothing between Q and SCD, the skew between the branches is all the hold
-margin there is. A hop between branches needs a hold cell 12 to 16 times as
-often as one within a branch:
+Scan hops are the top's largest group of hold cells. The top's chains are
+stitched by location after placement, so a hop often joins two registers on
+different branches of the clock tree (below different clock gates, or on
+different clocks). With nothing between Q and SCD, the skew between the
+branches is all the hold margin there is, and half of such hops need a hold
+cell. The tile's
+chains are stitched again by clock leaf after the clock tree (Area recovery),
+which leaves 155 hops between branches, against 445 in release 1.1, and 71
+hold cells on scan hops, against 205. A branch here is the clock gate or clock
+port above a register:
 
-================================= =============== ===============
+================================= =============== ================
 Scan hops with hold cells         Within a branch Between branches
-================================= =============== ===============
-Tile                              78 of 2,287     191 of 445
-Top                               51 of 1,709     411 of 865
-================================= =============== ===============
+================================= =============== ================
+Tile                              4 of 2,577      78 of 155
+Top                               42 of 1,683     458 of 891
+================================= =============== ================
 
-Stitching each chain by branch first would keep most hops within one branch,
-which has not been tried. The SRAM inputs need delay because the kit's SRAM
-models ask for 0.34 ns of hold on the address and 0.36 to 0.41 ns on data and
-bit mask at the fast corner with sharp edges, and because the flow clocks each
-SRAM early against its data registers for the read margin (SRAM read margin),
-by 0.11 to 0.17 ns at the fast corner on this build. Of the tile's 73 cells
-between registers without logic, 61 sit on the FFT's delay lines, where one
-register feeds the next and the skew inside the FFT's own tree is enough to
-need them. Of the cells on paths through logic, 48 in the tile and 196 at the
-top join registers on different branches. The 65 on ``rd_power`` are the
-readout's hold across the tile boundary (design review, R3-2). The tile's 35
-on input ports sit behind the broadcast, scan, configuration and reset pins,
-whose minimum budget of 0 ns counts from the mean clock arrival at the tile's
-registers. The top's 45 sit behind ``s_axi_*`` (20), ``sample_data`` (12),
-``scan_en`` (8), ``scan_in`` (3) and ``axi_aresetn`` (2).
+The SRAM inputs need delay because the kit's SRAM models ask for 0.34 ns of
+hold on the address and 0.36 to 0.41 ns on data and bit mask at the fast
+corner with sharp edges, and because the flow clocks each SRAM early against
+its data registers for the read margin (SRAM read margin), by 0.10 to 0.14 ns
+at the fast corner on this build. The tile's 19 cells between registers without
+logic include the FFT's delay lines, where one register feeds the next and the
+skew inside the FFT's own tree is enough to need them. Of the cells on paths
+through logic, 30 in the tile and 200 at the top join registers on different
+branches. The 99 on ``rd_power`` are the readout's hold across the tile
+boundary (design review, R3-2), since the top's capturing registers see the
+clock 0.4 to 0.8 ns after the tile's launching ones at the slow corner (Clock
+trees). The tile's 20 on input ports sit behind the broadcast (13),
+configuration (4) and scan (3) pins, whose minimum budget of 0 ns counts from
+the mean clock arrival at the tile's registers. The top's 43 sit behind
+``s_axi_*`` (19), ``sample_data`` (14), ``scan_en`` (5), ``scan_in`` (3) and
+``axi_aresetn`` (2).
 
-The tile's clock tree holds 665 CTS buffers, 64 CTS delay buffers and 205
-dummy loads, which CTS adds to balance its branches and which take 0.74 mW a
-tile. At the top 257 of the 1,043 cells are the flow's own clock repeaters
-(far register groups, the tiles' clock pins and the root chains that make
-axi_aclk and sample_clk follow clk), and 9 are buffers that repair_design put
-on long clock wires. Synthesis gives every constant pin a tie cell of its
-own. The tile's 681 all hold SRAM pins (BIST inputs, bit masks and unused data
-inputs), and at the top 1,333 of the 1,620 hold ``RESET_B`` high on registers
-that have no reset in the RTL, since every scan flop of the kit has one, and
-287 hold SRAM pins. The tile's 76 antenna diodes come from antenna repair. At
-the top 197 are the diodes that the routing stage puts at every tile pin,
-because the tile's abstract carries no antenna areas, and 20 come from
-antenna repair.
+The tile's clock tree holds 662 CTS buffers and 67 CTS delay buffers, which CTS
+adds to balance its branches, and no dummy loads. At the top 282 of the 1,019
+clock tree cells are the flow's own clock repeaters (far register groups, the
+tiles' clock pins and the root chains that make axi_aclk and sample_clk follow
+clk), 133 are CTS delay buffers and 9 are buffers that the tree builder's
+repair of long clock nets put in. With area recovery nearby constant pins share one tie cell,
+so the tile has 93 and the top 230, against 681 and 1,620 in release 1.1. The
+tile's 26 antenna diodes come from antenna repair. At the top 197 are the
+diodes that the routing stage puts at every tile pin, because the tile's
+abstract carries no antenna areas, and 28 come from antenna repair.
 
 Verification
 ------------

@@ -6,10 +6,20 @@
 HANDOFF := $(BUILD)/handoff
 tile_dir := $(BUILD)/acq_tile
 
-handoff_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SRAMS="$($(1)_SRAMS)" FLOW_BLOCKS="$($(1)_BLOCKS)" \
-    HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF)/work
-handoff_log = $(HANDOFF)/work/$(@F).log
-handoff_run = $(call handoff_env,$(1)) $(2) $(OPENROAD) $(3) > $(handoff_log) 2>&1 || { tail -20 $(handoff_log); exit 1; }
+# Hand-off sets
+# Each set is a folder of $(HANDOFF) named after its build folder: acq_tile,
+# mendipite_acq and mendipite_acq_eco. The ECO's top is still the level
+# mendipite_acq, and its work files have the same names as the base's, so they go
+# into a work folder of their own.
+eco_set := mendipite_acq_eco
+set_level = $(if $(filter $(eco_set),$(1)),mendipite_acq,$(1))
+set_work = $(HANDOFF)/$(if $(filter $(eco_set),$(1)),work-eco,work)
+
+handoff_env = LEVEL=$(call set_level,$(1)) BUILD_DIR=$(BUILD)/$(1) FLOW_SRAMS="$($(call set_level,$(1))_SRAMS)" \
+    FLOW_BLOCKS="$($(call set_level,$(1))_BLOCKS)" HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(call set_work,$(1))
+handoff_log = $(call set_work,$(1))/$(@F).log
+handoff_run = $(call handoff_env,$(1)) $(2) $(OPENROAD) $(3) > $(call handoff_log,$(1)) 2>&1 \
+    || { tail -20 $(call handoff_log,$(1)); exit 1; }
 
 # Netlist and parasitics come with the final database.
 # Two rules, not one with two targets, so that a failed check never deletes the other file.
@@ -19,42 +29,7 @@ $(BUILD)/%/7_final.v: $(BUILD)/%/7_final.odb
 $(BUILD)/%/7_final.spef: $(BUILD)/%/7_final.odb
 	@test -s $@ || { echo "$@ is missing, though the finish stage writes it with $<"; exit 1; }
 
-# Abstract, with the antenna figures of its signal pins
-$(HANDOFF)/mendipite_acq/mendipite_acq.lef: $(top_dir)/7_final.odb flow/handoff/abstract.tcl flow/common/pin_antennas.py flow/common/open.tcl
-	@mkdir -p $(@D) $(HANDOFF)/work
-	$(call handoff_run,mendipite_acq,,flow/handoff/abstract.tcl)
-	$(OPENROAD) -python flow/common/pin_antennas.py $< $(HANDOFF)/work/mendipite_acq_pins.lef $@ \
-	    > $(HANDOFF)/work/$(@F).antennas.log 2>&1 || { tail -20 $(HANDOFF)/work/$(@F).antennas.log; exit 1; }
-	@grep "^pin antennas:" $(HANDOFF)/work/$(@F).antennas.log
-
-# Timing views, one session a corner and mode
-$(HANDOFF)/work/views.%.sdc: constraints/mendipite_acq.%.sdc
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-
-# Each model gets the on-chip variation of its check arcs, as the tile's views do.
 view_corners := slow typ fast
-liberty_views := $(foreach corner,$(view_corners),$(HANDOFF)/mendipite_acq/mendipite_acq_$(corner).lib)
-early_views := $(foreach corner,$(view_corners),$(HANDOFF)/mendipite_acq/mendipite_acq_$(corner)_early.lib)
-func_models := $(foreach corner,$(view_corners),$(HANDOFF)/work/mendipite_acq_$(corner).lib)
-shift_models := $(foreach corner,$(view_corners),$(HANDOFF)/work/mendipite_acq_$(corner)_shift.lib)
-model_inputs := $(top_dir)/7_final.odb $(top_dir)/7_final.spef $(acq_tile_VIEWS) flow/handoff/liberty.tcl \
-    flow/common/view_derate.tcl flow/common/view_derate.py flow/common/parasitics.tcl flow/common/open.tcl
-
-define timing_model
-	@mkdir -p $(@D)
-	$(call handoff_run,mendipite_acq,VIEW=$(1) VIEW_MODE=$(2),flow/handoff/liberty.tcl)
-	$(call handoff_env,mendipite_acq) VIEW=$(1) VIEW_MODE=$(2) DERATE_DB=$(top_dir)/7_final.odb DERATE_SPEF=$(basename $@).spef \
-	    DERATE_OUT=$(basename $@).derate $(OPENROAD) flow/common/view_derate.tcl \
-	    > $@.derate.log 2>&1 || { tail -20 $@.derate.log; exit 1; }
-	python3 flow/common/view_derate.py $@ $(basename $@).derate
-endef
-
-$(func_models): $(HANDOFF)/work/mendipite_acq_%.lib: $(HANDOFF)/work/views.func.sdc $(model_inputs)
-	$(call timing_model,$*,func)
-
-$(shift_models): $(HANDOFF)/work/mendipite_acq_%_shift.lib: $(HANDOFF)/work/views.shift.sdc $(model_inputs)
-	$(call timing_model,$*,shift)
 
 # One view a corner for both modes: arcs that differ between them are conditional on
 # scan_mode, so the chip's case analysis on that pin picks them.
@@ -66,66 +41,108 @@ define merge_modes
 	rm $@.merged
 endef
 
-$(liberty_views): view_scripts := flow/handoff/liberty.tcl and flow/common/view_modes.py
-$(liberty_views): $(HANDOFF)/mendipite_acq/mendipite_acq_%.lib: $(HANDOFF)/work/mendipite_acq_%.lib \
-        $(HANDOFF)/work/mendipite_acq_%_shift.lib flow/common/view_modes.py
-	$(merge_modes)
+# Constraints by mode, resolved for the chip and held to the committed ones
+# The port paths of both are timed on the level's own layout and must agree.
+define resolve_sdc
+	@mkdir -p $(@D) $(call set_work,$(1))
+	$(call handoff_run,$(1),MODE=$*,flow/handoff/sdc.tcl)
+	$(call handoff_env,$(1)) CHECK_SDC=constraints/$(call set_level,$(1)).$*.sdc CHECK_REPORT=$(call set_work,$(1))/$(@F).committed \
+	    $(OPENROAD) flow/handoff/port_slack.tcl > $(call set_work,$(1))/$(@F).committed.log 2>&1
+	$(call handoff_env,$(1)) CHECK_SDC=$@ CHECK_REPORT=$(call set_work,$(1))/$(@F).resolved \
+	    $(OPENROAD) flow/handoff/port_slack.tcl > $(call set_work,$(1))/$(@F).resolved.log 2>&1
+	@test -s $(call set_work,$(1))/$(@F).committed
+	@diff -q $(call set_work,$(1))/$(@F).committed $(call set_work,$(1))/$(@F).resolved > /dev/null \
+	    || { rm $@; echo "$@: port timing differs from constraints/$(call set_level,$(1)).$*.sdc"; exit 1; }
+endef
+
+# Views of a routed top
+# $(1) is the set, $(2) its work folder and $(3) the result of the views' check.
+define top_handoff
+# Abstract, with the antenna figures of its signal pins
+$(HANDOFF)/$(1)/mendipite_acq.lef: $(BUILD)/$(1)/7_final.odb flow/handoff/abstract.tcl flow/common/pin_antennas.py flow/common/open.tcl
+	@mkdir -p $$(@D) $(2)
+	$$(call handoff_run,$(1),,flow/handoff/abstract.tcl)
+	$$(OPENROAD) -python flow/common/pin_antennas.py $$< $(2)/mendipite_acq_pins.lef $$@ \
+	    > $(2)/$$(@F).antennas.log 2>&1 || { tail -20 $(2)/$$(@F).antennas.log; exit 1; }
+	@grep "^pin antennas:" $(2)/$$(@F).antennas.log
+
+# Timing views, one session a corner and mode
+$(2)/views.%.sdc: constraints/mendipite_acq.%.sdc
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+# Each model gets the on-chip variation of its check arcs, as the tile's views do.
+$(1)_model_inputs := $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.spef $$(acq_tile_VIEWS) flow/handoff/liberty.tcl \
+    flow/common/view_derate.tcl flow/common/view_derate.py flow/common/parasitics.tcl flow/common/open.tcl
+
+$(foreach corner,$(view_corners),$(2)/mendipite_acq_$(corner).lib): $(2)/mendipite_acq_%.lib: $(2)/views.func.sdc $$($(1)_model_inputs)
+	$$(call timing_model,$(1),$$*,func)
+
+$(foreach corner,$(view_corners),$(2)/mendipite_acq_$(corner)_shift.lib): $(2)/mendipite_acq_%_shift.lib: $(2)/views.shift.sdc $$($(1)_model_inputs)
+	$$(call timing_model,$(1),$$*,shift)
+
+$(foreach corner,$(view_corners),$(HANDOFF)/$(1)/mendipite_acq_$(corner).lib): view_scripts := flow/handoff/liberty.tcl and flow/common/view_modes.py
+$(foreach corner,$(view_corners),$(HANDOFF)/$(1)/mendipite_acq_$(corner).lib): $(HANDOFF)/$(1)/mendipite_acq_%.lib: $(2)/mendipite_acq_%.lib \
+        $(2)/mendipite_acq_%_shift.lib flow/common/view_modes.py
+	$$(merge_modes)
 
 # A clock-to-output arc holds the latest arrival alone. The chip reads the early view
 # for min analysis, where each of these arcs is at the earliest arrival that
 # liberty.tcl measured in the session of its own mode.
-$(HANDOFF)/work/mendipite_acq_%_early.lib: $(HANDOFF)/work/mendipite_acq_%.lib flow/handoff/early_view.py
-	python3 flow/handoff/early_view.py $< $(basename $<).arrivals $@
+$(2)/mendipite_acq_%_early.lib: $(2)/mendipite_acq_%.lib flow/handoff/early_view.py
+	python3 flow/handoff/early_view.py $$< $$(basename $$<).arrivals $$@
 
-$(early_views): view_scripts := flow/handoff/liberty.tcl, flow/handoff/early_view.py and flow/common/view_modes.py
-$(early_views): $(HANDOFF)/mendipite_acq/mendipite_acq_%_early.lib: $(HANDOFF)/work/mendipite_acq_%_early.lib \
-        $(HANDOFF)/work/mendipite_acq_%_shift_early.lib flow/common/view_modes.py
-	$(merge_modes)
+$(foreach corner,$(view_corners),$(HANDOFF)/$(1)/mendipite_acq_$(corner)_early.lib): view_scripts := flow/handoff/liberty.tcl, flow/handoff/early_view.py and flow/common/view_modes.py
+$(foreach corner,$(view_corners),$(HANDOFF)/$(1)/mendipite_acq_$(corner)_early.lib): $(HANDOFF)/$(1)/mendipite_acq_%_early.lib: $(2)/mendipite_acq_%_early.lib \
+        $(2)/mendipite_acq_%_shift_early.lib flow/common/view_modes.py
+	$$(merge_modes)
 
 # The slow and fast views against flat timing of both levels' final netlists in both
 # modes, run with the project's own checks
-check-views: $(HANDOFF)/work/views_checked ;
-
-$(HANDOFF)/work/views_checked: $(foreach corner,slow fast,$(HANDOFF)/mendipite_acq/mendipite_acq_$(corner).lib \
-            $(HANDOFF)/mendipite_acq/mendipite_acq_$(corner)_early.lib) \
-        $(HANDOFF)/work/views.func.sdc $(HANDOFF)/work/views.shift.sdc \
-        $(foreach level,acq_tile mendipite_acq,$(BUILD)/$(level)/7_final.v $(BUILD)/$(level)/7_final.spef) \
+$(2)/views_checked: $(foreach corner,slow fast,$(HANDOFF)/$(1)/mendipite_acq_$(corner).lib \
+            $(HANDOFF)/$(1)/mendipite_acq_$(corner)_early.lib) \
+        $(2)/views.func.sdc $(2)/views.shift.sdc \
+        $(foreach folder,acq_tile $(1),$(BUILD)/$(folder)/7_final.v $(BUILD)/$(folder)/7_final.spef) \
         flow/handoff/check_views.py flow/handoff/check_views.tcl signoff/checks/flat_ports.tcl flow/common/parasitics.tcl
-	python3 flow/handoff/check_views.py --build $(BUILD) --views $(HANDOFF)/mendipite_acq \
-	    --func-sdc $(HANDOFF)/work/views.func.sdc --shift-sdc $(HANDOFF)/work/views.shift.sdc \
-	    --srams $(sort $(mendipite_acq_SRAMS) $(acq_tile_SRAMS)) --result $(HANDOFF)/views_flat.result --work $(HANDOFF)/work/views_flat
-	touch $@
+	python3 flow/handoff/check_views.py --build $(BUILD) --top-dir $(BUILD)/$(1) --views $(HANDOFF)/$(1) \
+	    --func-sdc $(2)/views.func.sdc --shift-sdc $(2)/views.shift.sdc \
+	    --srams $$(sort $$(mendipite_acq_SRAMS) $$(acq_tile_SRAMS)) --result $(3) --work $(2)/views_flat
+	touch $$@
 
-# Constraints by mode, resolved for the chip and held to the committed ones
-# The port paths of both are timed on the level's own layout and must agree.
-define resolve_sdc
-	@mkdir -p $(@D) $(HANDOFF)/work
-	$(call handoff_run,$(1),MODE=$*,flow/handoff/sdc.tcl)
-	$(call handoff_env,$(1)) CHECK_SDC=constraints/$(1).$*.sdc CHECK_REPORT=$(HANDOFF)/work/$(@F).committed \
-	    $(OPENROAD) flow/handoff/port_slack.tcl > $(HANDOFF)/work/$(@F).committed.log 2>&1
-	$(call handoff_env,$(1)) CHECK_SDC=$@ CHECK_REPORT=$(HANDOFF)/work/$(@F).resolved \
-	    $(OPENROAD) flow/handoff/port_slack.tcl > $(HANDOFF)/work/$(@F).resolved.log 2>&1
-	@test -s $(HANDOFF)/work/$(@F).committed
-	@diff -q $(HANDOFF)/work/$(@F).committed $(HANDOFF)/work/$(@F).resolved > /dev/null \
-	    || { rm $@; echo "$@: port timing differs from constraints/$(1).$*.sdc"; exit 1; }
+$(HANDOFF)/$(1)/mendipite_acq.%.sdc: constraints/mendipite_acq.%.sdc $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.spef \
+        $$(acq_tile_VIEWS) flow/handoff/sdc.tcl flow/handoff/port_slack.tcl flow/common/open.tcl
+	$$(call resolve_sdc,$(1))
 endef
 
-$(HANDOFF)/mendipite_acq/mendipite_acq.%.sdc: constraints/mendipite_acq.%.sdc $(top_dir)/7_final.odb $(top_dir)/7_final.spef \
-        $(acq_tile_VIEWS) flow/handoff/sdc.tcl flow/handoff/port_slack.tcl flow/common/open.tcl
-	$(call resolve_sdc,mendipite_acq)
+# One timing model: $(1) the set, $(2) the corner and $(3) the mode
+define timing_model
+	@mkdir -p $(@D)
+	$(call handoff_run,$(1),VIEW=$(2) VIEW_MODE=$(3),flow/handoff/liberty.tcl)
+	$(call handoff_env,$(1)) VIEW=$(2) VIEW_MODE=$(3) DERATE_DB=$(BUILD)/$(1)/7_final.odb DERATE_SPEF=$(basename $@).spef \
+	    DERATE_OUT=$(basename $@).derate $(OPENROAD) flow/common/view_derate.tcl \
+	    > $@.derate.log 2>&1 || { tail -20 $@.derate.log; exit 1; }
+	python3 flow/common/view_derate.py $@ $(basename $@).derate
+endef
+
+$(eval $(call top_handoff,mendipite_acq,$(call set_work,mendipite_acq),$(HANDOFF)/views_flat.result))
+$(eval $(call top_handoff,$(eco_set),$(call set_work,$(eco_set)),$(HANDOFF)/views_flat_eco.result))
 
 $(HANDOFF)/acq_tile/acq_tile.%.sdc: constraints/acq_tile.%.sdc $(tile_dir)/7_final.odb $(tile_dir)/7_final.spef \
         flow/handoff/sdc.tcl flow/handoff/port_slack.tcl flow/common/open.tcl
 	$(call resolve_sdc,acq_tile)
 
-# Pin assignment of both levels, held to the specification's sides and layers
-$(HANDOFF)/%_pins.csv: $(BUILD)/$$(*F)/7_final.odb flow/handoff/pins.tcl flow/common/open.tcl
-	@mkdir -p $(@D) $(HANDOFF)/work
-	$(call handoff_run,$(*F),PINS_DB=$< PINS_CSV=$@,flow/handoff/pins.tcl)
-	@grep "^pins:" $(handoff_log)
+# Pin assignment of a set, held to the specification's sides and layers
+$(HANDOFF)/%_pins.csv: $(BUILD)/$$(*D)/7_final.odb flow/handoff/pins.tcl flow/common/open.tcl
+	@mkdir -p $(@D) $(call set_work,$(*D))
+	$(call handoff_run,$(*D),PINS_DB=$< PINS_CSV=$@,flow/handoff/pins.tcl)
+	@grep "^pins:" $(call handoff_log,$(*D))
+
+# Abstract and Liberty views of a top's set
+top_views = $(HANDOFF)/$(1)/mendipite_acq.lef $(foreach corner,$(view_corners),$(HANDOFF)/$(1)/mendipite_acq_$(corner).lib) \
+    $(foreach corner,$(view_corners),$(HANDOFF)/$(1)/mendipite_acq_$(corner)_early.lib)
 
 handoff_pins := $(HANDOFF)/mendipite_acq/mendipite_acq_pins.csv $(HANDOFF)/acq_tile/acq_tile_pins.csv
-handoff_views := $(HANDOFF)/mendipite_acq/mendipite_acq.lef $(liberty_views) $(early_views)
+handoff_views := $(call top_views,mendipite_acq)
 handoff_sdcs := $(foreach level,mendipite_acq acq_tile,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc))
 
 pins: $(handoff_pins) ;
@@ -143,4 +160,21 @@ update-views: $(handoff_views) $(handoff_pins)
 	cp $(handoff_views) views/
 	cp $(handoff_pins) doc/
 
-.PHONY: pins handoff update-views check-views
+check-views: $(HANDOFF)/work/views_checked ;
+
+# The ECO's top
+# Its views are committed in views/eco. The ECO keeps every pin where it was, so its
+# pin table must equal the committed one.
+eco_views := $(call top_views,$(eco_set))
+eco_pins := $(HANDOFF)/$(eco_set)/mendipite_acq_pins.csv
+
+handoff-eco: $(eco_views) $(foreach mode,func shift,$(HANDOFF)/$(eco_set)/mendipite_acq.$(mode).sdc) $(eco_pins) ;
+
+update-views-eco: $(eco_views) $(eco_pins)
+	diff $(eco_pins) doc/mendipite_acq_pins.csv || { echo "$(eco_pins): the ECO moved pins"; exit 1; }
+	@mkdir -p views/eco
+	cp $(eco_views) views/eco/
+
+check-views-eco: $(call set_work,$(eco_set))/views_checked ;
+
+.PHONY: pins handoff update-views check-views handoff-eco update-views-eco check-views-eco

@@ -240,6 +240,7 @@ def main():
     parser.add_argument("--result", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--top", default="mendipite_acq")
+    parser.add_argument("--top-dir", type=Path, default=None, help="the top's build folder, default BUILD/TOP")
     parser.add_argument("--blocks", nargs="+", default=["acq_tile"])
     parser.add_argument("--srams", nargs="+", required=True)
     parser.add_argument("--threads", type=int, default=2)
@@ -259,13 +260,14 @@ def check(args):
     if not pdk:
         raise CheckFailure("PDK_ROOT is not set")
     kit = Path(pdk) / "ihp-sg13g2/libs.ref"
-    levels = args.blocks + [args.top]
+    folders = {block: args.build / block for block in args.blocks}
+    folders[args.top] = args.top_dir or args.build / args.top
     args.work.mkdir(parents=True, exist_ok=True)
     constraints = {"func": args.func_sdc, "shift": args.shift_sdc}
 
     sessions = []
     needed = list(constraints.values())
-    needed += [args.build / level / name for level in levels for name in ("7_final.v", "7_final.spef")]
+    needed += [folder / name for folder in folders.values() for name in ("7_final.v", "7_final.spef")]
     for corner, (cells, sram_corner) in CORNERS.items():
         libs = [kit / "sg13g2_stdcell/lib" / cells] + [kit / "sg13g2_sram/lib" / f"{sram}_{sram_corner}.lib"
                                                         for sram in args.srams]
@@ -281,9 +283,9 @@ def check(args):
                 CHECK_WORK=str(args.work),
                 CHECK_TOP=args.top,
                 CHECK_LIBS=" ".join(map(str, libs)),
-                CHECK_NETLISTS=" ".join(str(args.build / level / "7_final.v") for level in levels),
-                CHECK_TOP_SPEF=str(args.build / args.top / "7_final.spef"),
-                CHECK_BLOCK_SPEFS=" ".join(f"{block} {args.build / block / '7_final.spef'}" for block in args.blocks),
+                CHECK_NETLISTS=" ".join(str(folder / "7_final.v") for folder in folders.values()),
+                CHECK_TOP_SPEF=str(folders[args.top] / "7_final.spef"),
+                CHECK_BLOCK_SPEFS=" ".join(f"{block} {folders[block] / '7_final.spef'}" for block in args.blocks),
                 CHECK_SDC=str(constraints[mode]),
                 CHECK_RESULT=str(args.work / f"{name}.result"),
             )

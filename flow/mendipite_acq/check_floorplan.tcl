@@ -3,7 +3,13 @@ source flow/common/open.tcl
 source flow/common/scan.tcl
 source flow/mendipite_acq/settings.tcl
 
-open_design $build/4_place.odb $::env(SDC) slow
+# CHECK_DB names a routed database of the level, such as the ECO's final one.
+if {[info exists ::env(CHECK_DB)]} {
+    set database $::env(CHECK_DB)
+} else {
+    set database $build/4_place.odb
+}
+open_design $database $::env(SDC) slow
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -239,8 +245,17 @@ result [expr {![llength $open_layers]}] "routing blockages over every tile up to
 # Routing layers
 set bottom_level [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set top_level [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
-result [expr {[$block getMinRoutingLayer] == $bottom_level && [$block getMaxRoutingLayer] == $top_level}] \
-    "signal routing set to [join $signal_layers -] (levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer])"
+set min_level [$block getMinRoutingLayer]
+set max_level [$block getMaxRoutingLayer]
+if {[info exists ::env(CHECK_DB)]} {
+    # A routed range need only lie within the signal layers, because the routing stage
+    # starts signals at Metal2.
+    result [expr {$min_level >= $bottom_level && $max_level <= $top_level}] \
+        "signal routing within [join $signal_layers -] (levels $min_level to $max_level)"
+} else {
+    result [expr {$min_level == $bottom_level && $max_level == $top_level}] \
+        "signal routing set to [join $signal_layers -] (levels $min_level to $max_level)"
+}
 
 # Scan
 proc follow {net} {

@@ -57,16 +57,14 @@ def design_of(level):
     raise CheckFailure(f"no design description has top {level}")
 
 
-def modes_of(level):
-    path = Path("signoff") / f"{level}.toml"
+def modes_of(path):
     if not path.is_file():
         raise CheckFailure(f"{path} is missing")
     return {mode["name"]: [Path(sdc) for sdc in mode["sdc"]] for mode in tomllib.loads(path.read_text()).get("mode", [])}
 
 
-def macro_views(level, build):
+def macro_views(path, build):
     views = {}
-    path = Path("signoff") / f"{level}.toml"
     for macro in tomllib.loads(path.read_text()).get("macro", []):
         for role, lib in macro.get("lib", {}).items():
             lib = Path(lib)
@@ -126,9 +124,13 @@ def spef_totals(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default=None, help="default: design.json's top")
+    parser.add_argument("--top", default=None, help="default: the design description's top")
+    parser.add_argument("--design", default=None, help="the top's design description, default design.json")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off's run folders, one a level")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--config", default=None, help="the top's sign-off configuration, default signoff/TOP.toml")
+    parser.add_argument("--top-build", default=None, help="the top's build folder, default BUILD/TOP")
+    parser.add_argument("--top-run", default=None, help="the top's sign-off run folder, default SIGNOFF/TOP")
     parser.add_argument("--work", default="build/checks/flat")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--mode", action="append", help="only these modes")
@@ -145,13 +147,26 @@ def main():
 
 
 def check(args):
-    top = args.top or json.loads(Path("design.json").read_text())["top"]
-    design = design_of(top)
+    if args.design:
+        if not Path(args.design).is_file():
+            raise CheckFailure(f"{args.design} is missing")
+        design = json.loads(Path(args.design).read_text())
+        top = args.top or design["top"]
+    else:
+        top = args.top or json.loads(Path("design.json").read_text())["top"]
+        design = design_of(top)
     blocks = [name for name in design["macros"] if (Path("designs") / f"{name}.json").is_file()]
     if not blocks:
         raise CheckFailure(f"{top} holds no hardened block, so there is nothing to time flat")
     levels = blocks + [top]
+    config = Path(args.config or f"signoff/{top}.toml")
     signoff = Path(args.signoff)
+    runs = {level: signoff / level for level in levels}
+    runs[top] = Path(args.top_run) if args.top_run else signoff / top
+    folders = {level: Path(args.build) / level for level in levels}
+    folders[top] = Path(args.top_build) if args.top_build else Path(args.build) / top
+    designs = {block: design_of(block) for block in blocks}
+    designs[top] = design
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -161,17 +176,17 @@ def check(args):
     if not pdk:
         raise CheckFailure("PDK_ROOT is not set")
     kit = Path(pdk) / "ihp-sg13g2/libs.ref"
-    modes = {name: sdcs for name, sdcs in modes_of(top).items() if not args.mode or name in args.mode}
+    modes = {name: sdcs for name, sdcs in modes_of(config).items() if not args.mode or name in args.mode}
     corners = [corner for corner in CORNERS if not args.corner or corner in args.corner]
     if not modes or not corners:
         raise CheckFailure("no mode or corner left to time")
-    srams = sorted({name for level in levels for name in design_of(level)["macros"] if name.startswith("RM_")})
+    srams = sorted({name for level in levels for name in designs[level]["macros"] if name.startswith("RM_")})
     needed = {}
     for level in levels:
-        needed[(level, "netlist")] = signoff / level / "layout" / "final.v"
+        needed[(level, "netlist")] = runs[level] / "layout" / "final.v"
         for corner in corners:
-            needed[(level, corner)] = signoff / level / "parasitics" / f"{corner}.spef"
-    views = macro_views(top, args.build)
+            needed[(level, corner)] = runs[level] / "parasitics" / f"{corner}.spef"
+    views = macro_views(config, args.build)
     for corner in corners:
         cells, sram_corner, role = CORNERS[corner]
         needed[("kit", corner)] = kit / "sg13g2_stdcell/lib" / cells
@@ -179,9 +194,9 @@ def check(args):
             needed[(sram, corner)] = kit / "sg13g2_sram/lib" / f"{sram}_{sram_corner}.lib"
         for block in blocks:
             if (block, role) not in views:
-                raise CheckFailure(f"signoff/{top}.toml gives {block} no {role} view")
+                raise CheckFailure(f"{config} gives {block} no {role} view")
             needed[(block, "view", corner)] = views[(block, role)]
-    block_modes = {block: modes_of(block) for block in blocks}
+    block_modes = {block: modes_of(Path("signoff") / f"{block}.toml") for block in blocks}
     for name, sdcs in modes.items():
         for index, sdc in enumerate(sdcs):
             needed[(top, name, index)] = sdc
@@ -196,10 +211,10 @@ def check(args):
     # A copied run loses the order of its files' times, so the database that sign-off
     # kept is compared with the build's first, and the times only where it is gone.
     for level in levels:
-        database = Path(args.build) / level / "7_final.odb"
+        database = folders[level] / "7_final.odb"
         if not database.is_file():
             continue
-        kept = signoff / level / "layout" / "final.odb"
+        kept = runs[level] / "layout" / "final.odb"
         if kept.is_file() and filecmp.cmp(kept, database, shallow=False):
             continue
         if needed[(level, "netlist")].stat().st_mtime < database.stat().st_mtime:

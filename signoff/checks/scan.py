@@ -216,27 +216,41 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--dir", default=None, help="the level's own build folder, default BUILD/LEVEL (its blocks are read from BUILD)")
+    parser.add_argument("--design", default=None, help="the level's design description, default the one with top LEVEL")
     parser.add_argument("--work", default=None)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    name = Path(args.dir).name if args.dir else args.level
     try:
-        check(args)
+        check(args, name)
     except CheckFailure as failure:
-        print(f"check-scan-{args.level} FAIL: {failure}")
+        print(f"check-scan-{name} FAIL: {failure}")
         sys.exit(1)
     except Exception as error:
-        print(f"check-scan-{args.level} FAIL: the check stopped on {type(error).__name__}: {error}")
+        print(f"check-scan-{name} FAIL: the check stopped on {type(error).__name__}: {error}")
         sys.exit(1)
 
 
-def check(args):
+def check(args, name):
     level = args.level
     build = Path(args.build)
-    work = Path(args.work or build / "checks" / f"scan-{level}")
+    work = Path(args.work or build / "checks" / f"scan-{name}")
     work.mkdir(parents=True, exist_ok=True)
-    design = design_of(level)
+    if args.design:
+        if not Path(args.design).is_file():
+            raise CheckFailure(f"{args.design} is missing")
+        design = json.loads(Path(args.design).read_text())
+        if design["top"] != level:
+            raise CheckFailure(f"{args.design} has top {design['top']}, not {level}")
+    else:
+        design = design_of(level)
     blocks = blocks_of(design)
     levels = blocks + [level]
+    designs = {each: design_of(each) for each in blocks}
+    designs[level] = design
+    folders = {each: build / each for each in blocks}
+    folders[level] = Path(args.dir) if args.dir else build / level
 
     # Inputs
     pdk = os.environ.get("PDK_ROOT")
@@ -244,10 +258,10 @@ def check(args):
         raise CheckFailure("PDK_ROOT is not set")
     kit = Path(pdk) / "ihp-sg13g2/libs.ref"
     cell_liberty = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-    srams = sorted({name for each in levels for name in design_of(each)["macros"] if name.startswith("RM_")})
-    sram_liberty = [kit / f"sg13g2_sram/lib/{name}_typ_1p20V_25C.lib" for name in srams]
-    databases = {each: build / each / "7_final.odb" for each in levels}
-    reports = {each: build / each / "reports" / "scan_chains.txt" for each in levels}
+    srams = sorted({macro for each in levels for macro in designs[each]["macros"] if macro.startswith("RM_")})
+    sram_liberty = [kit / f"sg13g2_sram/lib/{macro}_typ_1p20V_25C.lib" for macro in srams]
+    databases = {each: folders[each] / "7_final.odb" for each in levels}
+    reports = {each: folders[each] / "reports" / "scan_chains.txt" for each in levels}
     needed = [cell_liberty, *sram_liberty, *databases.values(), *reports.values(), BENCH, CLOCK_GATE]
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
@@ -274,7 +288,7 @@ def check(args):
     traced = {}
     for each in levels:
         netlist = Netlist(work / f"{each}.v", directions)
-        chains, passes = trace_chains(netlist, {block: traced[block] for block in blocks_of(design_of(each))})
+        chains, passes = trace_chains(netlist, {block: traced[block] for block in blocks_of(designs[each])})
         reported = read_chain_report(reports[each])
         for index, chain in reported.items():
             if index not in chains:
@@ -329,7 +343,7 @@ def check(args):
         print(f"  {line}")
     if not any(line.startswith("SCAN PASS") for line in lines) or any("FAIL" in line for line in lines):
         raise CheckFailure(f"a pattern did not shift through intact ({work / 'simulate.log'})")
-    print(f"check-scan-{level} PASS: {count} chains of {', '.join(str(len(chains[i])) for i in range(count))} flops "
+    print(f"check-scan-{name} PASS: {count} chains of {', '.join(str(len(chains[i])) for i in range(count))} flops "
           "shift intact with every reset pin inactive")
 
 

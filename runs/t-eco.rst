@@ -1,0 +1,87 @@
+Lockstep ECO on the routed top (t-eco-a to t-eco-f)
+===================================================
+
+The lockstep check (implementation plan, Functional ECO) was taken into release
+1.2's routed top, t-route-32, which make rebuilds byte for byte from the
+unchanged RTL and scripts. Every trial starts from that database and from the
+same resynthesized patched RTL. The proof of flow/eco/changed.py is the same in
+each: 18,392 points proven equal and 35 not, which gives 25 register pins to
+patch, on ``core_read_data[0..3,5]``, ``irq``, ``u_registers.region[1]`` and
+nine new registers (``irq_status[5]``, ``irq_enable[5]``,
+``lockstep_test[3:0]`` and ``readout_valid[3:1]``, which release 1.2's
+synthesis had swept because only tile 0's valid was read). The patch sweeps
+106 start cells, the old cones of the read mux and ``irq`` with their buffers
+and hold cells.
+
+========= ============================================ ========== ========= ============================
+Trial     Change                                       Setup (ns) Hold (ns) Outcome
+========= ============================================ ========== ========= ============================
+t-eco-a   cones hung on start nets, every start cell   -0.539     n/r       repair stopped (RSZ-3006)
+          held in the repair                           (estimate)
+t-eco-b   start cells free in the repair, sizes put    n/r        n/r       stopped in the fill
+          back; fill by filler_placement                                    (DPL-0033)
+t-eco-c   own fill of the gaps; loads moved to the     -1.963     -0.807    stopped after round 2
+          nearest buffer of a start tree               (round 2)  (round 2)
+t-eco-d   a tap buffer on every start net the patch    -0.433     +0.052    sign-off run without the
+          reads; nets held in every round                                   decks and bench: 5 checks
+                                                                            failed
+t-eco-e   scan enable from its tree with room, the     -0.162     +0.001    finish stage's own figures
+          patch's leaf buffer beside the full leaf                          (flow report)
+t-eco-f   cones gathered at the registers they feed,
+          patch nets repaired to 60% of the slew limit
+========= ============================================ ========== ========= ============================
+
+Setup and hold are sign-off's for t-eco-d and the flow's own, at the finish
+stage, for the others; t-eco-a's are the first round's global-route estimate,
+before any repair.
+
+t-eco-a. The copied cones took their inputs straight from the start nets. Nine
+start nets went over Liberty's fanout of 8 (``u_registers.window_upper``, 2
+loads to 15; ``access_address[10]``, 1 to 12; ``core_rst_n``, 4 to 13), and the
+repair, with every start cell held, could not buffer ahead of their start loads:
+``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+access_address\[2\]_1``. The new registers' resets sat on ``core_rst_n``'s root,
+an ``inv_1``, with 5.19 ns of slew at ``readout_valid[3]/RESET_B``, and
+``readout_valid[3]`` was clocked from a leaf 860 um away. The reading of the
+patch (design review R4-1 to R4-4) found all three.
+
+t-eco-b. With the start cells free, the repair sized a start inverter and put
+it back. filler_placement then filled over the start's fillers that had just
+gone back in place, 117,866 overlaps (``[ERROR DPL-0033] detailed placement
+checks failed``), so round.tcl fills the gaps itself now.
+
+t-eco-c. The repair of round 2 met setup only by sizing start cells (a buf_1
+that the patch's loads hung on, ``place5082``, to buf_8; two registers to
+``sdfrbpq_2``), which the round puts back, and the read mux path stayed at
+-1.963 ns before the repair.
+
+t-eco-d. Each start net that the patch reads feeds it through a buf_2 of the
+patch beside its driver (118 of them), and round 3 completed after two fixes of
+the round itself (electrical repair in its first attempt only, and the reset
+pins' shift-mode view once). Sign-off of its final database without the decks
+and bench failed on:
+
+- ``slack``: setup -0.43334 ns, ``access_address[2]/Q`` to
+  ``core_read_data[0]/D``. The repair had read +0.134 ns: the start register
+  that it sized and that the round put back had lost its nets' parasitics.
+- ``electrical``: fanout 13 on ``fanout6488/X`` in shift, the scan enable taken
+  from the next flop of the chain for five new registers.
+- ``clocks``: 159.87 ps of clock slew at ``readout_power[68]/CLK`` (typical
+  corner, limit 150), behind the patch's leaf buffer, placed at
+  ``readout_valid[3]`` with an 880 um branch on its parent net.
+- ``frozen``: placement 106 changes (the swept cells) and clock_tree 10 (the
+  nine new sinks and the leaf buffer), before the ``except`` list was written.
+- ``goals``: no bench figure in a run without the bench.
+
+Its LVS (``lvs`` 11 of 11) and its equivalence with the resynthesized patched
+RTL (``equiv`` 6 of 6) passed, as did placement, routing, antenna, grid, power,
+IR drop, crossings, structure and the frozen pins, pin order and outline.
+Its figures: 372 cells added, 106 removed, none moved or resized, 1,117 nets
+routed again.
+
+t-eco-e. The setup repair now holds the start cells, so it sizes and buffers
+the patch. Each round still repaired ``core_read_data[0]`` to about +0.12 ns on
+its input's extraction and came out near -0.4 ns on its own (round 3: -0.370
+before, +0.129 after the repair), and the final database read -0.162 ns: the
+read mux's last gates (an ``a221oi_1`` into 0.081 pF at a 1.63 ns edge, a
+``nand4_1`` into 0.059 pF) lay along the band between the registers they read.

@@ -216,8 +216,19 @@ block.
 
 The ECO's hand-off is written by ``make handoff-eco`` into
 build/handoff/mendipite_acq_eco with the same file names as the base's, and its
-abstract and timing views are committed in views/eco. The timing views change
-where the patch's logic meets a port. ECO_VIEWS_PLACEHOLDER
+abstract and timing views are committed in views/eco. The abstract is the
+same file as release 1.2's, antenna figures included, and so is the pin table.
+The timing views keep every arc of release 1.2's, and their values move
+because the patch adds loads to start nets and sinks to four leaves of the
+clock tree, and the router took new paths for about 1,100 nets. Compared arc by
+arc with flow/handoff/compare_views.py (views/eco against views/, both from
+trial t-eco-f's database and release 1.2's), 594 of the slow view's 868 tables
+move by more than 1 ps and 533 of the fast view's. The largest moves at the slow
+corner are 0.138 ns on ``cand_data[39]``'s clock-to-output arc, 0.129 ns on
+``scan_en``'s shift-mode hold arc to ``clk`` and 0.126 ns on
+``s_axi_wdata[23]``'s setup arc. At the fast corner no arc moves by more than
+0.045 ns. The chip's timing against the block must therefore be run again with
+the views of release 1.3.
 
 What the chip receives
 ----------------------

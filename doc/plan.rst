@@ -807,18 +807,23 @@ build/mendipite_acq_eco:
    loads feeds the copy through a buffer of the patch beside its driver, so
    that the patch adds one load to it. New registers become scan flops. Each
    is clocked from the leaf of the nearest registers of its clock, or, when
-   that leaf is full, from a leaf buffer of the patch that copies it, and each
-   is stitched into the nearest chain ahead of its nearest scan flop. Cells
-   that then drive nothing are swept. Every new cell starts at the mean place
-   of the cells that it connects to.
+   that leaf is full, from a leaf buffer of the patch that copies it beside it
+   (with a repeater at a register that lies far from it), and each is stitched
+   into the nearest chain ahead of its nearest scan flop, with its scan enable
+   from the nearest net of ``scan_en``'s buffer tree that has room. Cells that
+   then drive nothing are swept. Every new cell starts at the mean place of the
+   cells that it connects to, with its loads counted three times, so that a
+   cone gathers at the register that it feeds.
 4. Three rounds of flow/eco/round.tcl place, repair and route the patch alone.
    Fill comes out, every start cell is locked, and legalization moves the
-   patch's cells only. The first round repairs slew, capacitance and fanout on
-   global-route estimates, with the untouched start nets held, and the later
-   rounds repair setup and hold as well on the extraction of the round before,
-   as the layout's own ECO does. A start cell that the repair resizes is put
-   back and held, and the repair runs again, so that no start cell changes
-   size. The nets whose pins changed are routed again from new global routes
+   patch's cells only. The untouched start nets are held throughout. The first
+   round repairs slew, capacitance and fanout on global-route estimates, and
+   the later rounds repair setup and hold as well on the extraction of the
+   round before, as the layout's own ECO does. The patch's nets are held to 60%
+   of the slew limit, because a cell that the repair sizes loses its nets'
+   parasitics until the next extraction. Setup is repaired with the start cells
+   held, and a start cell that another repair resizes is put back and held, so
+   that no start cell changes size. The nets whose pins changed are routed again from new global routes
    around the wires that stay. The start's fillers go back under their own
    names wherever no patch cell stands, and new fill closes what is left.
 5. The top's own finish stage writes the final database, netlist, parasitics
@@ -1226,3 +1231,25 @@ squarer bits 2 and 13 (tile level)       with their cross term stuck at 0, a dif
                                          a component of 8,192, and partials of at most 96
                                          give at most about 7,820
 ======================================== ==================================================
+
+The lockstep ECO's configuration runs the patched bench, twelve runs in
+about 9.4 s. Its new run, ``lockstep``, reaches every case of the
+specification's table from the ports: all sixteen mixes of test bits while
+idle, each with a W1C of bit 5 while the mix is held, ten mixes in turn during
+a search whose list and link must still match the model, the enable and
+``irq`` cycle by cycle through a W1C, ``axi_aresetn``, ``sample_rst_n`` and
+``ABORT`` with the bit set, and ``rst_n`` with the first access after it. Every
+run ends by reading bit 5 as 0. Sign-off's function group on the patched copy
+(commit 740311e) gives coverage of 99.7% of lines (1,318 of 1,322) and 99.65%
+of branches (570 of 572), 28 of 30 mutants over all modules (2 more proved
+equivalent) and 18 of 20 in control logic (1 more proved equivalent). The
+mutant ``write_readout`` stuck at 1 in tile 2, a survivor of the base
+configuration, is caught there by ``power_up``, because tile 2's valid then
+disagrees with the others and sets ``LOCKSTEP_ERROR``. The draw holds no
+mutant in the new logic. A sweep of 29 faults planted by hand in the new logic
+(the comparator, the test register, bit 5 of the status and enable and its
+W1C, and ``irq``), run once on this bench outside the repository, was caught
+in 28 cases. The one left, a lost reset of the new valid registers, cannot
+show at the ports, since the tiles hold ``rd_valid`` low in reset. Sign-off's
+``faults`` check plants a comparator that leaves tile 3 out
+(eco/faults/comparator.py) and sees ``lockstep`` fail on it.

@@ -27,12 +27,15 @@ t-eco-d   a tap buffer on every start net the patch    -0.433     +0.052    sign
                                                                             failed
 t-eco-e   scan enable from its tree with room, the     -0.162     +0.001    finish stage's own figures
           patch's leaf buffer beside the full leaf                          (flow report)
-t-eco-f   cones gathered at the registers they feed,
-          patch nets repaired to 60% of the slew limit
+t-eco-f   cones gathered at the registers they feed,   +0.147     +0.032    sign-off run without the
+          patch nets repaired to 60% of the slew limit                      decks and bench: 4 checks
+                                                                            failed
+t-eco-g   a clock repeater of the patch at
+          ``readout_valid[3]``
 ========= ============================================ ========== ========= ============================
 
-Setup and hold are sign-off's for t-eco-d and the flow's own, at the finish
-stage, for the others; t-eco-a's are the first round's global-route estimate,
+Setup and hold are sign-off's for t-eco-d and t-eco-f and the flow's own, at
+the finish stage, for the others; t-eco-a's are the first round's global-route estimate,
 before any repair.
 
 t-eco-a. The copied cones took their inputs straight from the start nets. Nine
@@ -85,3 +88,23 @@ its input's extraction and came out near -0.4 ns on its own (round 3: -0.370
 before, +0.129 after the repair), and the final database read -0.162 ns: the
 read mux's last gates (an ``a221oi_1`` into 0.081 pF at a 1.63 ns edge, a
 ``nand4_1`` into 0.059 pF) lay along the band between the registers they read.
+
+t-eco-f. The placement of the patch counts a cell's loads three times, so the
+read mux's last gates gather at ``core_read_data``, and the patch's nets are
+repaired to 60% of the slew limit and 70% of the capacitance limit. Round 3
+read -0.145 ns before its repair, and sign-off of the final database read
+setup +0.14682 ns and hold +0.031859 ns, with 379 cells added, 106 removed,
+none moved or resized, 1,132 nets routed again and 132.83 mW for the block.
+``frozen`` passed (6 of 6) with the ``except`` list, and so did electrical,
+slack, placement, routing, antenna, grid, power and IR drop (0.528%). It
+failed on:
+
+- ``clocks``: 163.19 ps of clock slew at ``readout_valid[3]/CLK`` at the
+  typical corner (limit 150): the patch's leaf buffer, now beside the full leaf
+  that it copies, drove 860 um to the register alone.
+- ``equiv`` and ``rtl``: the configuration had lost its ``[[inserted]]`` table
+  when its ``[frozen]`` table was written, so ``scan_en`` was not held low and
+  every register's next state read as different. The table is back.
+- ``goals``: no bench figure in a run without the bench.
+
+The ECO's hand-off views in views/eco are this trial's (``make handoff-eco``).

@@ -272,7 +272,8 @@ test or run that covers each row, and says plainly where that is still open.
        during and after an event, the enable and ``irq``, ``axi_aresetn``,
        ``sample_rst_n`` and ``ABORT`` with the bit set. It fails on the
        planted comparator fault (sign-off's ``faults``, eco/faults) and on
-       release 1.2's RTL.
+       release 1.2's RTL; ``bench``, ``coverage``, ``mutants`` and ``faults``
+       in the ECO's sign-off run t-eco-1.
    * - ER-2
      - A real upset of tile 0 shifts the sequencer's readout count, which only
        ``rst_n`` clears, so a search after a real mismatch hangs or reports
@@ -283,7 +284,7 @@ test or run that covers each row, and says plainly where that is still open.
        the search's results are invalid and only ``rst_n`` recovers, not
        ``ABORT``.
      - Interface specification, Lockstep check; run ``lockstep`` checks that a
-       search with test bits toggled gives the model's list and link.
+       search with test bits toggled gives the model's list and link (t-eco-1).
    * - ER-3
      - The layout's timing ECO frees start cells around each added cell and
        resizes with a move, and the router moves neighbours and trunks, so
@@ -293,9 +294,9 @@ test or run that covers each row, and says plainly where that is still open.
      - The patch's cells are legalized with every start cell locked, a start
        cell that the repair resizes is put back and held, and the cells moved
        and nets routed again are the ECO's own goals, measured.
-     - ``[frozen]`` placement and the goals ``cells_moved`` and
-       ``nets_rerouted`` in signoff/mendipite_acq_eco.toml (ECO record,
-       runs/).
+     - ``[frozen]`` placement and the goals ``cells_moved`` (0),
+       ``cells_resized`` (0) and ``nets_rerouted`` (1,113, at most 1,200) in
+       the ECO's sign-off run t-eco-1 (ECO record, runs/).
    * - ER-4
      - ``[frozen]`` fails on an ``except`` name that matches no change, and
        placement counts every removed start cell (the swept cones of the read
@@ -304,7 +305,7 @@ test or run that covers each row, and says plainly where that is still open.
      - The clock tree is kept as well, and the swept cells, the new clock
        sinks and leaf buffer and the fill under the patch are listed under
        ``except`` by name, with the reason.
-     - ``[frozen]`` in the ECO's sign-off run.
+     - ``[frozen]`` in the ECO's sign-off run t-eco-1.
    * - ER-5
      - The base configuration's ``rebuilt`` pair, views-committed step and
        scan check read the base's final database.
@@ -313,8 +314,9 @@ test or run that covers each row, and says plainly where that is still open.
        views/eco with their own ``rebuilt`` pairs, its own chain report, and
        every own check pointed at its database (``make checks-eco
        check-views-eco``).
-     - ``rebuilt`` in the ECO's sign-off run; ``make signoff``'s
-       views-committed step covers views/eco.
+     - ``rebuilt`` in the ECO's sign-off run t-eco-1; ``make signoff``'s
+       views-committed step covers views/eco; ``make checks-eco
+       check-views-eco`` in the release build.
    * - R4-1
      - The copied logic hung straight on start register outputs took them from
        2 loads to 15 (``u_registers.window_upper``) against Liberty's fanout
@@ -324,7 +326,8 @@ test or run that covers each row, and says plainly where that is still open.
      - A start net that already has loads feeds the patch through one buffer
        of the patch beside its driver; start cells are no longer held during
        the repair, only put back if resized.
-     - Sign-off's electrical check on the ECO (fanout, slew, capacitance).
+     - Sign-off's electrical check on the ECO (fanout, slew, capacitance),
+       t-eco-1.
    * - R4-2
      - The new registers' reset pins were put on ``core_rst_n``'s root net,
        driven by an ``inv_1``, across the band: 5.19 ns of slew at
@@ -332,7 +335,7 @@ test or run that covers each row, and says plainly where that is still open.
      - high
      - The reset reaches them through the patch's buffer on that net, which
        the repair then buffers along the band.
-     - Sign-off's slack (recovery) and electrical checks on the ECO.
+     - Sign-off's slack (recovery) and electrical checks on the ECO, t-eco-1.
    * - R4-3
      - The clock leaf was chosen with no distance limit: ``readout_valid[3]``
        went on a leaf whose driver is 860 um away, 245 ps of clock slew at the
@@ -341,11 +344,14 @@ test or run that covers each row, and says plainly where that is still open.
      - A new register joins the leaf of its nearest registers within 100 um,
        or a leaf buffer of the patch that copies the nearest full leaf from the
        same net.
-     - Sign-off's clocks and electrical checks, and flat timing, on the ECO.
+     - Sign-off's clocks check (worst clock slew 115 ps), electrical check and
+       flat timing on the ECO, t-eco-1. The first fix, a leaf buffer beside
+       the full leaf, drove 860 um alone and read 163 ps (t-eco-f), so a
+       repeater of the patch now stands at the register.
    * - R4-4
      - The ECO's configuration kept placement and the clock tree with an empty
        ``except`` and no goals of its own.
      - medium
      - The ``except`` list and the goals were filled from the ECO's measured
        changes.
-     - ``[frozen]`` and ``goals`` in the ECO's sign-off run.
+     - ``[frozen]`` and ``goals`` in the ECO's sign-off run t-eco-1.

@@ -221,14 +221,13 @@ same file as release 1.2's, antenna figures included, and so is the pin table.
 The timing views keep every arc of release 1.2's, and their values move
 because the patch adds loads to start nets and sinks to four leaves of the
 clock tree, and the router took new paths for about 1,100 nets. Compared arc by
-arc with flow/handoff/compare_views.py (views/eco against views/, both from
-trial t-eco-f's database and release 1.2's), 594 of the slow view's 868 tables
-move by more than 1 ps and 533 of the fast view's. The largest moves at the slow
-corner are 0.138 ns on ``cand_data[39]``'s clock-to-output arc, 0.129 ns on
-``scan_en``'s shift-mode hold arc to ``clk`` and 0.126 ns on
-``s_axi_wdata[23]``'s setup arc. At the fast corner no arc moves by more than
-0.045 ns. The chip's timing against the block must therefore be run again with
-the views of release 1.3.
+arc with flow/handoff/compare_views.py (views/eco, from the ECO's trial t-eco-g
+and equal to the release build's, against views/ of release 1.2), 622 of the
+slow view's 868 tables move by more than 1 ps and 603 of the fast view's. The
+largest moves at the slow corner are 0.167 ns on ``cand_data[39]``'s
+clock-to-output arc and 0.096 ns on ``s_axi_awaddr[2]``'s setup arc, and at the
+fast corner 0.055 ns on ``cand_data[39]``. The chip's timing against the block
+must therefore be run again with the views of release 1.3.
 
 What the chip receives
 ----------------------
@@ -238,7 +237,10 @@ databases of both levels, with a README that gives each file's source and
 sha256. ``make update-views`` copies the abstract, the timing views and both
 pin tables into the repository, and sign-off checks that the committed copies
 equal the ones just built. The committed abstract, timing views and pin tables
-belong to release 1.2 (commit 73f2423, runs a-route-15 and t-route-32).
+in views/ and doc/ belong to release 1.2 (commit 73f2423, runs a-route-15 and
+t-route-32), which release 1.3's build reproduces, and those of release 1.3's
+ECO are in views/eco (commit 563e615, run t-eco-1), written by ``make
+handoff-eco`` and held to the build by the ECO's own sign-off.
 
 The files of the block are in build/handoff/mendipite_acq, and the same set
 for the tile in build/handoff/acq_tile.

@@ -89,6 +89,13 @@ a-route-n   tile, sign-off (trial)     +0.342     0         +0.052    0         
 t-route-d   top, sign-off (trial)      +0.169     0         +0.052    0         0          21,012 356,237
 a-route-15  tile, GDS and sign-off     +0.342     0         +0.052    0         0          19,245 341,011
 t-route-32  top, ECO, GDS and sign-off +0.169     0         +0.052    0         0          21,012 356,237
+t-eco-a     top ECO, round 1 (stopped) -0.539     n/r       n/r       n/r       not run    n/r    n/r
+t-eco-b     top ECO, fill (stopped)    n/r        n/r       n/r       0         not run    n/r    n/r
+t-eco-c     top ECO, round 2 (stopped) -1.963     n/r       -0.807    0         not run    n/r    n/r
+t-eco-d     top ECO, sign-off (trial)  -0.433     -0.433    +0.052    0         0          n/r    359,030
+t-eco-e     top ECO, GDS (trial)       -0.162     -0.162    +0.001    0         not run    n/r    n/r
+t-eco-f     top ECO, sign-off (trial)  +0.147     0         +0.032    0         not run    n/r    359,186
+t-eco-g     top ECO, sign-off (trial)  +0.112     0         +0.035    0         not run    n/r    359,177
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -175,3 +182,12 @@ signoff SIGNOFF_ARGS=--record`` from an empty build folder with SIGNOFF PASS
 at both levels and every own check passing, and ``make release`` after it.
 Their final DEF and netlists are those of a-route-n and t-route-d, and every
 sign-off figure is the same.
+
+
+t-eco-a to t-eco-g are trials of the lockstep ECO on t-route-32's database, in
+main's build folder, each from the ECO's start; the ECO record gives them.
+t-eco-a's slack is the first round's global-route estimate, t-eco-c's the
+second round's extraction before its repair, t-eco-e's the finish stage's own,
+and t-eco-d's, t-eco-f's and t-eco-g's sign-off's, from runs without the bench
+and gate simulation (and for t-eco-f and t-eco-g without the decks; t-eco-d's
+DRC and LVS passed).

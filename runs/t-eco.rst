@@ -30,8 +30,9 @@ t-eco-e   scan enable from its tree with room, the     -0.162     +0.001    fini
 t-eco-f   cones gathered at the registers they feed,   +0.147     +0.032    sign-off run without the
           patch nets repaired to 60% of the slew limit                      decks and bench: 4 checks
                                                                             failed
-t-eco-g   a clock repeater of the patch at
-          ``readout_valid[3]``
+t-eco-g   a clock repeater of the patch at             +0.112     +0.035    sign-off run without the
+          ``readout_valid[3]``                                              decks and bench: 23 checks
+                                                                            passed
 ========= ============================================ ========== ========= ============================
 
 Setup and hold are sign-off's for t-eco-d and t-eco-f and the flow's own, at
@@ -108,3 +109,39 @@ failed on:
 - ``goals``: no bench figure in a run without the bench.
 
 The ECO's hand-off views in views/eco are this trial's (``make handoff-eco``).
+
+t-eco-g. A register that lies far from the patch's leaf buffer gets a repeater
+of the same master beside it, so ``readout_valid[3]``'s clock pin sees a
+local edge. Sign-off of the final database, at commit 740311e and with the
+views of commit 563e615, passed every check that it ran (23): ``frozen``
+(placement and clock tree with the ``except`` list, pins, pin order, outline),
+``equiv`` and ``rtl``, ``slack`` (setup +0.112137 ns at the slow corner on
+release 1.2's worst path, ``new_entry[4]`` to ``g_entry[7].shift``, hold
++0.0353 ns at the fast corner), ``clocks`` (worst
+slew 115 ps), ``electrical``, ``rebuilt``, ``levels``, placement, routing,
+antenna, grid, power (132.84 mW) and IR drop (0.528%). Its figures: 379 cells
+added, 106 removed, none moved or resized, 1,113 nets routed again. The bench,
+gate simulation and decks were left to the release build.
+
+Setup and hold of the top before and after the ECO, from sign-off (t-route-32,
+release 1.2, and t-eco-g):
+
+=================== ============= ============= ============= =============
+Slack (ns)          Setup, before Setup, after  Hold, before  Hold, after
+=================== ============= ============= ============= =============
+func, slow          +0.169        +0.112        +0.199        +0.160
+func, fast          +3.276        +3.265        +0.052        +0.035
+shift, slow         +11.435       +11.334       +0.199        +0.160
+shift, fast         +18.456       +18.426       +0.052        +0.035
+=================== ============= ============= ============= =============
+
+The ECO costs the top 0.057 ns of setup on release 1.2's worst path, the
+candidate list's insertion (``new_entry[4]`` to ``g_entry[7].shift``), from
++0.169 to +0.112 ns, although no cell of that path changed: the patch's new
+sinks and leaf buffer load the clock tree, and its launch register's clock
+comes later. The next endpoints are ``g_entry[3].shift`` at +0.158 ns and
+``cand_data_reg[7]`` (from ``access_address[1]``, whose output now also feeds
+a tap buffer of the patch) at +0.159 ns. Hold at the fast corner falls from
++0.052 to +0.035 ns on a shift path into
+``u_pass_engine.u_replica.fraction_low[11]/SCD``, which the rounds' hold repair
+leaves above zero but under its 0.05 ns margin.

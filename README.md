@@ -15,25 +15,27 @@ a threshold to the tracking channels.
 *The block's routed layout (run `t-route-32`, release 1.2): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status: release 1.2, commit 73f2423. Both levels end in SIGNOFF PASS from one clean `make signoff SIGNOFF_ARGS=--record` (tile `a-route-15`, top `t-route-32`), sign-off's release bars pass at both, and every own check passes; the floorplan check reports one listed miss, the tile's utilization in its frozen outline (49.1% against a start of 54%, see Size). The block places 97,992 standard cells (target 115,000) and draws 132.7 mW on the workload (target 150 mW).**
+**Status: release 1.3, commit 563e615. One clean `make signoff SIGNOFF_ARGS=--record` rebuilds release 1.2's layouts byte for byte (tile `a-route-16`, top `t-route-33`) and takes the lockstep check of the four tiles into the routed top as a functional ECO (`t-eco-1`); the tile, the top and the ECO end in SIGNOFF PASS, with the ECO's `[frozen]` check holding placement, clock tree, pins, pin order and outline to the top's, sign-off's release bars pass at all three, and every own check passes on both tops; the floorplan check reports one listed miss, the tile's utilization in its frozen outline (49.1% against a start of 54%, see Size). With the ECO the block places 98,265 standard cells (target 115,000) and draws 132.8 mW on the workload (target 150 mW).**
 `make signoff SIGNOFF_ARGS=--record` ran from an empty build folder at
-73f2423 and gave SIGNOFF PASS at the tile (29 checks; setup +0.342 ns, hold
-+0.052 ns, 28.75 mW) and at the top (31 checks; setup +0.169 ns, hold
-+0.052 ns, DRC 0, LVS clean, 132.7 mW for the block). `make release` then
-passed at both levels (tile 30 checks, top 32). The own checks (floorplan at both levels, four-state,
-scan shift at both levels, current density at both levels, flat timing and
-the block's views against flat timing) all pass. Release 1.2 is release
-1.1's RTL, outline, pins, port budgets, modes and testbench with the area and
-power recovery of the implementation plan (Size, Area recovery):
-an area-mapped tile, shared tie cells, scan chains ordered by clock leaf,
-clock trees with buf_4 leaves and no dummy loads, an input-hold repair that
-times what sign-off times, and views derated for each input edge. Release 1.1
-stays buildable from its commit (Releases).
+563e615 and gave SIGNOFF PASS at the tile (TILE_CHECKS checks; setup +0.342 ns,
+hold +0.052 ns, 28.75 mW), at the top (TOP_CHECKS checks; setup +0.169 ns, hold
++0.052 ns, DRC 0, LVS clean, 132.7 mW for the block) and on the ECO
+(ECO_CHECKS checks; setup +0.112 ns, hold +0.035 ns, DRC 0, LVS clean, 132.8 mW
+for the block; 379 cells added, 106 removed, none moved or resized, 1,113 nets
+routed again). `make release` then passed at all three RELEASE_COUNTS. The
+own checks (floorplan at both levels and on the ECO, four-state, scan shift,
+current density, flat timing and the block's views against flat timing, on
+both tops) all pass. The tiles and release 1.2's top are rebuilt unchanged, and
+the ECO's patch, scripts, configuration and views stand apart from them (Lockstep
+ECO below), so release 1.2 is still what `make finish-mendipite_acq` builds
+and stays buildable from its commit (Releases).
 
 RTL freeze is declared at commit 03c5f01, with the outline
 6,327.84 x 1,406.16 um (implementation plan, RTL freeze). One RTL change has been made
 since, in the tile's FFT clock gate, for a failing gate-level test; the plan
-gives the reason.
+gives the reason. The lockstep check of release 1.3 is a change of the
+specification, taken in as a patch (eco/lockstep.patch) to a copy of the RTL
+and bench, so `rtl/` and `tb/` stay frozen.
 
 ## Targets and results
 
@@ -74,6 +76,37 @@ are release 1.1's.
 | Tile cells, synthesis | planned 17,000 | 15,736 logic cells | `a-route-15` |
 | Top cells, synthesis | planned 13,000 | 14,099 logic cells | `t-route-32` |
 | Block cells as placed, four tiles and the top | about 81,000 and 18 SRAMs; at most 115,000 (release 1.2 target) | 97,992 standard cells (fill apart), 18 SRAMs | `make census` on `a-route-15`, `t-route-32` |
+
+
+### Lockstep ECO (release 1.3)
+
+Release 1.3 adds the lockstep check of the four tiles (interface
+specification, Lockstep check) to release 1.2's routed top as a functional ECO
+(implementation plan, Functional ECO): the tiles and every start cell stay as
+they were, and the patch's cells are placed, repaired and routed alone.
+`t-eco-1` is the ECO of the release build, whose layout is that of the trial
+`t-eco-g`; the figures below are sign-off's on its configuration,
+signoff/mendipite_acq_eco.toml.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Bench runs on the patched RTL | all pass | 12 of 12 (the new run `lockstep` among them) | `t-eco-1` |
+| Coverage, lines and branches | at least 90% | 99.7% and 99.65% | `t-eco-1` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 18 | `t-eco-1` |
+| Planted comparator fault | caught | caught by `lockstep` | `t-eco-1` |
+| Final netlist against the resynthesized patched RTL (`equiv`) | equal | equal | `t-eco-1` |
+| Setup and hold, extracted, both corners and modes | not negative | +0.112 ns (`u_candidates.u_list.g_entry[7].shift`, release 1.2's worst path), +0.035 ns (fast corner) | `t-eco-1` |
+| Clock slew at the registers | at most 150 ps | 115 ps | `t-eco-1` |
+| Start cells moved, resized | none | 0, 0 | `[frozen]` on `t-eco-1` |
+| Start cells removed | the swept cones, listed | 106, each under `except` | `[frozen]` on `t-eco-1` |
+| Cells added (goal at most 400) | | 379 | `[frozen]` on `t-eco-1` |
+| Nets routed again (goal at most 1,200) | | 1,113 | `[frozen]` on `t-eco-1` |
+| Pins, pin order, outline | unchanged | unchanged | `[frozen]` on `t-eco-1` |
+| Static IR drop | at most 1.5% | 0.528% | `t-eco-1` |
+| Block power, workload, typical corner | at most 150 mW | 132.84 mW | `t-eco-1` |
+| Block cells as placed | at most 115,000 | 98,265 (97,992 + 379 - 106) | `t-eco-1` |
+| Views against flat timing | within 0.1 ns | every port group within 0.058 ns in both modes at both corners (worst: `scan_out[11]` late arrival, slow) | `make check-views-eco` on `t-eco-1` |
+| Own checks on the ECO's layout | pass | floorplan, four-state, scan shift (20 chains, 1,218 and 1,221 flops on chains 16 and 17), current density, flat timing (every tile port within its budget) and views all pass | `make checks-eco check-views-eco` on `t-eco-1` |
 
 The tile's views carry a transition budget of 0.15 ns on its data inputs, as
 `max_transition`, so that the top repairs every edge into a tile to it, and
@@ -147,6 +180,26 @@ and reports the figure as a listed miss, with that reason, rather than a pass.
 | 1.0 | 84c52e9 | tile SIGNOFF PASS with the release bars (30 checks); top not signed off: slack (setup -1.108 ns on `s_axi_awvalid`) and electrical (28 slew and 10 capacitance misses after the ECO's global route) stood in `signoff/pending` | the first hand-off: both layouts, functional timing views that missed flat timing by more than 0.1 ns on the scan paths and on the AXI ready outputs' early arrival | `a-route-8`, `t-route-9` |
 | 1.1 | 50d96cf | SIGNOFF PASS at both levels from one recorded clean build, release bars passing (tile 30 checks, top 32), 14 of 14 own checks, `signoff/pending` empty | since 1.0: the top closed (AXI skew as inter-clock uncertainty, the FFT clock-gate fix, the tile port budgets split 70/30 with a 0.15 ns input transition, the ECO routing only the nets it changes); views of both modes in one file a corner, held to flat timing within 0.1 ns in both; antenna figures in both abstracts; the placed-cell census | `a-route-14`, `t-route-31` |
 | 1.2 | 73f2423 | SIGNOFF PASS at both levels from one recorded clean build, release bars passing (tile 30 checks, top 32), 14 of 14 own checks (the tile's utilization a listed miss), `signoff/pending` empty | since 1.1, no change to the RTL, outline, pins, budgets, modes or bench: the tile mapped for area with Booth multipliers, shared tie cells, the tile's scan chains ordered by clock leaf, clock trees with buf_4 leaves and without dummy loads, input hold repaired as sign-off times it, views derated for each input edge; 140,435 to 97,992 placed cells and 165.0 to 132.7 mW (table below) | `a-route-15`, `t-route-32` |
+| 1.3 | 563e615 | SIGNOFF PASS at the tile, the top and the ECO from one recorded clean build, release bars passing at all three, every own check on both tops, `signoff/pending` empty | since 1.2: the lockstep check of the four tiles (`IRQ_STATUS` and `IRQ_ENABLE` bit 5, `LOCKSTEP_TEST` at 0x003C, `ID` 0x4D410101), taken into the routed top as a functional ECO; tiles unchanged, no start cell moved or resized, 379 cells added, 106 removed, 1,113 nets routed again; the ECO's views in `views/eco` | `a-route-16`, `t-route-33`, `t-eco-1` |
+
+Release 1.3 (the ECO, `t-eco-1`) against release 1.2 (`t-route-32`), each
+from its recorded clean build:
+
+| Figure | 1.2 | 1.3 |
+|---|---|---|
+| Standard cells of the block, fill apart | 97,992 | 98,265 |
+| Block power, workload, typical corner | 132.7 mW | 132.8 mW |
+| Top setup, slow corner | +0.169 ns | +0.112 ns |
+| Top hold, fast corner | +0.052 ns | +0.035 ns |
+| Worst arc of the block's views against flat timing | 0.057 ns | 0.058 ns |
+
+The ECO costs 0.057 ns of setup on release 1.2's worst path
+(`new_entry[4]` to `g_entry[7].shift`), whose cells it does not touch: its new
+sinks and leaf buffer load the clock tree, and the launching register's edge
+comes later. Hold at the fast corner falls to +0.035 ns on a shift path into
+`u_pass_engine.u_replica.fraction_low[11]/SCD`, which the ECO's hold repair
+leaves above zero but under its 0.05 ns margin. The ECO record (runs/t-eco.rst)
+gives every trial and what failed on the way.
 
 Release 1.2 against release 1.1, each from its recorded clean build:
 
@@ -184,8 +237,10 @@ abstract, the Liberty views and the pin tables are committed in `views/` and
 The integration notes say how the chip uses them. Each release rebuilds from its
 commit with `make signoff SIGNOFF_ARGS=--record` and `make release`: release
 1.1 from 50d96cf (its flow predates the `AREA_RECOVERY` switch), release 1.2
-from 73f2423, and the default build at later commits gives release 1.2's
-design.
+from 73f2423, and release 1.3 from 563e615. At later commits the default build
+gives release 1.2's top (`make finish-mendipite_acq`) and the ECO on it (`make
+eco`); the ECO's hand-off is written by `make handoff-eco` and committed in
+`views/eco/`.
 
 ## Building
 

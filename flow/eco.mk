@@ -11,7 +11,7 @@ ECO_PREFIX := eco_lockstep
 eco_source := $(BUILD)/eco
 eco_dir := $(BUILD)/mendipite_acq_eco
 eco_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(eco_source)/design.json)
-eco_env = LEVEL=mendipite_acq BUILD_DIR=$(eco_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)" \
+lockstep_env = LEVEL=mendipite_acq BUILD_DIR=$(eco_dir) FLOW_SRAMS="$(mendipite_acq_SRAMS)" FLOW_BLOCKS="$(mendipite_acq_BLOCKS)" \
     SDC=constraints/mendipite_acq.func.sdc
 eco_liberty = $(SLOW_CELLS) $(call sram_libs,mendipite_acq) $(BUILD)/acq_tile/acq_tile_slow.lib
 
@@ -66,7 +66,7 @@ $(eco_dir)/6_eco1.stamp: $(eco_dir)/6_patch.odb FORCE
 	$(call stamp,$< $(eco_dir)/6_patch_cells.txt $(eco_dir)/6_patch_nets.txt $(eco_dir)/6_patch_swept.txt $(eco_round_inputs),)
 
 $(eco_dir)/6_eco1.odb: $(eco_dir)/6_eco1.stamp
-	$(eco_env) ECO_IN=6_patch ECO_OUT=6_eco1 ECO_CELLS=$(eco_dir)/6_patch_cells.txt ECO_NETS=$(eco_dir)/6_patch_nets.txt ECO_SWEPT=$(eco_dir)/6_patch_swept.txt \
+	$(lockstep_env) ECO_IN=6_patch ECO_OUT=6_eco1 ECO_CELLS=$(eco_dir)/6_patch_cells.txt ECO_NETS=$(eco_dir)/6_patch_nets.txt ECO_SWEPT=$(eco_dir)/6_patch_swept.txt \
 	    $(OPENROAD) flow/eco/round.tcl 2>&1 | tee $(eco_dir)/logs/6_eco1.log
 
 # One round on the extraction of the one before: $(1) input stage, $(2) output stage
@@ -75,9 +75,9 @@ $(eco_dir)/$(2).stamp: $(eco_dir)/$(1).odb FORCE
 	$$(call stamp,$$< $(eco_dir)/$(1)_cells.txt $(eco_dir)/$(1)_nets.txt $$(eco_round_inputs),)
 
 $(eco_dir)/$(2).odb: $(eco_dir)/$(2).stamp
-	$$(eco_env) EXTRACT_DB=$(eco_dir)/$(1).odb EXTRACT_SPEF=$(eco_dir)/$(1).spef $$(OPENROAD) flow/common/extract.tcl \
+	$$(lockstep_env) EXTRACT_DB=$(eco_dir)/$(1).odb EXTRACT_SPEF=$(eco_dir)/$(1).spef $$(OPENROAD) flow/common/extract.tcl \
 	    > $(eco_dir)/logs/$(1)_extract.log 2>&1 || { tail -20 $(eco_dir)/logs/$(1)_extract.log; exit 1; }
-	$$(eco_env) ECO_IN=$(1) ECO_OUT=$(2) ECO_SPEF=$(eco_dir)/$(1).spef ECO_CELLS=$(eco_dir)/$(1)_cells.txt \
+	$$(lockstep_env) ECO_IN=$(1) ECO_OUT=$(2) ECO_SPEF=$(eco_dir)/$(1).spef ECO_CELLS=$(eco_dir)/$(1)_cells.txt \
 	    ECO_NETS=$(eco_dir)/$(1)_nets.txt $$(OPENROAD) flow/eco/round.tcl 2>&1 | tee $(eco_dir)/logs/$(2).log
 endef
 $(eval $(call eco_patch_round,6_eco1,6_eco2))
@@ -88,8 +88,8 @@ $(eco_dir)/7_final.stamp: $(eco_dir)/6_eco.odb $(BUILD)/acq_tile/acq_tile.gds FO
 	$(call stamp,$< $(BUILD)/acq_tile/acq_tile.gds $(BUILD)/acq_tile/acq_tile.lef flow/mendipite_acq/finish.tcl flow/mendipite_acq/settings.tcl flow/common/open.tcl flow/common/parasitics.tcl flow/common/checks.tcl flow/common/timing.tcl flow/common/stream_gds.py flow/common/layout_image.py flow/eco/image.py constraints/mendipite_acq.func.sdc,$(mendipite_acq_SRAMS))
 
 $(eco_dir)/7_final.odb: $(eco_dir)/7_final.stamp
-	$(eco_env) $(OPENROAD) flow/mendipite_acq/finish.tcl 2>&1 | tee $(eco_dir)/logs/7_final.log
-	$(eco_env) ECO_CELLS=$(eco_dir)/6_eco_cells.txt $(OPENROAD) flow/eco/image.tcl > $(eco_dir)/logs/7_final_image.log 2>&1 \
+	$(lockstep_env) $(OPENROAD) flow/mendipite_acq/finish.tcl 2>&1 | tee $(eco_dir)/logs/7_final.log
+	$(lockstep_env) ECO_CELLS=$(eco_dir)/6_eco_cells.txt $(OPENROAD) flow/eco/image.tcl > $(eco_dir)/logs/7_final_image.log 2>&1 \
 	    || { tail -20 $(eco_dir)/logs/7_final_image.log; exit 1; }
 
 $(eco_dir)/mendipite_acq.gds: $(eco_dir)/7_final.odb ;

@@ -239,7 +239,7 @@ pin tables into the repository, and sign-off checks that the committed copies
 equal the ones just built. The committed abstract, timing views and pin tables
 in views/ and doc/ belong to release 1.2 (commit 73f2423, runs a-route-15 and
 t-route-32), which release 1.3's build reproduces, and those of release 1.3's
-ECO are in views/eco (commit 563e615, run t-eco-1), written by ``make
+ECO are in views/eco (commit e7fbbd7, run t-eco-1), written by ``make
 handoff-eco`` and held to the build by the ECO's own sign-off.
 
 The files of the block are in build/handoff/mendipite_acq, and the same set

@@ -96,6 +96,9 @@ t-eco-d     top ECO, sign-off (trial)  -0.433     -0.433    +0.052    0         
 t-eco-e     top ECO, GDS (trial)       -0.162     -0.162    +0.001    0         not run    n/r    n/r
 t-eco-f     top ECO, sign-off (trial)  +0.147     0         +0.032    0         not run    n/r    359,186
 t-eco-g     top ECO, sign-off (trial)  +0.112     0         +0.035    0         not run    n/r    359,177
+a-route-16  tile, GDS and sign-off     +0.342     0         +0.052    0         0          19,245 341,011
+t-route-33  top, ECO, GDS and sign-off +0.169     0         +0.052    0         0          21,012 356,237
+t-eco-1     top ECO, GDS and sign-off  +0.112     0         +0.035    0         0          n/r    359,177
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -191,3 +194,6 @@ second round's extraction before its repair, t-eco-e's the finish stage's own,
 and t-eco-d's, t-eco-f's and t-eco-g's sign-off's, from runs without the bench
 and gate simulation (and for t-eco-f and t-eco-g without the decks; t-eco-d's
 DRC and LVS passed).
+a-route-16, t-route-33 and t-eco-1 are the recorded clean build of release
+1.3 at e7fbbd7; a-route-16 and t-route-33 have a-route-15's and t-route-32's
+layouts, and t-eco-1 has t-eco-g's.

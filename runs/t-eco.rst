@@ -145,3 +145,34 @@ a tap buffer of the patch) at +0.159 ns. Hold at the fast corner falls from
 +0.052 to +0.035 ns on a shift path into
 ``u_pass_engine.u_replica.fraction_low[11]/SCD``, which the rounds' hold repair
 leaves above zero but under its 0.05 ns margin.
+
+The ECO's cells by kind, from its final database (t-eco-g, and the release
+build's t-eco-1, whose layout is the same), 391 in all. Sign-off's
+``cells_added`` of 379 leaves out the 12 antenna diodes.
+
+================================================ =====
+Kind                                             Cells
+================================================ =====
+Logic copied from the resynthesized netlist      221
+Tap buffers on start nets (buf_2)                119
+Hold delay cells (dlygate4sd3_1)                 15
+Repair buffers                                   13
+Antenna diodes                                   12
+New registers (scan flops)                       9
+Clock leaf buffer and repeater (buf_8)           2
+================================================ =====
+
+The patch swept 106 start cells: 96 gates of the old cones of the read mux
+(``core_read_data[0..3,5]``), ``region[1]`` and ``irq``, and the 10 buffers of
+the repair that drove them. No start cell moved or changed size. The router
+took new paths for 1,113 nets, where the patch had rewired 601: the nets of
+start cells beside the patch's, which the detailed router moved to make room.
+
+t-eco-1, release 1.3. The ECO of the recorded clean build at e7fbbd7 is
+byte-identical to t-eco-g (final DEF and netlist), and its sign-off passed every
+check (33), with DRC 0 (kit deck), LVS clean, gate simulation 24 of 24, the
+bench 12 of 12, coverage 99.7% and 99.65%, mutants 28 of 30 and 18 of 20, the
+planted comparator fault caught, ``frozen`` 6 of 6 and its goals 7 of 7. Its
+figures are t-eco-g's: setup +0.112137 ns, hold +0.0353 ns, 132.84 mW for the
+block, 379 cells added, 106 removed, none moved or resized, 1,113 nets routed
+again.

@@ -120,7 +120,7 @@ built = "build/handoff/mendipite_acq_eco/mendipite_acq_pins.csv"
 
 # The ECO keeps the start's placement, clock tree, pins and outline. No start cell
 # moves. Listed below are the start cells that the patch sweeps (the read mux's and
-# irq's old cones and the buffers and hold cells on them, 106), the new
+# irq's old cones, 96, and the buffers that drove them, 10), the new
 # registers, which are new sinks of clk's tree (9), and the patch's leaf buffer
 # beside the full leaf of tile 3's readout registers with its repeater at
 # readout_valid[3] (2). The fill

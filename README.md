@@ -15,14 +15,16 @@ a threshold to the tracking channels.
 *The block's routed layout (run `t-route-32`, release 1.2): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status: release 1.3, commit 563e615. One clean `make signoff SIGNOFF_ARGS=--record` rebuilds release 1.2's layouts byte for byte (tile `a-route-16`, top `t-route-33`) and takes the lockstep check of the four tiles into the routed top as a functional ECO (`t-eco-1`); the tile, the top and the ECO end in SIGNOFF PASS, with the ECO's `[frozen]` check holding placement, clock tree, pins, pin order and outline to the top's, sign-off's release bars pass at all three, and every own check passes on both tops; the floorplan check reports one listed miss, the tile's utilization in its frozen outline (49.1% against a start of 54%, see Size). With the ECO the block places 98,265 standard cells (target 115,000) and draws 132.8 mW on the workload (target 150 mW).**
+**Status: release 1.3, commit e7fbbd7. One clean `make signoff SIGNOFF_ARGS=--record` rebuilds release 1.2's layouts byte for byte (tile `a-route-16`, top `t-route-33`) and takes the lockstep check of the four tiles into the routed top as a functional ECO (`t-eco-1`); the tile, the top and the ECO end in SIGNOFF PASS, with the ECO's `[frozen]` check holding placement, clock tree, pins, pin order and outline to the top's, sign-off's release bars pass at all three, and every own check passes on both tops; the floorplan check reports one listed miss, the tile's utilization in its frozen outline (49.1% against a start of 54%, see Size). With the ECO the block places 98,265 standard cells (target 115,000) and draws 132.8 mW on the workload (target 150 mW).**
 `make signoff SIGNOFF_ARGS=--record` ran from an empty build folder at
-563e615 and gave SIGNOFF PASS at the tile (TILE_CHECKS checks; setup +0.342 ns,
-hold +0.052 ns, 28.75 mW), at the top (TOP_CHECKS checks; setup +0.169 ns, hold
+e7fbbd7 and gave SIGNOFF PASS at the tile (29 checks; setup +0.342 ns,
+hold +0.052 ns, 28.75 mW), at the top (31 checks; setup +0.169 ns, hold
 +0.052 ns, DRC 0, LVS clean, 132.7 mW for the block) and on the ECO
-(ECO_CHECKS checks; setup +0.112 ns, hold +0.035 ns, DRC 0, LVS clean, 132.8 mW
+(33 checks; setup +0.112 ns, hold +0.035 ns, DRC 0, LVS clean, 132.8 mW
 for the block; 379 cells added, 106 removed, none moved or resized, 1,113 nets
-routed again). `make release` then passed at all three RELEASE_COUNTS. The
+routed again). Sign-off's release bars then passed at all three (tile 30
+checks, top 32, ECO 33), each run with `make release`'s command on the same
+build folder. The
 own checks (floorplan at both levels and on the ECO, four-state, scan shift,
 current density, flat timing and the block's views against flat timing, on
 both tops) all pass. The tiles and release 1.2's top are rebuilt unchanged, and
@@ -43,7 +45,10 @@ Every figure below names its run; the run table lists every run and
 the closure record gives the records of the latest ones. a-route-15 and
 t-route-32 are the release 1.2 build at commit 73f2423, whose layouts are
 those of the trial build a-route-n and t-route-d; a-route-14 and t-route-31
-are release 1.1's.
+are release 1.1's. Release 1.3's build at e7fbbd7 rebuilt both levels byte for
+byte (a-route-16, t-route-33; the tile's GDS differs only in its header dates)
+and gave the same figures, so the table keeps release 1.2's run names; the
+lockstep ECO's own figures follow it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -180,7 +185,7 @@ and reports the figure as a listed miss, with that reason, rather than a pass.
 | 1.0 | 84c52e9 | tile SIGNOFF PASS with the release bars (30 checks); top not signed off: slack (setup -1.108 ns on `s_axi_awvalid`) and electrical (28 slew and 10 capacitance misses after the ECO's global route) stood in `signoff/pending` | the first hand-off: both layouts, functional timing views that missed flat timing by more than 0.1 ns on the scan paths and on the AXI ready outputs' early arrival | `a-route-8`, `t-route-9` |
 | 1.1 | 50d96cf | SIGNOFF PASS at both levels from one recorded clean build, release bars passing (tile 30 checks, top 32), 14 of 14 own checks, `signoff/pending` empty | since 1.0: the top closed (AXI skew as inter-clock uncertainty, the FFT clock-gate fix, the tile port budgets split 70/30 with a 0.15 ns input transition, the ECO routing only the nets it changes); views of both modes in one file a corner, held to flat timing within 0.1 ns in both; antenna figures in both abstracts; the placed-cell census | `a-route-14`, `t-route-31` |
 | 1.2 | 73f2423 | SIGNOFF PASS at both levels from one recorded clean build, release bars passing (tile 30 checks, top 32), 14 of 14 own checks (the tile's utilization a listed miss), `signoff/pending` empty | since 1.1, no change to the RTL, outline, pins, budgets, modes or bench: the tile mapped for area with Booth multipliers, shared tie cells, the tile's scan chains ordered by clock leaf, clock trees with buf_4 leaves and without dummy loads, input hold repaired as sign-off times it, views derated for each input edge; 140,435 to 97,992 placed cells and 165.0 to 132.7 mW (table below) | `a-route-15`, `t-route-32` |
-| 1.3 | 563e615 | SIGNOFF PASS at the tile, the top and the ECO from one recorded clean build, release bars passing at all three, every own check on both tops, `signoff/pending` empty | since 1.2: the lockstep check of the four tiles (`IRQ_STATUS` and `IRQ_ENABLE` bit 5, `LOCKSTEP_TEST` at 0x003C, `ID` 0x4D410101), taken into the routed top as a functional ECO; tiles unchanged, no start cell moved or resized, 379 cells added, 106 removed, 1,113 nets routed again; the ECO's views in `views/eco` | `a-route-16`, `t-route-33`, `t-eco-1` |
+| 1.3 | e7fbbd7 | SIGNOFF PASS at the tile, the top and the ECO from one recorded clean build, release bars passing at all three, every own check on both tops, `signoff/pending` empty | since 1.2: the lockstep check of the four tiles (`IRQ_STATUS` and `IRQ_ENABLE` bit 5, `LOCKSTEP_TEST` at 0x003C, `ID` 0x4D410101), taken into the routed top as a functional ECO; tiles unchanged, no start cell moved or resized, 379 cells added, 106 removed, 1,113 nets routed again; the ECO's views in `views/eco` | `a-route-16`, `t-route-33`, `t-eco-1` |
 
 Release 1.3 (the ECO, `t-eco-1`) against release 1.2 (`t-route-32`), each
 from its recorded clean build:
@@ -237,7 +242,7 @@ abstract, the Liberty views and the pin tables are committed in `views/` and
 The integration notes say how the chip uses them. Each release rebuilds from its
 commit with `make signoff SIGNOFF_ARGS=--record` and `make release`: release
 1.1 from 50d96cf (its flow predates the `AREA_RECOVERY` switch), release 1.2
-from 73f2423, and release 1.3 from 563e615. At later commits the default build
+from 73f2423, and release 1.3 from e7fbbd7. At later commits the default build
 gives release 1.2's top (`make finish-mendipite_acq`) and the ECO on it (`make
 eco`); the ECO's hand-off is written by `make handoff-eco` and committed in
 `views/eco/`.

@@ -15,7 +15,7 @@ a threshold to the tracking channels.
 *The block's routed layout (run `t-route-32`, release 1.2): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status: release 1.3, commit e7fbbd7. One clean `make signoff SIGNOFF_ARGS=--record` rebuilds release 1.2's layouts byte for byte (tile `a-route-16`, top `t-route-33`) and takes the lockstep check of the four tiles into the routed top as a functional ECO (`t-eco-1`); the tile, the top and the ECO end in SIGNOFF PASS, with the ECO's `[frozen]` check holding placement, clock tree, pins, pin order and outline to the top's, sign-off's release bars pass at all three, and every own check passes on both tops; the floorplan check reports one listed miss, the tile's utilization in its frozen outline (49.1% against a start of 54%, see Size). With the ECO the block places 98,265 standard cells (target 115,000) and draws 132.8 mW on the workload (target 150 mW).**
+**Status: release 1.3, commit e7fbbd7. One clean `make signoff SIGNOFF_ARGS=--record` rebuilds release 1.2's layouts byte for byte but the GDS header dates (tile `a-route-16`, top `t-route-33`) and takes the lockstep check of the four tiles into the routed top as a functional ECO (`t-eco-1`); the tile, the top and the ECO end in SIGNOFF PASS, with the ECO's `[frozen]` check holding placement, clock tree, pins, pin order and outline to the top's, sign-off's release bars pass at all three, and every own check passes on both tops; the floorplan check reports one listed miss, the tile's utilization in its frozen outline (49.1% against a start of 54%, see Size). With the ECO the block places 98,265 standard cells (target 115,000) and draws 132.8 mW on the workload (target 150 mW).**
 `make signoff SIGNOFF_ARGS=--record` ran from an empty build folder at
 e7fbbd7 and gave SIGNOFF PASS at the tile (29 checks; setup +0.342 ns,
 hold +0.052 ns, 28.75 mW), at the top (31 checks; setup +0.169 ns, hold
@@ -23,7 +23,7 @@ hold +0.052 ns, 28.75 mW), at the top (31 checks; setup +0.169 ns, hold
 (33 checks; setup +0.112 ns, hold +0.035 ns, DRC 0, LVS clean, 132.8 mW
 for the block; 379 cells added, 106 removed, none moved or resized, 1,113 nets
 routed again). Sign-off's release bars then passed at all three (tile 30
-checks, top 32, ECO 33), each run with `make release`'s command on the same
+checks, top 32, ECO 34), each run with `make release`'s command on the same
 build folder. The
 own checks (floorplan at both levels and on the ECO, four-state, scan shift,
 current density, flat timing and the block's views against flat timing, on

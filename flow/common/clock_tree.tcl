@@ -260,15 +260,32 @@ proc registers_below {net} {
 # over 1 mm on a buf_8 (408 ps of slew at the typical corner below the replica gate,
 # trial t-route-e). Far sinks, leaf buffers or registers, are grouped by place, up to
 # 8 a group, and each group gets a chain of repeaters at most spacing apart from the
-# net's driver.
-proc repeat_long_clock_nets {limit spacing} {
+# net's driver. The nets are every net below the builder's roots through buffers and
+# inverters, which includes the long-wire buffers that the builder's own repair adds:
+# taking only its clknet_ nets left one such buffer with 924 um of wire to four
+# registers, 334 ps of slew at the typical corner (run t-route-34).
+proc repeat_long_clock_nets {limit spacing roots} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_8]
     set limit [dbu $limit]
     set spacing [dbu $spacing]
-    set names [lmap net [$block getNets] {
-        expr {[string match clknet_* [$net getName]] ? [$net getName] : [continue]}
-    }]
+    set names {}
+    set queue $roots
+    while {[llength $queue]} {
+        set name [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$name in $names} continue
+        lappend names $name
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [[$output getNet] getName]
+                }
+            }
+        }
+    }
     set groups 0
     foreach name $names {
         set net [$block findNet $name]

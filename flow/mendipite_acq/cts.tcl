@@ -235,6 +235,69 @@ dict for {tap iterms} $taps {
     puts [format "clock tree: tap at %.0f um, %d registers" [microns $tap] [llength $iterms]]
 }
 
+# Wide clock gates
+# The replica gate's registers spread over about 2.2 mm of the band, and the builder
+# made of its net a tree whose sinks averaged 1.48 mm of wire, with a leaf buffer
+# 1.6 mm from its four registers and 334 ps of slew at them (run t-route-34). A gate
+# whose registers spread further than clock_gate_spread has them split into groups
+# along the band, at most clock_gate_bin wide with at most clock_gate_bin_registers
+# registers, eight groups at most, and each group is fed by its own run of buffers
+# from beside the gate. All the runs of a gate have the same number of buffers, so
+# that the groups see the edge together, and the builder builds below each group's
+# net.
+set gate_leaf_nets {}
+foreach iterm $gate_pins {
+    set gate [$iterm getInst]
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks [lmap load [$gclk getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set sinks [lsort -command {apply {{a b} {expr {[lindex [sink_centre $a] 0] - [lindex [sink_centre $b] 0]}}}} $sinks]
+    set xs [lmap load $sinks {lindex [sink_centre $load] 0}]
+    if {[lindex $xs end] - [lindex $xs 0] <= [dbu $clock_gate_spread]} {
+        lappend gate_leaf_nets [$gclk getName]
+        continue
+    }
+    set width [dbu $clock_gate_bin]
+    set most $clock_gate_bin_registers
+    while 1 {
+        set bins {}
+        set bin {}
+        foreach load $sinks x $xs {
+            if {[llength $bin] && ($x - $bin_start > $width || [llength $bin] >= $most)} {
+                lappend bins $bin
+                set bin {}
+            }
+            if {![llength $bin]} {
+                set bin_start $x
+            }
+            lappend bin $load
+        }
+        lappend bins $bin
+        if {[llength $bins] <= 8} break
+        set width [expr {$width * 5 / 4}]
+        set most [expr {$most * 5 / 4}]
+    }
+    set gate_point [instance_centre $gate]
+    set points {}
+    set stages 1
+    foreach bin $bins {
+        set point [list [expr {round([tcl::mathop::+ {*}[lmap load $bin {lindex [sink_centre $load] 0}]] / double([llength $bin]))}] \
+            [expr {round([tcl::mathop::+ {*}[lmap load $bin {lindex [sink_centre $load] 1}]] / double([llength $bin]))}]]
+        lappend points $point
+        set stages [expr {max($stages, [run_stages $gate_point $point $spacing])}]
+    }
+    foreach bin $bins point $points {
+        set start [add_clock_buffer $buffer $gclk {*}$gate_point]
+        set net [clock_run $buffer $start $gate_point $point $stages]
+        foreach load $bin {
+            $load disconnect
+            $load connect $net
+        }
+        lappend gate_leaf_nets [$net getName]
+    }
+    puts [format "clock tree: gate %s spreads %.0f um, %d groups of registers fed by runs of %d buffers" \
+        [$gate getName] [microns [expr {[lindex $xs end] - [lindex $xs 0]}]] [llength $bins] [expr {$stages + 1}]]
+}
+
 # Hand-placed buffers stay where they are
 # The tree builder moves the driver of each net that it builds to the centre of the
 # net's sinks, taps and clock gates alike. The taps and the trunks are legalized now
@@ -254,9 +317,7 @@ foreach inst [$block getInsts] {
 # trees from their ports. Liberty allows a fanout of 8, so leaf clusters hold 8 sinks
 # at most. Leaves are buf_4 with area recovery and carry no dummy loads.
 set leaf_nets [lmap net [dict values $tap_nets] {$net getName}]
-foreach iterm $gate_pins {
-    lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-}
+lappend leaf_nets {*}$gate_leaf_nets
 foreach port {axi_aclk sample_clk} {
     lappend leaf_nets [[[$block findBTerm $port] getNet] getName]
 }
@@ -330,7 +391,7 @@ foreach iterm $sram_pins {
     lappend feeds [list sram $net [lsort -unique $registers] [iterm_name $iterm]]
 }
 puts "clock tree: [llength $gate_groups] gate groups and [llength $sram_pins] SRAM pins fed from the chain"
-repeat_long_clock_nets 400 400
+repeat_long_clock_nets 400 400 $leaf_nets
 if {$area_recovery} {
     size_up_clock_drivers sg13g2_buf_4 sg13g2_buf_8 200
 }

@@ -238,64 +238,79 @@ dict for {tap iterms} $taps {
 # Wide clock gates
 # The replica gate's registers spread over about 2.2 mm of the band, and the builder
 # made of its net a tree whose sinks averaged 1.48 mm of wire, with a leaf buffer
-# 1.6 mm from its four registers and 334 ps of slew at them (run t-route-34). A gate
-# whose registers spread further than clock_gate_spread has them split into groups
-# along the band, at most clock_gate_bin wide with at most clock_gate_bin_registers
-# registers, eight groups at most, and each group is fed by its own run of buffers
-# from beside the gate. All the runs of a gate have the same number of buffers, so
-# that the groups see the edge together, and the builder builds below each group's
-# net.
+# 1.6 mm from its four registers and 334 ps of slew at them (run t-route-34). Runs
+# of equal buffer count from the gate to groups of its registers then spread the
+# groups' edges by 0.51 ns, since a buffer's delay follows its wire (trial
+# t-route-h). A gate whose registers spread further than clock_gate_spread now
+# reaches them through an H-tree of its own, of clock_gate_levels levels, along the
+# registers' mean height and centred on their span, so that every end sees the
+# same wire and buffers from the gate. Each register goes to its nearest end, and
+# each end drives a buffer at the centre of each group of at most
+# clock_gate_group registers along the band, below which the builder builds. Such
+# a gate gets a feed of its own from the delay chain, not one shared with the
+# gates near it, because its tree is deeper than theirs.
 set gate_leaf_nets {}
+set wide_gates {}
 foreach iterm $gate_pins {
     set gate [$iterm getInst]
     set gclk [[$gate findITerm GCLK] getNet]
     set sinks [lmap load [$gclk getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     set sinks [lsort -command {apply {{a b} {expr {[lindex [sink_centre $a] 0] - [lindex [sink_centre $b] 0]}}}} $sinks]
     set xs [lmap load $sinks {lindex [sink_centre $load] 0}]
-    if {[lindex $xs end] - [lindex $xs 0] <= [dbu $clock_gate_spread]} {
+    set x_low [lindex $xs 0]
+    set x_high [lindex $xs end]
+    if {$x_high - $x_low <= [dbu $clock_gate_spread]} {
         lappend gate_leaf_nets [$gclk getName]
         continue
     }
-    set width [dbu $clock_gate_bin]
-    set most $clock_gate_bin_registers
-    while 1 {
-        set bins {}
-        set bin {}
-        foreach load $sinks x $xs {
-            if {[llength $bin] && ($x - $bin_start > $width || [llength $bin] >= $most)} {
-                lappend bins $bin
-                set bin {}
+    dict set wide_gates [$gate getName] 1
+    set tree_x [expr {($x_low + $x_high) / 2}]
+    set tree_y [expr {round([tcl::mathop::+ {*}[lmap load $sinks {lindex [sink_centre $load] 1}]] / double([llength $sinks]))}]
+    set tree_arms {}
+    set tree_ends [list $tree_x]
+    for {set level 1} {$level <= $clock_gate_levels} {incr level} {
+        set arm [expr {round(($x_high - $x_low) / double(1 << ($level + 1)))}]
+        lappend tree_arms $arm
+        set tree_ends [concat {*}[lmap x $tree_ends {list [expr {$x - $arm}] [expr {$x + $arm}]}]]
+    }
+    set end_sinks {}
+    foreach load $sinks x $xs {
+        set best [lindex $tree_ends 0]
+        foreach end $tree_ends {
+            if {abs($x - $end) < abs($x - $best)} {
+                set best $end
             }
-            if {![llength $bin]} {
-                set bin_start $x
-            }
-            lappend bin $load
         }
-        lappend bins $bin
-        if {[llength $bins] <= 8} break
-        set width [expr {$width * 5 / 4}]
-        set most [expr {$most * 5 / 4}]
+        dict lappend end_sinks $best $load
     }
     set gate_point [instance_centre $gate]
-    set points {}
-    set stages 1
-    foreach bin $bins {
-        set point [list [expr {round([tcl::mathop::+ {*}[lmap load $bin {lindex [sink_centre $load] 0}]] / double([llength $bin]))}] \
-            [expr {round([tcl::mathop::+ {*}[lmap load $bin {lindex [sink_centre $load] 1}]] / double([llength $bin]))}]]
-        lappend points $point
-        set stages [expr {max($stages, [run_stages $gate_point $point $spacing])}]
-    }
-    foreach bin $bins point $points {
-        set start [add_clock_buffer $buffer $gclk {*}$gate_point]
-        set net [clock_run $buffer $start $gate_point $point $stages]
-        foreach load $bin {
-            $load disconnect
-            $load connect $net
+    set start [add_clock_buffer $strong $gclk {*}$gate_point]
+    set root [clock_run $strong $start $gate_point [list $tree_x $tree_y] [run_stages $gate_point [list $tree_x $tree_y] $spacing]]
+    set tree_groups 0
+    foreach tree_end [clock_h_tree $strong $root $tree_x $tree_y $tree_arms $spacing [dict keys $end_sinks]] {
+        lassign $tree_end end_x end_net
+        set members {}
+        dict for {x loads} $end_sinks {
+            if {abs($x - $end_x) < [dbu 1.0]} {
+                set members $loads
+            }
         }
-        lappend gate_leaf_nets [$net getName]
+        while {[llength $members]} {
+            set group [lrange $members 0 [expr {$clock_gate_group - 1}]]
+            set members [lrange $members $clock_gate_group end]
+            set group_x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex [sink_centre $load] 0}]] / double([llength $group]))}]
+            set group_y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex [sink_centre $load] 1}]] / double([llength $group]))}]
+            set net [add_clock_buffer $buffer $end_net $group_x $group_y]
+            foreach load $group {
+                $load disconnect
+                $load connect $net
+            }
+            lappend gate_leaf_nets [$net getName]
+            incr tree_groups
+        }
     }
-    puts [format "clock tree: gate %s spreads %.0f um, %d groups of registers fed by runs of %d buffers" \
-        [$gate getName] [microns [expr {[lindex $xs end] - [lindex $xs 0]}]] [llength $bins] [expr {$stages + 1}]]
+    puts [format "clock tree: gate %s spreads %.0f um, an H-tree of %d levels to %d groups of registers" \
+        [$gate getName] [microns [expr {$x_high - $x_low}]] $clock_gate_levels $tree_groups]
 }
 
 # Hand-placed buffers stay where they are
@@ -333,21 +348,25 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf sg13g2_buf_8 -buf
 set_propagated_clock [all_clocks]
 
 # Clock gates and SRAMs
-# Gates within clock_gate_span of each other share a driver (eight at most), and each
-# gate group and each snapshot SRAM clock pin is fed by a run of buffers that hangs
-# from the delay chain. Where it hangs is set in the balance below. Each run starts
-# with a buffer beside the chain. Runs that left the chain directly put up to 680 um
+# Gates within clock_gate_span of each other share a driver (eight at most), a wide
+# gate (above) has one of its own, and each gate group and each snapshot SRAM clock
+# pin is fed by a run of buffers that hangs from the delay chain. Where it hangs is
+# set in the balance below. Each run starts with a buffer beside the chain. Runs that left the chain directly put up to 680 um
 # of wire on a chain net, and with routed wires the middle tap's registers then saw
 # the edge 0.3 ns later than estimated (trial t-clock-b).
 set gate_groups {}
 set left [lsort -command {apply {{a b} {expr {[lindex [sink_centre $a] 0] - [lindex [sink_centre $b] 0]}}}} $gate_pins]
 while {[llength $left]} {
     lassign [sink_centre [lindex $left 0]] first_x first_y
+    set first_wide [dict exists $wide_gates [[[lindex $left 0] getInst] getName]]
     set group {}
     set rest {}
     foreach iterm $left {
         lassign [sink_centre $iterm] x y
-        if {abs($x - $first_x) + abs($y - $first_y) <= [dbu $clock_gate_span] && [llength $group] < 8} {
+        set wide [dict exists $wide_gates [[$iterm getInst] getName]]
+        if {$wide != $first_wide || ($wide && [llength $group])} {
+            lappend rest $iterm
+        } elseif {abs($x - $first_x) + abs($y - $first_y) <= [dbu $clock_gate_span] && [llength $group] < 8} {
             lappend group $iterm
         } else {
             lappend rest $iterm

@@ -87,15 +87,15 @@ set clock_chain_start 16
 # Clock gates within this distance share a driver
 set clock_gate_span 150.0
 
-# A clock gate whose registers spread along the band over clock_gate_spread feeds them
-# in groups at most clock_gate_bin wide and of at most clock_gate_bin_registers, each
-# by its own run of buffers. Only the replica gate spreads so far (2,235 um); the
-# candidate list's entry gates spread 820 to 1,006 um and are left to the builder.
-# With 74 registers in a group the builder drove 16 leaf buffers from one
-# (trial t-clock-h).
+# A clock gate whose registers spread along the band over clock_gate_spread reaches
+# them through an H-tree of its own of clock_gate_levels levels, whose ends drive
+# groups of at most clock_gate_group registers. Only the replica gate spreads so far
+# (2,235 um); the candidate list's entry gates spread 820 to 1,006 um and are left
+# to the builder. With 74 registers on one net the builder drove 16 leaf buffers
+# from one (trial t-clock-h).
 set clock_gate_spread 1500.0
-set clock_gate_bin 400.0
-set clock_gate_bin_registers 24
+set clock_gate_levels 2
+set clock_gate_group 24
 
 # Each snapshot SRAM's clock pin leads its earliest data register by this much at the
 # slow corner, because its clock-to-output sets the read margin.

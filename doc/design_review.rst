@@ -370,7 +370,7 @@ test or run that covers each row, and says plainly where that is still open.
      - The plan's Outline derives the band with the clearance and the
        rounding; trials at 1,490, 1,460 and 1,421 um chose the outline; the
        die goal is 8,241,000 um2.
-     - Trials o-1490, o-1460, o-1460-b and o-1421 (runs/d-outline.rst): the
+     - Trials o-1490, o-1460, o-1460-b and o-1421 (Derivative outline trials): the
        narrower bands failed global route (3,160 overflow) or missed setup by
        3.59 ns; sign-off's ``goals`` (``die_area_um2``) in the release
        build.
@@ -455,7 +455,10 @@ test or run that covers each row, and says plainly where that is still open.
        with the tile H-tree, which is what balances the four tiles by
        construction. Trimming them is listed as open in the plan (Clock
        trees, Aims) with the clock group's power.
-     - Open; the top's clock report lists registers per tap.
+     - Open; the top's clock report lists registers per tap. In release 2.0
+       the tap at 4,946 um holds the top's earliest register
+       (``readout_power[71]``, 2.679 ns at the slow corner), one end of its
+       0.740 ns of ``clk`` skew (t-route-36).
    * - DV-9
      - flow/eco/patch.py sweeps every start cell that drives nothing, so a
        functional ECO on the derivative would delete all spare gates and then

@@ -253,8 +253,8 @@ Pins                              the same names, edges, layers and order, place
 Chip grid                         the same straps, 17 ``VDD`` and 18 ``VSS`` in the
                                   lower height
 Abstract and timing views         new, from the derivative's layout
-Clock insertion (views)           about 1.9 ns shorter: ``clk``'s registers see
-                                  the edge 3.07 ns after the pin at the slow
+Clock insertion (views)           about 2.0 ns shorter: ``clk``'s registers see
+                                  the edge 3.01 ns after the pin at the slow
                                   corner (5.00 ns)
 Port budgets                      the same constraints at every port
 ================================= ==================================================
@@ -272,9 +272,9 @@ databases of both levels, with a README that gives each file's source and
 sha256. ``make update-views`` copies the abstract, the timing views and both
 pin tables into the repository, and sign-off checks that the committed copies
 equal the ones just built. The committed abstract, timing views and pin tables
-in views/ and doc/ belong to release 2.0 (commit f1e6804, from the trial
-a-route-p and t-route-g), and the release build a-route-17 and t-route-34
-reproduces them. GDS, netlists and SPEF are never committed: ``make handoff``
+in views/ and doc/ belong to release 2.0 (commit 4d73801, from the trial
+t-route-i on the tile of a-route-17), and the release build a-route-19 and
+t-route-36 reproduces them. GDS, netlists and SPEF are never committed: ``make handoff``
 builds them.
 
 The files of the block are in build/handoff/mendipite_acq, and the same set
@@ -420,23 +420,24 @@ Measured figures
 
 Every figure comes from the release build named in its column, whose
 databases the hand-off files of that release are written from, as sign-off
-reports it: release 1.1 at commit 50d96cf (tile a-route-14, top t-route-31)
-and release 1.2 at commit 73f2423 (tile a-route-15, top t-route-32). The
-top's figures rest on the tiles' timing views, and the block's power is the
-top's own cells and four times the tile's.
+reports it: release 1.1 at commit 50d96cf (tile a-route-14, top t-route-31),
+release 1.2 at commit 73f2423 (tile a-route-15, top t-route-32) and release
+2.0 at commit 4d73801 (tile a-route-19, top t-route-36). The top's figures
+rest on the tiles' timing views, and the block's power is the top's own cells
+and four times the tile's.
 
-============================================= ================== ==================
-Figure                                        Release 1.1        Release 1.2
-============================================= ================== ==================
-Static IR drop, top (limit 1.5%)              0.541% (6.49 mV)   0.523% (6.28 mV)
-Static IR drop, tile (limit 1.5%)             0.470% (5.63 mV)   0.259% (3.10 mV)
-Power of the block, workload, typical corner  165.0 mW           132.7 mW
-Power of one tile, workload, typical corner   36.7 mW            28.8 mW
-Setup slack, func, slow, top / tile           +0.287 / +0.313 ns +0.169 / +0.342 ns
-Hold slack, func, fast, top / tile            +0.051 / +0.050 ns +0.052 / +0.052 ns
-Hold slack, worst over modes and corners, top +0.051 ns          +0.052 ns
-Clock latency at the slow corner, top / tile  4.72 / 2.32 ns     5.09 / 2.59 ns
-============================================= ================== ==================
+============================================= ================== ================== ==================
+Figure                                        Release 1.1        Release 1.2        Release 2.0
+============================================= ================== ================== ==================
+Static IR drop, top (limit 1.5%)              0.541% (6.49 mV)   0.523% (6.28 mV)   0.485% (5.82 mV)
+Static IR drop, tile (limit 1.5%)             0.470% (5.63 mV)   0.259% (3.10 mV)   0.108% (1.30 mV)
+Power of the block, workload, typical corner  165.0 mW           132.7 mW           128.4 mW
+Power of one tile, workload, typical corner   36.7 mW            28.8 mW            28.0 mW
+Setup slack, func, slow, top / tile           +0.287 / +0.313 ns +0.169 / +0.342 ns +0.059 / +0.290 ns
+Hold slack, func, fast, top / tile            +0.051 / +0.050 ns +0.052 / +0.052 ns +0.050 / +0.064 ns
+Hold slack, worst over modes and corners, top +0.051 ns          +0.052 ns          +0.050 ns
+Clock latency at the slow corner, top / tile  4.72 / 2.32 ns     5.09 / 2.59 ns     3.13 / 1.72 ns
+============================================= ================== ================== ==================
 
 The clock latency is the latest of the clocks' mean arrival at their
 registers (``axi_aclk`` at the top, ``clk`` in the tile).

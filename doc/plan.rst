@@ -282,21 +282,28 @@ the ``clk`` pin in the middle of the south edge:
           |   the tree builder's leaves below each tap
           +-- end of the chain: middle tap in the corridor (candidate list,
           |   candidate link, AXI read data), the builder's leaves
-          +-- runs of buf_8 to the seven groups of clock gates (gates within
+          +-- runs of buf_8 to the groups of clock gates (gates within
           |   150 um share one), each starting beside the chain, then the
           |   builder below each gate
+          +-- a run of buf_8 to the replica gate alone, then the gate's own
+          |   H-tree (buf_16, two levels along its registers' mean height,
+          |   arms of a quarter and an eighth of their span), a buf_8 at the
+          |   centre of each group of at most 24 of its registers, and the
+          |   builder below each group
           +-- runs of buf_8 to the two snapshot SRAM clock pins
 
 Every tile sees the same wire and buffers from the pin. Registers go to the
 nearest tap, except the groups named in ``clock_tap_groups``
 (``u_candidates.u_list``), which go whole to one tap, so that the registers of
-their paths share the tree down to that tap. No repeater is added behind the
-builder, so no register has a far-register repeater that its partner lacks.
-The builder runs with ``-clk_nets`` on the tap nets, the gated clock nets and
-the roots of ``axi_aclk`` and ``sample_clk``. Since it moves the driver of each
-net that it builds towards the net's sinks, the flow's buffers are legalized
-first and held while it runs, and the gate feeds are built afterwards from
-where the gates end up.
+their paths share the tree down to that tap. The builder runs with
+``-clk_nets`` on the tap nets, the gated clock nets, the replica gate's group
+nets and the roots of ``axi_aclk`` and ``sample_clk``. Behind it, every net
+below those roots whose sinks lie more than 400 um from its driver, the
+builder's own long-wire buffers included, gets repeaters at most 400 um apart
+(Derivative builds, t-route-e and t-route-34). Since the builder moves the
+driver of each net that it builds towards the net's sinks, the flow's buffers
+are legalized first and held while it runs, and the gate feeds are built
+afterwards from where the gates end up.
 
 The script balances the tree itself at the slow corner, without derates, since
 the tile's views give its insertion without them. Each round moves whole
@@ -314,43 +321,46 @@ they are not held to Metal5.
 Aims
 ~~~~
 
-The figures come from ``make clock-report-*`` on the final databases of the
-derivative's build (tile a-route-17, top t-route-34), one corner a session, against
+The figures come from ``make clock-report-*`` on the final databases of release
+2.0's build (tile a-route-19, top t-route-36), one corner a session, against
 release 1.2's (a-route-15, t-route-32) in the tables under Release 1.2 trees.
+The top's reports were made on trial t-route-i's final database, which is
+byte-identical to t-route-36's, and the tile's on a-route-17's, byte-identical
+to a-route-19's. The column t-route-34 gives the first recorded build of the
+derivative, before the replica gate's tree of its own.
 
-=============================== ====== ================ ================
-Tree (ns)                       Corner Release 1.2      Release 2.0
-                                       mean, skew       mean, skew
-=============================== ====== ================ ================
-Tile ``clk``                    slow   2.589, 0.271     1.717, 0.339
-Tile ``clk``                    typ    1.619, 0.177     1.082, 0.230
-Tile ``clk``                    fast   1.079, 0.149     0.725, 0.164
-Top ``clk``                     slow   5.003, 1.175     3.072, 0.833
-Top ``clk``                     typ    3.127, 0.752     1.933, 0.542
-Top ``clk``                     fast   2.118, 0.519     1.309, 0.370
-Top ``axi_aclk``                slow   5.093, 0.344     3.162, 0.389
-Top ``sample_clk``              slow   4.340, 0.003     2.523, 0.007
-=============================== ====== ================ ================
+=============================== ====== ================ ================ ================
+Tree (ns)                       Corner Release 1.2      t-route-34       Release 2.0
+                                       mean, skew       mean, skew       mean, skew
+=============================== ====== ================ ================ ================
+Tile ``clk``                    slow   2.589, 0.271     1.717, 0.339     1.717, 0.339
+Tile ``clk``                    typ    1.619, 0.177     1.082, 0.230     1.082, 0.230
+Tile ``clk``                    fast   1.079, 0.149     0.725, 0.164     0.725, 0.164
+Top ``clk``                     slow   5.003, 1.175     3.072, 0.833     3.014, 0.740
+Top ``clk``                     typ    3.127, 0.752     1.933, 0.542     1.893, 0.426
+Top ``clk``                     fast   2.118, 0.519     1.309, 0.370     1.278, 0.252
+Top ``axi_aclk``                slow   5.093, 0.344     3.162, 0.389     3.131, 0.374
+Top ``sample_clk``              slow   4.340, 0.003     2.523, 0.007     2.670, 0.011
+=============================== ====== ================ ================ ================
 
 =============================================== ======================================== =========
 Aim                                             Release 2.0 (release 1.2)                Met
 =============================================== ======================================== =========
-Local skew at most 0.15 ns (slow) between       0.034 and 0.067 ns on the two worst      in part
-registers that time together on the top's       setup paths between ``clk`` registers
-worst paths, no far-register repeater ahead     (``u_list``, slack +0.254 and +0.284 ns)
-of one side only                                and 0.11 to 0.125 ns on the
-                                                ``link_state`` paths; 0.23 to 0.285 ns
-                                                on ``u_candidates.closing`` to the
-                                                divider (slack +0.369 ns and more);
-                                                no repeater ahead of one side of a
-                                                worst path (0.54 ns on the worst path,
-                                                two repeaters on one side)
-Top ``clk`` skew at most 0.6 ns (slow)          0.833 ns (1.175 ns)                      no
-Top registers on tile nets within the window    -0.115 to +0.115 ns (slow), -0.065 to    yes
-that the budgets use (about 0.3 ns)             +0.053 ns (fast) of the tiles' registers
+Local skew at most 0.15 ns (slow) between       0.043 ns on the worst setup path         in part
+registers that time together on the top's       between ``clk`` registers (``u_list``,
+worst paths, no far-register repeater ahead     slack +0.059 ns) and 0.091 to 0.102 ns
+of one side only                                on the ``link_state`` paths; 0.222 to
+                                                0.248 ns on ``u_candidates.closing``
+                                                to the divider (slack +0.545 ns and
+                                                more); no repeater ahead of one side
+                                                of those paths (0.54 ns on the worst
+                                                path, two repeaters on one side)
+Top ``clk`` skew at most 0.6 ns (slow)          0.740 ns (1.175 ns)                      no
+Top registers on tile nets within the window    -0.136 to +0.133 ns (slow), -0.048 to    yes
+that the budgets use (about 0.3 ns)             +0.051 ns (fast) of the tiles' registers
                                                 (0.44 to 0.82 ns and 0.19 to 0.32 ns
                                                 late)
-Fewer delay buffers, top                        20 in the chain and 12 tap pads (133)    yes
+Fewer delay buffers, top                        19 in the chain and 12 tap pads (133)    yes
 Fewer delay buffers, tile                       19 (67)                                  yes
 Tile's free registers balanced by structure     not built: they still hang behind        no
                                                 the builder's chain at the root
@@ -366,42 +376,40 @@ shares stay as they are (Tile port budgets).
 Each change serves these aims. The tile's centred gates, its 200 um trunk
 spacing and the SRAM pins taken out of the builder's balance lower its
 insertion by 0.87 ns, which shortens what the top must add ahead of its own
-registers: the top's chain is 20 stages (2.0 ns) where release 1.2 had 30
+registers: the top's chain is 19 stages (2.0 ns) where release 1.2 had 30
 delay buffers ahead of the registers' tree and 26 ahead of the replica gate.
-The tile H-tree gives all four tiles one clock pin arrival (1.323 to 1.358 ns
+The tile H-tree gives all four tiles one clock pin arrival (1.199 to 1.241 ns
 at the slow corner), and the chain's length sets the top's registers against
 the tiles' measured mean (DV-5). Keeping ``u_candidates.u_list`` under one tap
-and building no far-register repeaters serves the local skew, and the H-trees
-with the builder confined to leaves serve the global skew.
+serves the local skew, and the H-trees with the builder confined to leaves
+serve the global skew. The replica gate's own H-tree and feed take its 117
+registers to 3.345 to 3.436 ns at the slow corner (arrival with derates),
+against 3.454 to 3.968 ns with runs of equal buffer count (t-route-h), and
+the front-end gate, which shared its feed before, to 3.173 to 3.206 ns; the
+free registers' mean is 3.191 ns on the same measure.
 
 What is still short:
 
-- Sign-off's clock slew limit (150 ps) is missed at 7 register clock pins
-  below the replica gate in t-route-34 (333.9 ps at the typical corner): a
-  repair buffer of the route stage drives 901 um of one leaf net after the
-  flow's repeaters. Tighter repeater groups are the next step.
-- The top's ``clk`` skew is 0.833 ns at the slow corner against the aim of
-  0.6 ns. Its latest registers are the replica generator's
-  (``u_pass_engine.u_replica``, 3.580 ns), whose gate drives registers spread
-  along the band. The repeaters that keep their clock slew within 150 ps
-  (runs/d-build.rst, t-route-e) add 0.2 to 0.3 ns to the far ones, and the
-  balance sets the gate's feed by the middle of its registers' spread.
-  Before those repeaters the skew was 0.572 ns with the slew missed.
-  Splitting the replica gate's registers between two gates of the same
-  enable, or building its tree by hand like a tap's, is the next step.
+- The top's ``clk`` skew is 0.740 ns at the slow corner against the aim of
+  0.6 ns. Its latest register is ``u_candidates.u_list.new_entry[16]``
+  (3.419 ns), which lies 860 um east of the ``u_list`` tap and waits behind two
+  of the builder's far-register repeaters; its earliest is
+  ``readout_power[71]`` (2.679 ns) on the outer tap at 4,946 um, which serves
+  six registers and is early despite three pads (DV-8). Keeping ``u_list``
+  under one tap serves its local skew but spreads its tree over 860 um;
+  splitting the tap's far registers onto a branch of their own, and trimming
+  the outer taps, are the next steps.
 - The divider paths from ``u_candidates.closing`` part at the register
   H-tree's first buffer, and the tap at 4,185 um leaves the divider's branch
-  about 0.26 ns early. Splitting that tap, or keeping the divider with
+  about 0.25 ns early. Splitting that tap, or keeping the divider with
   ``closing`` under one tap as ``u_list`` is, is the next step.
-- ``axi_aclk``'s skew rose to 0.389 ns from 0.344 ns, since its far
-  registers got repeaters too; its mean stays within 0.09 ns of ``clk``'s.
+- ``axi_aclk``'s skew is 0.374 ns against 0.344 ns in release 1.2, since its
+  far registers get repeaters too; its mean stays within 0.12 ns of ``clk``'s.
 - The tile's skew is 0.339 ns at the slow corner against 0.271 ns, inside
   the FFT's own tree (one of its branches behind a 513 um trunk net), and its
   free registers still wait behind delay buffers. A clock gate with its
   enable tied on ahead of them would match the gated branches by structure;
   it was not built.
-- The register H-tree's outer taps serve few registers (DV-8): they keep the
-  tree symmetric, and trimming them is open.
 - The trunks are not held to Metal5, and the balance is measured with wires
   estimated from the placement, so routing moves it.
 
@@ -620,9 +628,9 @@ Level              Planned      Counted      Derivative   Note
 ``mendipite_acq``  13,000       14,019       14,084       the candidate list is 4,400 of it
 ================== ============ ============ ============ ==========================================
 
-As placed, release 2.0's block holds 97,644 standard cells (fill apart) and
+As placed, release 2.0's block holds 97,586 standard cells (fill apart) and
 the 18 SRAMs, 1,188 of them spare cells with their ties, against 98,265 in
-release 1.3 (census of a-route-17 and t-route-34, runs/census_2_0.txt).
+release 1.3 (census of a-route-19 and t-route-36, runs/census_2_0.txt).
 
 ``LANES`` = 8 comes nearer the plan, but only by 1,800 cells, because the FFT
 does not shrink with the lanes. It would halve the code phases per pass to 32,
@@ -939,7 +947,7 @@ The four SRAMs are most of a tile's area, so a narrower tile grows taller at
 the same utilization. It also makes the die shorter and therefore lower, and
 the band loses height both ways. The trials ran the committed flow of the
 derivative with release 1.2's clock trees and no spare cells, the tile to its
-final stage and the top to global route (runs/d-outline.rst):
+final stage and the top to global route (Derivative outline trials):
 
 ======================== =================== =================== ===================
 Figure                   o-1490              o-1460              o-1421
@@ -996,15 +1004,15 @@ there that the chip's TopMetal2 straps cannot reach with a via.
 Distances. The known risks of the floorplan come out at the new distances as
 follows. ``make port-distances`` gives, for each group of tile ports, the
 longest straight distance between a tile pin and the top's register or port
-at its other end, and the length along the repeaters between them (t-route-34,
+at its other end, and the length along the repeaters between them (t-route-36,
 against release 1.3's t-route-33):
 
 ============== ====================== ====================== =======================
 Port group     Straight, release 2.0  Along repeaters        Straight, release 1.3
 ============== ====================== ====================== =======================
 ``bc_*``       1,505 um (u_tile3)     2,074 um, 9 repeaters  1,691 um
-``cfg_*``      3,099 um (u_tile3)     3,728 um, 16           3,063 um
-``rst_n``      3,495 um (u_tile3)     4,080 um, 17           3,421 um
+``cfg_*``      3,099 um (u_tile3)     3,722 um, 15           3,063 um
+``rst_n``      3,495 um (u_tile3)     4,087 um, 17           3,421 um
 ``rd_*``       2,630 um (u_tile3)     2,630 um, 9            1,685 um
 ``scan_in*``   681 um (u_tile2)       1,273 um, 3            651 um
 ``scan_out*``  686 um (u_tile1)       686 um, 2              656 um
@@ -1016,10 +1024,10 @@ reset pipeline, 3.5 mm from tile 3, and the configuration bits come from the
 register file near the band's west third. The readout's longest path is the
 lockstep check's valid register of tile 3 (``readout_valid[3]``), which sits
 by the comparator in the corridor, 2.6 mm away. All of them are single-cycle
-paths inside the 70% share. Flat timing of the derivative against every tile
-port's budget has not been run yet: on t-route-34 the own checks had not
-started when this record was written, and sign-off's ``slack`` check, which
-times the top on the tiles' views, passed. The snapshot read
+paths inside the 70% share. Flat timing of release 2.0 (``make check-flat``
+on t-route-36) meets every tile port's budget in both modes at the slow and
+fast corners, with 0.084 ns (slow) and 0.034 ns (fast) to spare at the
+tightest, the minimum input budget of ``u_tile2/bc_pass_start``. The snapshot read
 still reaches every tile's lanes in 5 cycles (Pass timing), which the bench
 asserts at every tile, since the distances move repeaters and not registers,
 and the broadcast's longest straight distance fell from 1,691 to 1,505 um. The snapshot SRAMs keep 41 rows above them and their data registers
@@ -1155,7 +1163,7 @@ flops are 1.07% of 15,736 logic cells, and at the top the 182 are 1.29% of
 14,084; the block holds 4 x 234 + 252 = 1,188 spare cells with their ties. The
 FFT gets most of the tile's groups because it holds about three quarters of
 the tile's logic. The counts are those of the derivative's final databases
-(a-route-17, t-route-34).
+(a-route-19, t-route-36).
 
 Placement and connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1226,7 +1234,7 @@ rule takes the diode of the nearest group, cut from its tie net and joined to
 the net near the gate that it protects.
 
 Checks. The spare cells' trial followed every spare through the stages
-(runs/d-outline.rst): none is resized, buffered or removed, every spare flop
+(Derivative outline trials): none is resized, buffered or removed, every spare flop
 hangs on a leaf of the tree (the farthest 118 um from its leaf buffer), and the
 chains hold exactly the RTL's registers. Sign-off's equivalence, gate
 simulation and power, the own scan shift check and the census run on the

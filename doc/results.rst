@@ -13,32 +13,44 @@ Release 2.0 build
 -----------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from an empty build folder in a
-clean clone at commit cb843ce, brought to f1e6804 (hand-off views only) before
-its hand-off step (closure record, Release 2.0 build). The tile, a-route-17,
-ended in SIGNOFF PASS with 29 checks: setup +0.290 ns, hold +0.064 ns, 27.99
-mW on the workload, IR drop 0.108%, DRC 0, LVS clean, gate simulation 22 of
-22, coverage 100% of lines and branches, mutants 27 of 30 and 18 of 20, die
-1,490.40 x 967.68 um at 53.9% utilization.
+clean clone at commit dfddf22, brought to 4d73801 (hand-off views only) before
+its hand-off step, and ``make release`` ran after it on the same build folder
+(closure record, Release 2.0 build). Sign-off gave these verdicts:
 
-The top, t-route-34, did not reach a verdict before this record. Sign-off's
-``clocks`` check failed::
+======================== ======== ============================================ ==========
+Configuration            Checks   Figures                                      Run
+======================== ======== ============================================ ==========
+``acq_tile``             29       setup +0.290 ns, hold +0.064 ns, 27.99 mW,   a-route-19
+                                  IR drop 0.108%, DRC 0, LVS clean
+``mendipite_acq``        32       setup +0.059 ns, hold +0.050 ns, DRC 0,      t-route-36
+                                  LVS clean, IR drop 0.485%, 128.4 mW for the
+                                  block
+======================== ======== ============================================ ==========
 
-    FAIL  clocks       20 of 22 items passed, 394 s
-            fail slew/func/typ_1p20V_25C: 333.92 ps (at most 150), u_pass_engine.u_replica.fraction_high[9]/CLK; 7 of 2615 pins over
+Both verdicts were SIGNOFF PASS, and sign-off's release bars then passed at
+both levels (tile 30 checks, top 33). The own checks all passed: the
+floorplans at both levels (the tile's utilization now without a listed miss),
+four-state simulation, scan shift through all 20 chains, current density,
+flat timing with every tile port within its budget, and the block's views
+within 0.1 ns of flat timing in both modes. Gate simulation passed 22 of 22
+runs at the tile and 24 of 24 at the top; coverage is 100% of lines and
+branches at the tile and 99.70% and 99.65% at the top; mutants 27 of 30 and
+18 of 20 at the tile, 28 of 30 and 18 of 20 at the top.
 
-and ``rebuilt``, ``lock``, ``size``, ``design``, ``structure``, ``antenna``,
-``equiv``, ``parasitics``, ``crossings``, ``electrical``, ``slack``,
-``corners``, ``placement``, ``grid``, ``constrained``, ``exceptions``,
-``sdc``, ``bench``, ``power``, ``routing``, ``macros``, ``coverage``,
-``rtl``, ``gatesim`` (24 of 24), ``ir`` (0.50%), ``lvs`` and ``mutants``
-passed. Its DRC was still running, and the own checks and ``make release``,
-which follow in the same command, had not started. Release 2.0 is therefore
-not signed off. The failing pins hang below the replica gate, where a repair
-buffer of the route stage (``wire6697``) drives 901 um to four registers
-after the flow's repeaters; tighter repeater groups and a release build again
-are the next step.
+The tile repeats a-route-17 byte for byte. The top's clock tree differs from
+the first derivative build (t-route-34), whose ``clocks`` check failed on the
+clock slew below the replica gate: that gate now reaches its registers
+through an H-tree of its own (implementation plan, Clock trees), and the
+worst clock slew is 105.3 ps against the limit of 150 ps. The top's setup
+margin, +0.059 ns, is the thinnest of any release: the worst path runs in the
+candidate list, where weak gates drive long wires after the route stage's
+repair (Derivative builds, Trial t-route-i). An earlier recorded build of
+commit 05a6051 (a-route-18, t-route-35), with another form of the replica
+gate's tree, also passed sign-off, the own checks and the release bars, with
+setup +0.338 ns but 1.319 ns of ``clk`` skew; the release takes the later
+tree, which the flow builds from then on.
 
-The block places 97,644 standard cells (fill apart) and 18 SRAMs, 1,188 of
+The block places 97,586 standard cells (fill apart) and 18 SRAMs, 1,188 of
 the cells spare cells with their ties (runs/census_2_0.txt), against 98,265 in
 release 1.3, and the die is 6,089.76 x 1,353.24 um (8.241 mm2) against
 6,327.84 x 1,406.16 um (8.898 mm2).

@@ -107,12 +107,135 @@ The tile ended in SIGNOFF PASS (29 checks: setup +0.290 ns, hold +0.064 ns,
     FAIL  clocks       20 of 22 items passed, 394 s
             fail slew/func/typ_1p20V_25C: 333.92 ps (at most 150), u_pass_engine.u_replica.fraction_high[9]/CLK; 7 of 2615 pins over
 
-The spare ties' new nets moved the replica gate's tree: one of its leaf nets
-got the flow's two repeaters and then a repair buffer of the route stage,
-``wire6697`` (buf_16), which drives 901 um to four registers. t-route-f, with
-the same repeaters, had passed this check. Every other top check that
-finished passed, LVS, IR drop (0.50%), gate simulation (24 of 24) and
-mutants among them; DRC was still running, and the own checks and ``make
-release`` had not started, when this record was written. Release 2.0 is not
-signed off. The next step is tighter repeater groups (``repeat_long_clock_nets``
-with groups of at most 200 um) and the release build again.
+The spare ties' new nets moved the replica gate's tree. Read from the clock
+tree stage's database (5_cts.odb), the builder had put one leaf buffer,
+``clkbuf_5_28__f_u_pass_engine.replica_clk``, at x = 3,579 um for four
+registers at 1,955 to 2,188 um, and its own long-wire repair
+(``-repair_clock_nets``) had added ``wire6697`` (buf_16) on that net, which
+then drove 924 um of half-perimeter to the four registers. The flow's repeaters, which took only
+the builder's ``clknet_`` nets, put two buffers between the leaf and
+``wire6697`` but never saw the net behind it. t-route-f, with the same
+repeaters, had passed this check. Every other top check that finished passed,
+LVS, IR drop (0.50%), gate simulation (24 of 24) and mutants among them; DRC
+was still running, and the own checks and ``make release`` had not started,
+when the build was stopped. It is not a release.
+
+Trials t-clock-h and t-route-h
+------------------------------
+
+The replica gate's 117 registers spread over 2,235 um of the band (x = 1,700
+to 3,935 um), and the builder built its net as one tree whose sinks averaged
+1.48 mm of wire. Commit a0d818e split such a gate's registers into groups
+along the band, each fed by its own run of buffers from beside the gate, every
+run of the same buffer count, and made the repeaters cover every net below the
+builder's roots, its own long-wire buffers included. Each trial copied the
+recorded build's folder and redid the top from its clock tree stage; the
+tile's clock tree stage reran (its stamp holds flow/common/clock_tree.tcl)
+and gave the same database, so the tile and the top's placement are the
+recorded build's.
+
+- t-clock-h (clock tree stage only) split every gate spreading over 800 um,
+  the candidate list's sixteen entry gates (820 to 1,006 um) among them, in
+  groups up to 400 um wide. One group of the replica gate held 74 registers,
+  and the builder drove 16 leaf buffers from one, a fanout miss. The limit
+  became 1,500 um, which only the replica gate exceeds, with at most 24
+  registers a group.
+- t-route-h ran that flow to GDS: six groups, runs of seven buffers. Sign-off's
+  ``clocks``, ``slack``, ``electrical`` and ``parasitics`` checks, run alone,
+  passed, with the worst clock slew 108.9 ps at the typical corner (limit
+  150 ps), setup +0.338 ns and hold +0.050 ns. But ``make
+  clock-report-mendipite_acq`` gave 1.319 ns of ``clk`` skew at the slow
+  corner. The runs' buffers have delays that follow their wire, so the far
+  groups saw the edge up to 0.51 ns after the near ones (the gate's registers
+  at 3.454 to 3.968 ns, arrival at the slow corner with derates), and the gate
+  shared its feed from the chain with the front-end gate beside it, whose
+  registers sat 0.7 ns earlier, so the balance, which sets a feed by the middle
+  of its registers' spread, could serve neither. The replica registers at
+  3.742 ns and the front-end registers at 2.423 ns set the skew.
+
+Its views were committed (05a6051), and a recorded build of that commit was
+started (below) before the skew was read.
+
+.. image:: images/t-route-h_final.png
+
+Recorded build a-route-18 and t-route-35
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from an empty build folder in a
+clean clone of commit a0d818e, brought to 05a6051 (views only) before its
+hand-off step. Its tile, a-route-18, repeats a-route-17 byte for byte (the
+same final database) and ended in SIGNOFF PASS with 29 checks. Its top,
+t-route-35, is trial t-route-h's layout. It ran on, at the lowest priority,
+beside the next build, and passed everything::
+
+    SIGNOFF PASS acq_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mendipite_acq: 32 passed; not applicable: frozen, record
+    14 passed, 0 failed
+
+The top: setup +0.338 ns, hold +0.050 ns, 128.4 mW for the block, IR drop
+0.487%, DRC 0 (3,224 s), LVS clean, gate simulation 24 of 24, clock slew
+108.9 ps at the worst pin. The own checks passed: floorplans, four-state
+simulation, scan shift through all 20 chains, current density, flat timing
+with every tile port budget, and the block's views within 0.1 ns of flat
+timing. It is not the release, because its top's ``clk`` skew (1.319 ns)
+was the reason for the next commit, which changes the flow that builds the
+release.
+
+Trial t-route-i
+---------------
+
+Commit dfddf22 gives a gate that spreads over 1,500 um an H-tree of its own:
+two levels along its registers' mean height, centred on their span (arms of
+559 and 279 um for the replica gate), buf_16 at most 400 um apart, each
+register to the nearest of the four ends, and a buf_8 at the centre of each
+group of at most 24 registers on an end, below which the builder builds. The
+gate also gets a feed of its own from the delay chain. At the clock tree
+stage, with wires estimated from the placement, the replica gate's registers
+read 3.097 to 3.173 ns and the front-end gate's 3.029 to 3.060 ns, against a
+free-register mean of 3.111 ns (slow corner, with derates).
+
+The trial ran from the clock tree stage to GDS on the same tile and
+placement. Sign-off's ``clocks``, ``slack``, ``electrical`` and
+``parasitics`` checks, run alone, passed: worst clock slew 105.3 ps at the
+typical corner, setup +0.059 ns, hold +0.050 ns. The clock report gave the
+top's ``clk`` 0.740 ns of skew at the slow corner (mean 3.014 ns), 0.426 ns at
+the typical and 0.252 ns at the fast corner. Its worst setup path,
+``u_candidates.u_list.new_entry[1]`` to ``g_entry[11].shift``, has 0.043 ns
+of local skew; its data path runs through weak gates on long wires
+(``o21ai_1`` and ``a221oi_1`` driving 78 to 100 fF with 1.0 to 1.6 ns
+edges), which the route stage's repair left. The same path had +0.631 ns in
+t-route-h, so the margin moves with the route stage's repairs. Its views were
+committed (4d73801).
+
+Recorded build a-route-19 and t-route-36 (release 2.0)
+------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from an empty build folder in a
+clean clone of commit dfddf22, brought to 4d73801 (views only) before its
+hand-off step, and ``make release`` ran after it (closure record, Release 2.0
+build). Both final databases equal the trial's byte for byte (the tile
+a-route-17's, the top t-route-i's), and both levels passed::
+
+    SIGNOFF PASS acq_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mendipite_acq: 32 passed; not applicable: frozen, record
+    14 passed, 0 failed
+
+The top: setup +0.059 ns, hold +0.050 ns, 128.4 mW for the block, IR drop
+0.485%, DRC 0 (3,030 s), LVS clean, gate simulation 24 of 24, coverage 99.70%
+and 99.65%, mutants 28 of 30 and 18 of 20, worst clock slew 105.3 ps. Flat
+timing met every tile port's budget, with 0.034 ns to spare at the tightest
+(the minimum input budget of ``u_tile2/bc_pass_start``, fast corner), and
+slack through the tile pins on the tiles' views came within 0.039 ns of flat
+timing in every port group; the block's own views came within 0.1 ns of flat
+timing at every arc in both modes (``make check-views``).
+
+Release 2.0 is this build rather than a-route-18 and t-route-35, which passed
+as well and have the wider setup margin, because the release is the commit
+whose flow builds the derivative from then on, and the flow of dfddf22 is the
+one that comes nearer the plan's clock aims (0.740 ns of ``clk`` skew against
+1.319 ns). Its thinner setup margin is a weakness that the route stage's
+repair leaves on one candidate-list path (Trial t-route-i above); a sizing
+pass on the routed database is the way to widen it.
+
+.. image:: images/t-route-36_final.png
+

@@ -109,7 +109,13 @@ t-route-f   top, GDS and sign-off      +0.104     0         +0.051    0         
 a-route-p   tile, GDS (trial)          +0.577     0         +0.041    0         not run    n/r    n/r
 t-route-g   top, GDS (trial)           +0.254     0         +0.052    0         not run    n/r    n/r
 a-route-17  tile, GDS and sign-off     +0.290     0         +0.064    0         0          19,303 341,858
-t-route-34  top, GDS, sign-off (part)  +0.254     0         +0.052    0         running    20,432 347,038
+t-route-34  top, GDS, sign-off (part)  +0.254     0         +0.052    0         stopped    20,432 347,038
+t-route-h   top, GDS (trial)           +0.338     0         +0.050    0         not run    n/r    n/r
+a-route-18  tile, GDS and sign-off     +0.290     0         +0.064    0         0          19,303 341,858
+t-route-35  top, GDS and sign-off      +0.338     0         +0.050    0         0          n/r    n/r
+t-route-i   top, GDS (trial)           +0.059     0         +0.050    0         not run    n/r    n/r
+a-route-19  tile, GDS and sign-off     +0.290     0         +0.064    0         0          19,303 341,858
+t-route-36  top, GDS and sign-off      +0.059     0         +0.050    0         0          20,374 345,934
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -210,10 +216,20 @@ a-route-16, t-route-33 and t-eco-1 are the recorded clean build of release
 layouts, and t-eco-1 has t-eco-g's.
 
 o-1490, o-1460, o-1460-b and o-1421 are the derivative's outline trials
-(runs/d-outline.rst), with release 1.2's clock trees; their slack is the clock
+(Derivative outline trials), with release 1.2's clock trees; their slack is the clock
 tree stage's, the top's setup of o-1460-b was not read. a-route-o, t-route-e
 and t-route-f are the derivative's first full builds, a-route-p and t-route-g
-the trial of the flow that the release build runs (runs/d-build.rst); the
+the trial of the flow that the release build runs (Derivative builds); the
 slack of t-route-e, t-route-f and t-route-g is the finish stage's, and
-a-route-o's sign-off's. a-route-17 and t-route-34 are the recorded clean
-build of release 2.0.
+a-route-o's sign-off's. a-route-17 and t-route-34 are the first recorded
+clean build of the derivative, whose top failed sign-off's clock slew and was
+stopped. t-route-h and t-route-i are trials of the replica gate's tree on
+a-route-17's tile and t-route-34's placement, their slack sign-off's from runs
+of ``clocks``, ``slack``, ``electrical`` and ``parasitics`` alone.
+a-route-18 and t-route-35 are the recorded clean build of commit 05a6051
+(t-route-h's flow), which passed sign-off, the own checks and the release
+bars; a-route-19 and t-route-36 are the recorded clean build of release 2.0
+at commit 4d73801 (t-route-i's flow). a-route-18 and a-route-19 repeat
+a-route-17, and t-route-35 and t-route-36 repeat t-route-h's and t-route-i's
+layouts, byte for byte. The cells and area of a-route-19 and t-route-36 are
+the census's (runs/census_2_0.txt).

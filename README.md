@@ -10,35 +10,35 @@ adds bin power over the snapshot. The top estimates the noise floor, ranks the
 best cell of every PRN by its peak-to-floor ratio and sends the candidates above
 a threshold to the tracking channels.
 
-![The routed block](runs/images/t-route-34_final.png)
+![The routed block](runs/images/t-route-36_final.png)
 
-*The block's routed layout (run `t-route-34`, release 2.0): the four tiles, drawn as blocks,
+*The block's routed layout (run `t-route-36`, release 2.0): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status.** Release 1.3 (commit e7fbbd7) is the signed-off release. Release 2.0, the derivative in a smaller outline (the lockstep check merged, the tile derived again at 54% utilization, designed clock trees and spare cells), is built but not yet signed off. Its recorded clean build at commit f1e6804 gave SIGNOFF PASS at the tile (`a-route-17`, 29 checks). At the top (`t-route-34`) sign-off's `clocks` check failed on the clock slew at 7 of 2,615 clock pins below the replica gate (333.9 ps at the typical corner, limit 150 ps), every other check that had finished passed, and its DRC, the own checks and `make release` had not finished when this record was written (Open items).
+**Status.** Release 2.0 (commit 4d73801) is the signed-off release: the derivative in a smaller outline, with the lockstep check merged, the tile derived again at 54% utilization, designed clock trees and spare cells. Its recorded clean build gave SIGNOFF PASS at the tile (`a-route-19`, 29 checks) and the top (`t-route-36`, 32 checks), every own check passed, and `make release` passed at both levels. Two clock aims of the plan are missed and the top's setup margin is thin (Open items).
 
 ## Targets and results
 
-Every figure names its run: `a-route-17` (tile) and `t-route-34` (top) are
+Every figure names its run: `a-route-19` (tile) and `t-route-36` (top) are
 release 2.0's recorded build. Measured results gives the full tables, the
 earlier releases and what each figure was measured with.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload`, `t-route-34` |
-| Sign-off verdict | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 29 checks; top SIGNOFF not reached: `clocks` failed (slew, 7 pins), DRC unfinished | `a-route-17`, `t-route-34` |
-| Tile setup and hold, extracted, both corners and modes | not negative | +0.290 ns, +0.064 ns | `a-route-17` |
-| Top setup and hold, extracted, both corners and modes | not negative | met in sign-off's `slack` check; the finish stage reads +0.254 ns, +0.052 ns | `t-route-34` |
-| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | not run on this build (the own checks follow sign-off) | `check-flat` on `t-route-34` |
-| Block views against flat timing | within 0.1 ns | not run on this build; the views equal the committed ones (`rebuilt`) | `make check-views` on `t-route-34` |
-| DRC (kit deck without density rules), LVS | clean | tile 0 markers and LVS clean; top LVS clean, DRC unfinished | `a-route-17`, `t-route-34` |
-| Static IR drop | at most 1.5% a level | tile 0.107%, top 0.50% | `a-route-17`, `t-route-34` |
-| Block power, workload, typical corner | at most 150 mW | sign-off's `power` check passed; figure in its unfinished report | `t-route-34` |
-| Block cells as placed | about 81,000 and 18 SRAMs; at most 115,000 | 97,644 standard cells with 1,188 spare cells, 18 SRAMs | `make census` on `a-route-17`, `t-route-34` |
-| Coverage, lines and branches | at least 90% | top 99.70% and 99.65%, tile 100% and 100% | `t-route-34`, `a-route-17` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18 (base configuration, commit 771a324), tile 27 and 18 | `t-route-34`, `a-route-17` |
-| Outline | 4.5 : 1 | 6,089.76 x 1,353.24 um (8.241 mm2); tile 1,490.40 x 967.68 um (1.442 mm2) | `t-route-34`, `a-route-17` |
-| Tile utilization at floorplan | 54% +/- 1% | 53.9% | `a-route-17` |
+| Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload`, `t-route-36` |
+| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS: tile 29 checks, top 32; release bars passed (tile 30, top 33) | `a-route-19`, `t-route-36` |
+| Tile setup and hold, extracted, both corners and modes | not negative | +0.290 ns, +0.064 ns | `a-route-19` |
+| Top setup and hold, extracted, both corners and modes | not negative | +0.059 ns, +0.050 ns | `t-route-36` |
+| Flat timing of the block, both corners and modes | setup, hold and tile budgets met | met, every tile port within its budget | `make check-flat` on `t-route-36` |
+| Block views against flat timing | within 0.1 ns | every arc within 0.1 ns in both modes | `make check-views` on `t-route-36` |
+| DRC (kit deck without density rules), LVS | clean | 0 markers and LVS clean at both levels | `a-route-19`, `t-route-36` |
+| Static IR drop | at most 1.5% a level | tile 0.108%, top 0.485% | `a-route-19`, `t-route-36` |
+| Block power, workload, typical corner | at most 150 mW | 128.4 mW (a tile 27.99 mW) | `t-route-36`, `a-route-19` |
+| Block cells as placed | about 81,000 and 18 SRAMs; at most 115,000 | 97,586 standard cells with 1,188 spare cells, 18 SRAMs | `make census` on `a-route-19`, `t-route-36` |
+| Coverage, lines and branches | at least 90% | top 99.70% and 99.65%, tile 100% and 100% | `t-route-36`, `a-route-19` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, tile 27 and 18 | `t-route-36`, `a-route-19` |
+| Outline | 4.5 : 1 | 6,089.76 x 1,353.24 um (8.241 mm2); tile 1,490.40 x 967.68 um (1.442 mm2) | `t-route-36`, `a-route-19` |
+| Tile utilization at floorplan | 54% +/- 1% | 53.9% | `a-route-19` |
 
 ## Open items
 
@@ -46,14 +46,19 @@ The `signoff` command installed on this machine is the project's sign-off, and
 the project needs it; only its SIGNOFF PASS signs a level off. The project's
 own checks (`make checks`) cover what it does not measure.
 
-- Two clock aims of the derivative are missed: the top's `clk` skew is
-  0.833 ns at the slow corner against 0.6 ns, set by the replica generator's
-  registers spread along the band, and the divider paths from
-  `u_candidates.closing` see 0.23 to 0.285 ns of local skew against 0.15 ns
-  (slack +0.369 ns). The tile's free registers are still balanced by delay
-  buffers, not by structure, and its skew rose to 0.339 ns (implementation
+- Two clock aims of the derivative are missed. The top's `clk` skew is
+  0.740 ns at the slow corner against 0.6 ns: its latest register is a
+  candidate-list register 860 um from its tap behind two far-register
+  repeaters, and its earliest is on a light outer tap (DV-8). The divider
+  paths from `u_candidates.closing` see 0.22 to 0.25 ns of local skew against
+  0.15 ns (slack +0.545 ns). The tile's free registers are still balanced by
+  delay buffers, not by structure, and its skew is 0.339 ns (implementation
   plan, Clock trees, Aims).
-- The top's clock slew misses 150 ps at 7 register clock pins below the replica gate in the recorded build (333.9 ps at the typical corner): the repeaters on the builder's long nets leave a repair buffer of the route stage driving 901 um to four registers. Tighter repeater groups are the next step, then the release build again. The block places 97,644 standard cells against the specification's estimate of about 81,000 (Measured results, Size).
+- The top's setup margin is +0.059 ns, on a candidate-list path whose weak
+  gates drive long wires with 1.0 to 1.6 ns edges after the route stage's
+  repair; the same path had +0.631 ns in a trial with another clock tree
+  (Derivative builds, Trial t-route-i). The block places 97,586 standard cells against the
+  specification's estimate of about 81,000 (Measured results, Size).
 - DRC ran without the kit's density rules, because the layouts carry no metal
   fill yet and those rules are a chip-level step after fill. The density check
   was not run.
@@ -98,7 +103,7 @@ assignment are in the integration notes.
 | 1.1 | 50d96cf | SIGNOFF PASS at both levels, release bars passing | the top closed; views of both modes held to flat timing | `a-route-14`, `t-route-31` |
 | 1.2 | 73f2423 | SIGNOFF PASS at both levels, release bars passing | area and power recovery with the same RTL: 97,992 placed cells and 132.7 mW; top setup +0.169 ns, accepted (Measured results, Release 1.2 against release 1.1) | `a-route-15`, `t-route-32` |
 | 1.3 | e7fbbd7 | SIGNOFF PASS at the tile, the top and the ECO, release bars passing | the lockstep check of the four tiles, taken into the routed top as a functional ECO | `a-route-16`, `t-route-33`, `t-eco-1` |
-| 2.0 | *not released* | tile SIGNOFF PASS; top clock slew misses at 7 pins (t-route-34) | the derivative: the lockstep check merged, the outline derived again at 54% (die 8.898 to 8.241 mm2, tile 1.582 to 1.442 mm2, utilization 49.1% to 53.9%), designed clock trees, spare cells; built at f1e6804, not signed off | `a-route-17`, `t-route-34` |
+| 2.0 | 4d73801 | SIGNOFF PASS at both levels, release bars passing | the derivative: the lockstep check merged, the outline derived again at 54% (die 8.898 to 8.241 mm2, tile 1.582 to 1.442 mm2, utilization 49.1% to 53.9%), 98,265 to 97,586 placed cells with 1,188 spare cells, 132.8 to 128.4 mW, designed clock trees; setup and hold from +0.112 and +0.035 ns (top with the ECO) and +0.342 and +0.052 ns (tile) to +0.059 and +0.050 ns and +0.290 and +0.064 ns | `a-route-19`, `t-route-36` |
 
 Each release rebuilds from its commit with `make signoff SIGNOFF_ARGS=--record`
 and `make release`. Rebuilt at their commits, releases up to 1.3 now meet the

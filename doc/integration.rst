@@ -125,13 +125,15 @@ Chains      Clock          Flops       Pins
 =========== ============== =========== =================================================
 0 to 15     ``clk``        684 each    ``scan_in`` and ``scan_out`` [4t to 4t+3], south
                                        edge under tile t, which holds these chains
-16, 17      ``clk``        1,215 each  south edge, middle
+16          ``clk``        1,220       south edge, middle
+17          ``clk``        1,219       south edge, middle
 18          ``axi_aclk``   101         south edge, middle
 19          ``sample_clk`` 47          south edge, middle
 =========== ============== =========== =================================================
 
-The flop counts are those of the routed netlists of release 1.2 (a-route-15
-and t-route-32), the same as release 1.1's.
+The flop counts are those of release 2.0's routed netlists (a-route-19 and
+t-route-36), as the scan shift check of that build counted them. Releases 1.1
+and 1.2 had 1,215 flops on each of chains 16 and 17.
 
 Chip grid
 ---------
@@ -263,6 +265,67 @@ The block's timing must be run again with release 2.0's views, and its
 placement and the chip grid's landing with the new outline and pin table.
 Release 1.3's views (views/eco) are no longer in the repository; they are
 rebuilt from its commit.
+
+Metal revision of release 2.0: the lockstep stop
+------------------------------------------------
+
+The metal revision is release 2.0's layout with one functional change, made in
+the top's metal layers alone through its spare cells (implementation plan,
+Spare cells). A lockstep mismatch now stops the search in progress and bars
+every later search until ``rst_n`` (interface specification, Lockstep check).
+The tiles and every base layer are release 2.0's. The chip sees these
+changes:
+
+================================= ==================================================
+Where                             Metal revision against release 2.0
+================================= ==================================================
+``ID``                            reads 0x4D410102 (0x4D410101)
+``STATUS`` bit 3                  ``OUT_OF_STEP``, RO (read 0)
+``LOCKSTEP_TEST`` bit 4           ``NO_STOP``, RW, reset 0 (read 0)
+``IRQ_STATUS`` bit 5              ``LOCKSTEP_ERROR`` is also set by a real mismatch
+                                  that the test inversion hides (set only after
+                                  the inversion)
+Search after a mismatch           ends as after ``ABORT``, without
+                                  ``SEARCH_DONE``, and later starts are rejected
+                                  until ``rst_n`` (runs to its end, sends its
+                                  candidates, later starts accepted)
+Candidate link after a mismatch   at most one candidate, raised no later than the
+                                  cycle after the mismatch (every candidate of
+                                  the search)
+Ports, pins, outline, layers,     unchanged
+grid
+Abstract and timing views         the same pins and arcs, written from the
+                                  revision's layout
+Scan                              the same 20 chains; one of chains 16 and 17
+                                  carries the two new registers and is two
+                                  flops longer
+================================= ==================================================
+
+The change rewires Metal1 to Metal5 and Via1 to Via4, nine masks, and keeps
+TopVia1, TopMetal1 and the chip grid's layers. Its trial t-metal-h uses 33 of
+the top's 182 spare cells: the change's 28 gates and 2 flops and 3 antenna
+diodes. The revision is not signed off yet, because that trial misses setup on
+six register-file paths (README, Open items).
+
+Software can tell the two layouts apart by ``ID``. A set ``LOCKSTEP_ERROR``
+or ``OUT_OF_STEP`` that no test explains means that a tile has fallen out of
+step. The search's results are invalid and the block has stopped, and only
+``rst_n`` recovers it. The link may still have delivered at most one candidate
+of that search after the mismatch, and the tracking channels can act on it
+before software has answered the interrupt. The chip must discard a candidate
+that it took in the cycle that set ``LOCKSTEP_ERROR`` or later. With
+``LOCKSTEP_ERROR`` enabled, ``irq`` rises two cycles after that cycle, so a
+chip that watches ``irq`` discards the candidates taken from two cycles
+before ``irq`` rises.
+
+A test of the check during a search must set ``NO_STOP`` in the same write as
+the test bits (0x11 for tile 0) and end with one write of 0. With ``NO_STOP``
+at 0 a test stops the block until ``rst_n``. Neither ``axi_aresetn`` nor
+``sample_rst_n`` clears the stop.
+
+The chip's timing against the block must be run again with the revision's
+timing views, since the nets that the change routes again can move their
+values.
 
 What the chip receives
 ----------------------

@@ -255,6 +255,12 @@ Bits       Field  Meaning
 25:0       ratio  peak-to-floor ratio, 8 fractional bits
 ========== ====== ========================================
 
+A lockstep mismatch stops the sending (`Lockstep check`_). After a mismatch
+in cycle t, at most one candidate is transferred in cycle t or later, and it
+was raised no later than cycle t+1. That candidate belongs to a search whose
+results are invalid, so the chip must discard a candidate transferred in the
+cycle that sets ``LOCKSTEP_ERROR`` or later.
+
 Search
 ------
 
@@ -272,7 +278,9 @@ At the start the search copies ``PRN_RANGE``, ``BLOCK_RANGE``, ``CODE_STEP``,
 ``READOUT_SHIFT``, ``THRESHOLD`` and ``SNAP.LENGTH``; later writes to them
 act on the next search. The search is busy from its start until the last
 candidate has been accepted on the link (or at once after the last insertion
-when no entry is above the threshold), and then sets ``SEARCH_DONE``.
+when no entry is above the threshold), and then sets ``SEARCH_DONE``. An
+``ABORT`` (`Collisions`_) or a stop of the lockstep check (`Lockstep check`_)
+ends a search early, without ``SEARCH_DONE``.
 
 A capture of ``CAPTURE.LENGTH`` + 1 ms takes 16,384 input samples a
 millisecond. Its first input sample is the first sample of the first word that
@@ -293,11 +301,12 @@ written and read as 0.
 ======= ================= ===== ============ ==========================================================
 Offset  Name              Type  Reset        Fields
 ======= ================= ===== ============ ==========================================================
-0x0000  ``ID``            RO    0x4D410101   identification (0x4D410100 before the lockstep check)
+0x0000  ``ID``            RO    0x4D410102   revision of the register map and its behaviour
 0x0004  ``CTRL``          W1S   0            bit 0 ``SEARCH_START``, bit 1 ``CAPTURE_START``,
                                              bit 2 ``ABORT``
 0x0008  ``STATUS``        RO    0            bit 0 ``CAPTURE_BUSY``, bit 1 ``SEARCH_BUSY``,
-                                             bit 2 ``LINK_BUSY`` (sending candidates)
+                                             bit 2 ``LINK_BUSY`` (sending candidates),
+                                             bit 3 ``OUT_OF_STEP`` (stopped by the lockstep check)
 0x000C  ``IRQ_STATUS``    W1C   0            bit 0 ``CAPTURE_DONE``, bit 1 ``SEARCH_DONE``,
                                              bit 2 ``START_REJECTED``, bit 3 ``CAPTURE_LOST``,
                                              bit 4 ``WINDOW_REJECTED``, bit 5 ``LOCKSTEP_ERROR``
@@ -313,7 +322,9 @@ Offset  Name              Type  Reset        Fields
 0x0030  ``READOUT_SHIFT`` RW    4            bits 3:0, driven to the tiles' ``cfg_shift``
 0x0034  ``THRESHOLD``     RW    0x600        bits 25:0, ratio with 8 fractional bits
 0x0038  ``CAND_COUNT``    RO    0            bits 4:0, entries in the list (0 to 16)
-0x003C  ``LOCKSTEP_TEST`` RW    0            bits 3:0, bit t inverts tile t's valid at the lockstep check
+0x003C  ``LOCKSTEP_TEST`` RW    0            bits 3:0, bit t inverts tile t's valid at the lockstep
+                                             check; bit 4 ``NO_STOP``, a mismatch that the inversion
+                                             makes does not stop the block
 0x0080  ``CAND_LO[e]``    RO    0            entry e = 0 to 15 at 0x0080 + 8e: ``cand_data`` bits 31:0
 0x0084  ``CAND_HI[e]``    RO    0            at 0x0084 + 8e: bits 15:0 are ``cand_data`` bits 47:32
 0x2000  snapshot window   RW                 1,024 words of 64 bits, to 0x3FFF
@@ -323,63 +334,175 @@ Offset  Name              Type  Reset        Fields
 Entries at or beyond ``CAND_COUNT`` read as 0. A write to ``SNAP`` sets the
 snapshot's length and validity for data written through the window.
 
-``LOCKSTEP_ERROR`` and ``LOCKSTEP_TEST`` exist from the revision whose ``ID``
-reads 0x4D410101. In the revision that reads 0x4D410100, bit 5 of
-``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes, and 0x003C lies
-outside the register map (DECERR). The lockstep check is part of the base design
-from release 2.0 on. Its ``ID`` stays 0x4D410101, because ``ID`` names the
-register map and its behaviour, which are release 1.3's, and software cannot see
-the smaller layout.
+``ID`` names the register map and its behaviour, not the layout, and each
+revision adds to the one before:
+
+========== ================ ===============================================================
+``ID``     Releases         Lockstep check
+========== ================ ===============================================================
+0x4D410100 up to 1.2        none. Bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and
+                            ignores writes, and 0x003C lies outside the register map
+                            (DECERR)
+0x4D410101 1.3 to 2.0       ``LOCKSTEP_ERROR``, set by E alone, and ``LOCKSTEP_TEST`` bits
+                            3:0. A mismatch is only reported. The search in progress runs
+                            to its end and sends its candidates, and later starts are
+                            accepted. ``STATUS`` bit 3 and ``LOCKSTEP_TEST`` bit 4 read 0
+                            and ignore writes
+0x4D410102 2.0 with the     ``LOCKSTEP_ERROR`` set by R or E, ``OUT_OF_STEP``, ``NO_STOP``
+           metal revision   and the stop
+========== ================ ===============================================================
+
+R and E are defined in `Lockstep check`_. Release 2.0 is a new layout of
+release 1.3's function, so without the metal revision it still reads
+0x4D410101. The metal revision, which adds the stop in the metal layers alone,
+reads 0x4D410102.
 
 Lockstep check
 --------------
 
 The four tiles run on one broadcast, so their readout valids (``rd_valid``)
 agree in every cycle. The top registers each tile's valid as it arrives and
-compares the four. ``LOCKSTEP_ERROR`` is set in every ``clk`` cycle, outside
-``rst_n``, in which the four registered valids, after the test inversion, are
-not all equal. It reads 1 from the next cycle on. A single-event upset in one
-tile's control, which puts that tile out of step, is seen this way.
+compares the four. A single-event upset in one tile's control, which puts that
+tile out of step, is seen this way. For a ``clk`` cycle t we write
 
-``LOCKSTEP_TEST`` lets software test the check without disturbing a search.
-While bit t is 1, tile t's registered valid is inverted at the comparator's
-input and nowhere else: the sequencer, the noise floor and the candidate list
-still see the true valids. A single bit set, or any mix other than none or
-all four, therefore gives an error in every cycle in which it is held, with or
-without a search. All four bits set give no error. A change of
-``LOCKSTEP_TEST`` acts from the cycle after its write.
+- R(t) when the four registered valids are not all equal (neither 0000 nor
+  1111),
+- E(t) when they are not all equal after the test inversion, that is, the
+  registered valids XOR ``LOCKSTEP_TEST`` bits 3:0.
 
-=========================================== =========================================================
-Case                                        Outcome of ``LOCKSTEP_ERROR``
-=========================================== =========================================================
-Valids equal after the inversion            unchanged
-Valids not all equal after the inversion    set; ``irq`` rises one cycle later if ``IRQ_ENABLE``
-                                            bit 5 is 1
-W1C of bit 5 in a cycle with a mismatch     stays set (the event wins)
-W1C of bit 5 with no mismatch               cleared; with a test bit still held it is set again
-                                            in the next cycle
-W1C of other bits                           unchanged
-Write of ``IRQ_ENABLE`` bit 5               ``irq`` follows from the next cycle; the status bit is
-                                            unchanged
-``rst_n``                                   cleared, with ``IRQ_ENABLE`` bit 5 and
-                                            ``LOCKSTEP_TEST``; not set while ``rst_n`` lasts
-``axi_aresetn`` alone                       unchanged, as are ``IRQ_ENABLE`` and
-                                            ``LOCKSTEP_TEST``
-``sample_rst_n``                            unchanged
-``ABORT``                                   unchanged, as is ``LOCKSTEP_TEST``
-Scan mode                                   the bit, its enable, ``LOCKSTEP_TEST`` and the
-                                            registered valids are flops of the top's scan chains
-                                            and take test data; the check acts on whatever they
-                                            hold. ``rst_n`` must be applied after a test, as for
-                                            every register
-=========================================== =========================================================
+``LOCKSTEP_ERROR`` is set in every cycle outside ``rst_n`` in which R or E
+holds, and reads 1 from the next cycle on.
+
+The stop
+~~~~~~~~
 
 A real mismatch leaves the search in an unknown state. The sequencer counts a
 pass's readout from tile 0's valid alone, and that count is cleared only by
 ``rst_n``. After a tile has fallen out of step, every later search may hang or
 report cell indices that are off by one, so the results of the search in
-progress and of any later one are invalid. ``ABORT`` does not recover from it:
-software must apply ``rst_n`` and then start the search again.
+progress and of any later one are invalid. The block therefore stops at the
+first mismatch and stays stopped until ``rst_n``:
+
+    stop(t) = OUT_OF_STEP(t) or R(t) or (E(t) and not NO_STOP(t))
+
+    OUT_OF_STEP(t+1) = stop(t)
+
+A real mismatch stops the block whatever ``LOCKSTEP_TEST`` holds, while a
+mismatch that only the test inversion makes stops it only when ``NO_STOP`` is
+0. ``rst_n`` alone clears ``OUT_OF_STEP`` and is still the only recovery, so
+software applies ``rst_n`` and then starts the search again.
+
+A stop in cycle t acts on the search as an ``ABORT`` written in cycle t does
+(`Collisions`_). It is repeated in every later cycle until ``rst_n``, but the
+repeat never holds the search busy, so the search drains as after ``ABORT``
+and goes idle. While ``OUT_OF_STEP`` is 1:
+
+- the candidate list takes no entry after cycle t+1 and keeps what it holds,
+- no candidate is raised on the link after cycle t+1, and one already raised
+  stays until it is accepted,
+- the end of a search does not set ``SEARCH_DONE``,
+- ``SEARCH_START`` is rejected.
+
+Unlike ``ABORT``, the stop leaves captures and the snapshot window alone. A
+capture runs and ends as before, and once the stopped search is idle the
+window and ``CAPTURE_START`` work as they do whenever the block is idle.
+
+Testing the check
+~~~~~~~~~~~~~~~~~
+
+While bit t of ``LOCKSTEP_TEST`` is 1, tile t's registered valid is inverted
+at the comparator's input and nowhere else. The sequencer, the noise floor and
+the candidate list still see the true valids. With the valids equal, a single
+bit set, or any mix other than none or all four, therefore gives E in every
+cycle in which it is held, with or without a search, and all four bits give no
+E. A write of ``LOCKSTEP_TEST`` acts from the cycle after it, so a mismatch in
+the write's own cycle is judged with the old bits 4:0.
+
+Software tests the check alone with ``NO_STOP`` set in the same write as the
+test bits. For example, 0x11 sets ``LOCKSTEP_ERROR`` and leaves a search
+running, and one write of 0 ends the test without a stop. It tests the stop
+with ``NO_STOP`` at 0. For example, 0x01 sets ``LOCKSTEP_ERROR`` and
+``OUT_OF_STEP``, and the block stays stopped until ``rst_n``. Note that the
+test bits and ``NO_STOP`` must change in one write. Going from 0 to 0x11
+through 0x01, or from 0x11 to 0 through 0x01, stops the block. A real mismatch
+during a test with ``NO_STOP`` set still stops it, through R, and
+``OUT_OF_STEP`` then tells it apart from the test.
+
+Cases
+~~~~~
+
+The first table gives the status bits. The second gives what a stop does to
+the rest of the block, for a first mismatch in cycle t (``OUT_OF_STEP`` = 0 in
+cycle t). Starts and ``ABORT`` against the stop are in `Collisions`_,
+and each reset's effect in `Resets`_ as well.
+
+=========================================== =========================================================
+Case                                        Outcome of ``LOCKSTEP_ERROR`` and ``OUT_OF_STEP``
+=========================================== =========================================================
+Neither R nor E                             both unchanged
+E with ``NO_STOP`` = 1, and not R           ``LOCKSTEP_ERROR`` set, ``irq`` rises one cycle later
+                                            if ``IRQ_ENABLE`` bit 5 is 1; ``OUT_OF_STEP`` unchanged
+E with ``NO_STOP`` = 0                      both set
+R, whatever ``LOCKSTEP_TEST`` holds         both set, also when the inversion makes the valids
+                                            equal (valids 0001 with ``LOCKSTEP_TEST`` = 0x11)
+Mismatch in the cycle of a write to         judged with the old bits 4:0. From 0x11, a write of 0
+``LOCKSTEP_TEST``                           sets ``LOCKSTEP_ERROR`` in the write's cycle and no
+                                            stop; a write of 0x01 stops the block in the next cycle
+W1C of bit 5 in a cycle with R or E         stays set (the event wins)
+W1C of bit 5 with neither                   cleared; with a test bit still held it is set again
+                                            in the next cycle
+W1C of other bits                           unchanged
+Write of ``IRQ_ENABLE`` bit 5               ``irq`` follows from the next cycle; the status bit is
+                                            unchanged
+``rst_n``                                   both cleared, with ``IRQ_ENABLE`` bit 5 and
+                                            ``LOCKSTEP_TEST`` bits 4:0; neither is set while
+                                            ``rst_n`` lasts
+First cycle after ``rst_n`` ends            no mismatch can occur, because the registered valids
+                                            still hold their reset value 0000 and
+                                            ``LOCKSTEP_TEST`` is 0, so neither R nor E holds
+``axi_aresetn`` alone                       unchanged, as are ``IRQ_ENABLE`` and ``LOCKSTEP_TEST``.
+                                            They are core registers, so a stopped block stays
+                                            stopped, and accesses after the reset read them as
+                                            before
+``sample_rst_n``                            unchanged; a stopped block stays stopped
+``ABORT``                                   unchanged, as is ``LOCKSTEP_TEST``
+Scan mode                                   ``LOCKSTEP_ERROR``, ``OUT_OF_STEP``, ``IRQ_ENABLE``,
+                                            ``LOCKSTEP_TEST`` and the registered valids are flops
+                                            of the top's scan chains (``OUT_OF_STEP`` and
+                                            ``NO_STOP`` on one ``clk`` chain) and take test
+                                            data. Leaving scan mode without
+                                            ``rst_n`` keeps what they hold, and the check and the
+                                            stop act on it. ``rst_n`` must be applied after a test,
+                                            as for every register
+=========================================== =========================================================
+
+=========================================== =========================================================
+Mismatch in cycle t                         Outcome
+=========================================== =========================================================
+During the passes of a search               the search ends as after ``ABORT`` during a search
+While candidates are sent, with a transfer  that candidate is transferred and no further one is
+in cycle t                                  raised; the search goes idle without ``SEARCH_DONE``
+While candidates are sent, without a        a candidate on the link in cycle t, or raised in cycle
+transfer in cycle t                         t+1, stays until it is accepted, and no further one is
+                                            raised; the search goes idle once the link is idle,
+                                            without ``SEARCH_DONE``
+``cand_ready`` held at 0 with a candidate   the candidate stays raised, and ``SEARCH_BUSY`` and
+raised                                      ``LINK_BUSY`` stay 1 until it is accepted; then the
+                                            search goes idle without ``SEARCH_DONE``. Until then
+                                            ``CAPTURE_START`` is rejected and window writes get
+                                            SLVERR, as during any search
+Last cycle of a search, the last in which   no ``SEARCH_DONE``
+``SEARCH_BUSY`` is 1
+First cycle after a search, the first in    ``SEARCH_DONE`` is set, since the search has ended
+which ``SEARCH_BUSY`` is 0
+During a capture                            the capture goes on and ends normally with
+                                            ``CAPTURE_DONE``
+While idle                                  nothing else changes; later ``SEARCH_START`` is
+                                            rejected, while captures and the window work
+=========================================== =========================================================
+
+``OUT_OF_STEP`` is set in every row of the second table. A full search after
+``rst_n`` runs normally and sends its candidates.
 
 AXI4-Lite slave
 ---------------
@@ -407,11 +530,19 @@ Window read during a capture                OKAY; a word that the capture writes
                                             time reads either old or new (order free)
 Window write during a capture or a search   SLVERR, nothing written, ``WINDOW_REJECTED`` set
 ``SEARCH_START`` while capture or search    ignored, ``START_REJECTED`` set
-busy, with ``SNAP.VALID`` = 0, or with
+busy, with ``SNAP.VALID`` = 0, with
 ``PRN_LAST`` < ``PRN_FIRST`` or
-``BLOCK_LAST`` < ``BLOCK_FIRST``
+``BLOCK_LAST`` < ``BLOCK_FIRST``, or with
+``OUT_OF_STEP`` = 1
+``SEARCH_START`` in the cycle of a first    accepted. ``SEARCH_BUSY`` rises and the list and
+lockstep mismatch                           ``CAND_COUNT`` are cleared, as at every start. The
+                                            stop ends the search from the next cycle, so at most
+                                            its first pass, which sends no readout, is broadcast.
+                                            No candidate, no ``SEARCH_DONE``, and ``SEARCH_BUSY``
+                                            falls when that pass's broadcast has ended
 ``CAPTURE_START`` while capture or search   ignored, ``START_REJECTED`` set
 busy
+``CAPTURE_START`` while ``OUT_OF_STEP`` = 1 accepted, unless a capture or a search is busy
 ``CAPTURE_START`` accepted                  ``SNAP.VALID`` = 0 until the capture ends
 Both start bits in one write                both ignored, ``START_REJECTED`` set
 ``ABORT`` and a start bit in one write      the abort acts, the start is ignored and
@@ -425,8 +556,13 @@ Both start bits in one write                both ignored, ``START_REJECTED`` set
                                             been broadcast. No ``SEARCH_DONE``. The list keeps
                                             what it holds
 ``ABORT`` while idle                        no effect
-``ABORT`` while candidates are being sent   the candidate on the link stays until accepted, then
-                                            sending stops and the search is idle
+``ABORT`` while candidates are being sent   the candidate on the link, or one raised in the cycle
+                                            after the write, stays until accepted. No further one
+                                            is raised, and the search is idle once it has been
+                                            accepted
+``ABORT`` in the cycle of a lockstep        the same outcome as either alone
+mismatch
+``ABORT`` while ``OUT_OF_STEP`` = 1         as without the stop
 ``cand_ready`` held at 0                    the search stays busy and the list is unchanged;
                                             a new start is rejected
 Candidate list read during a search         the list as it stands; the two halves of one entry
@@ -452,7 +588,9 @@ Reset               Minimum length           What it does alone
 =================== ======================== ==================================================
 ``rst_n``           64 ``clk`` cycles        Every core register, the tiles, the search, the
                     (533 ns)                 capture, the list and the link to reset values;
-                                             ``SNAP.VALID`` = 0. Both sides of the sample FIFO.
+                                             ``SNAP.VALID`` = 0, and ``OUT_OF_STEP`` and
+                                             ``NO_STOP`` = 0, which ends a lockstep stop. Both
+                                             sides of the sample FIFO.
                                              The AXI slave stays out of reset: from the cycle
                                              the core reset reaches it until the core has left
                                              reset it holds ``s_axi_awready``, ``s_axi_wready``
@@ -466,10 +604,12 @@ Reset               Minimum length           What it does alone
                     (267 ns)                 dropped without a response. A register or window
                                              access that had been handed to the core is either
                                              done in full or not at all. Core registers keep
-                                             their values.
+                                             their values, ``OUT_OF_STEP`` and ``NO_STOP``
+                                             among them, so a stopped block stays stopped.
 ``sample_rst_n``    8 ``sample_clk`` cycles  The sample interface and both sides of the sample
                     (488 ns)                 FIFO. A capture in progress stops as in
-                                             `Collisions`_. A search is not affected.
+                                             `Collisions`_. A search and a lockstep stop are
+                                             not affected.
 =================== ======================== ==================================================
 
 No port accepts a transfer while the logic behind it is in reset: the AXI

@@ -54,6 +54,7 @@ mendipite_acq_PERIOD_PS := 8333
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/census.mk
+-include flow/eco.mk
 
 # ABC script of a level: the delay map, unless the level names its own
 abc_script = $(or $($(1)_ABC_SCRIPT),flow/common/abc.script)

@@ -3,6 +3,8 @@
 # make census reads every stage database of both levels in $(BUILD) and writes its
 # tables to $(CENSUS); make census-power adds power by group and unit from the
 # sign-off runs in $(BUILD)/signoff. Both fail on an instance that fits no class.
+# make census-eco counts the spares that the metal-only ECO in
+# $(BUILD)/mendipite_acq_eco used, against its start in $(BUILD)/mendipite_acq.
 
 CENSUS ?= $(BUILD)/census
 
@@ -34,4 +36,11 @@ census-power: $(CENSUS)/acq_tile/hier.json $(CENSUS)/mendipite_acq/hier.json
 	$(census_run) --signoff $(BUILD)/signoff > $(CENSUS)/census.log 2>&1 || { tail -30 $(CENSUS)/census.log; exit 1; }
 	cat $(CENSUS)/census.txt $(CENSUS)/power.txt
 
-.PHONY: census census-power
+# Spares of the metal-only ECO
+census-eco:
+	@mkdir -p $(CENSUS) && rm -f $(CENSUS)/eco.txt
+	openroad -python -no_init -threads 4 -exit flow/census.py --build $(BUILD) --out $(CENSUS) --eco \
+	    $(if $(CENSUS_RUNS),--runs "$(CENSUS_RUNS)") > $(CENSUS)/census_eco.log 2>&1 || { tail -30 $(CENSUS)/census_eco.log; exit 1; }
+	cat $(CENSUS)/eco.txt
+
+.PHONY: census census-power census-eco

@@ -1280,16 +1280,215 @@ def power_report(signoff, summaries):
     return "\n".join(lines)
 
 
+# The metal-only ECO of the top, beside its start
+ECO = "mendipite_acq_eco"
+ECO_KINDS = ["inv1", "inv2", "buf2", "buf8", "nand2", "nor2", "aoi21", "oai21", "aoi22", "mux2", "xor2", "dff", "diode"]
+NET_KINDS = ["new", "tap", "tie", "cut", "neighbour", "moved"]
+DIODE = "sg13g2_antennanp"
+
+
+def spare_cells(path):
+    """Spare gates, flops and diodes of a database with their pins' nets, and the
+    names of all its nets."""
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    block = db.getChip().getBlock()
+    cells = collections.OrderedDict()
+    for inst in block.getInsts():
+        name = inst.getName()
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            continue
+        master = inst.getMaster()
+        found = classify(name, master.getName(), str(master.getType()))
+        if found is None:
+            raise CensusError(f"{name_of(path)}: {name} ({master.getName()}) fits no class")
+        if found[0] == "spare_tie":
+            continue
+        region, group, suffix = match.groups()
+        pins = {}
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            pins[iterm.getMTerm().getName()] = net.getName() if net is not None else None
+        cells[name] = {
+            "region": region,
+            "group": group,
+            "kind": "dff" if suffix.startswith("dff") else suffix,
+            "class": "diode" if master.getName() == DIODE else found[0],
+            "master": master.getName(),
+            "pins": pins,
+        }
+    nets = {net.getName() for net in block.getNets()}
+    odb.dbDatabase.destroy(db)
+    return cells, nets
+
+
+def region_order(level):
+    """Spare regions in the order that the level's settings give them."""
+    settings = Path("flow") / level / "settings.tcl"
+    match = re.search(r"^set spare_regions \{\n(.*?)^\}", settings.read_text(), re.M | re.S)
+    if match is None:
+        raise CensusError(f"{settings} sets no spare_regions")
+    return [line.split()[0] for line in match.group(1).splitlines() if line.strip()]
+
+
+def read_eco_spares(path, cells):
+    """Spares that the ECO lists as used, each checked against its final database."""
+    if not path.exists():
+        raise CensusError(f"{path} is missing")
+    used = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise CensusError(f"{path}:{number}: expected instance, master and function, got '{line}'")
+        name, master, function = fields
+        if name in used:
+            raise CensusError(f"{path}:{number}: {name} is listed twice")
+        if name not in cells:
+            raise CensusError(f"{path}:{number}: {name} is no spare cell of the ECO's database")
+        if cells[name]["master"] != master:
+            raise CensusError(f"{path}:{number}: {name} is {cells[name]['master']} in the ECO's database, "
+                              f"not {master}")
+        if cells[name]["class"] == "diode":
+            protected = function[len("antenna_"):] if function.startswith("antenna_") else None
+            if protected is None or protected not in cells[name]["pins"].values():
+                raise CensusError(f"{path}:{number}: {name} is on {', '.join(map(str, cells[name]['pins'].values()))}, "
+                                  f"not on the net that '{function}' names")
+        used[name] = function
+    return used
+
+
+def read_eco_nets(path, nets):
+    """Nets routed again, with their metal layers before and after."""
+    if not path.exists():
+        raise CensusError(f"{path} is missing")
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 4 or fields[1] not in NET_KINDS:
+            raise CensusError(f"{path}:{number}: expected net, kind ({', '.join(NET_KINDS)}), layers before "
+                              f"and after, got '{line}'")
+        if fields[0] not in nets:
+            raise CensusError(f"{path}:{number}: the ECO's database has no net {fields[0]}")
+        before, after = [set() if layers == "-" else set(layers.split(",")) for layers in fields[2:]]
+        rows.append((fields[0], fields[1], before, after))
+    return rows
+
+
+def eco_report(build, runs):
+    start_path = build / TOP / "7_final.odb"
+    eco_path = build / ECO / "7_final.odb"
+    for path in (start_path, eco_path):
+        if not path.exists():
+            raise CensusError(f"{path} is missing")
+    start, _ = spare_cells(start_path)
+    final, nets = spare_cells(eco_path)
+    used = read_eco_spares(build / ECO / "reports" / "eco_spares.txt", final)
+    routed = read_eco_nets(build / ECO / "reports" / "eco_nets.txt", nets)
+
+    # A metal-only change keeps every spare and its master, and leaves the free ones as placed
+    for name, cell in start.items():
+        if name not in final or final[name]["master"] != cell["master"]:
+            raise CensusError(f"{name} ({cell['master']}) of the start is missing or changed in the ECO's database")
+    for name, cell in final.items():
+        if name not in start:
+            raise CensusError(f"{name} is in the ECO's database but not in the start's")
+        rewired = cell["pins"] != start[name]["pins"]
+        if name in used and not rewired:
+            raise CensusError(f"{name} is listed as used but is still connected as in the start")
+        if name not in used and rewired:
+            raise CensusError(f"{name} is connected differently from the start but is not listed as used")
+
+    regions = collections.OrderedDict((region, {"groups": set(), "counts": collections.Counter()})
+                                      for region in region_order(TOP))
+    kinds = collections.OrderedDict()
+    for name, cell in final.items():
+        state = "used" if name in used else "free"
+        if cell["region"] not in regions:
+            raise CensusError(f"{name} is in no spare region of {TOP}'s settings")
+        entry = regions[cell["region"]]
+        entry["groups"].add(cell["group"])
+        entry["counts"][(cell["class"], state)] += 1
+        row = kinds.setdefault(cell["kind"], {"masters": set(), "counts": collections.Counter()})
+        row["masters"].add(cell["master"])
+        row["counts"][state] += 1
+
+    columns = [("spare_gate", "Gates"), ("spare_flop", "Flops"), ("diode", "Diodes")]
+    headers = ["Region", "Groups"] + [f"{label} {state}" for _, label in columns for state in ("used", "free")]
+    rows = []
+    totals = collections.Counter()
+    for region, entry in regions.items():
+        values = [entry["counts"][(cls, state)] for cls, _ in columns for state in ("used", "free")]
+        totals.update(dict(enumerate(values)))
+        totals["groups"] += len(entry["groups"])
+        rows.append([region, whole(len(entry["groups"]))] + [whole(value) for value in values])
+    rows.append(["Total", whole(totals["groups"])] + [whole(totals[index]) for index in range(len(headers) - 2)])
+    region_table = format_table(headers, rows)
+
+    order = sorted(kinds, key=lambda kind: (ECO_KINDS.index(kind) if kind in ECO_KINDS else len(ECO_KINDS), kind))
+    rows = []
+    for kind in order:
+        counts = kinds[kind]["counts"]
+        masters = ", ".join(sorted(re.sub(r"^sg13g2_", "", master) for master in kinds[kind]["masters"]))
+        rows.append([kind, masters, whole(counts["used"] + counts["free"]), whole(counts["used"]), whole(counts["free"])])
+    rows.append(["Total", "", whole(len(final)), whole(len(used)), whole(len(final) - len(used))])
+    kind_table = format_table(["Kind", "Master", "Spares", "Used", "Free"], rows)
+
+    layers = sorted(set().union(*[before | after for _, _, before, after in routed]),
+                    key=lambda layer: (not layer.startswith("Metal"), layer))
+    rows = []
+    for kind in NET_KINDS:
+        group = [after for _, net_kind, _, after in routed if net_kind == kind]
+        if not group and kind == "neighbour":
+            continue
+        rows.append([kind, whole(len(group))] + [whole(sum(layer in after for after in group)) for layer in layers])
+    rows.append(["Total", whole(len(routed))] + [whole(sum(layer in after for _, _, _, after in routed)) for layer in layers])
+    net_table = format_table(["Kind", "Nets"] + [f"on {layer}" for layer in layers], rows)
+
+    text = ["Generated by flow/census.py (make census-eco) from the ECO's final database and its lists of spares "
+            "and nets, against the start's final database.",
+            f"Runs: {runs or 'not named'}",
+            f"{ECO}: {ECO}/7_final.odb (sha256 {file_digest(eco_path)}), start: {TOP}/7_final.odb "
+            f"(sha256 {file_digest(start_path)})"]
+    sections = [
+        (f"Spare cells used by the ECO, by region, {TOP} (gates without the diodes)", region_table),
+        (f"Spare cells used by the ECO, by kind, {TOP}", kind_table),
+        ("Nets routed again by the ECO, by kind, with the nets that have wiring on each layer after it", net_table),
+    ]
+    for title, body in sections:
+        text += ["", title, "", body]
+    text.append("")
+    text.append(f"Metal layers with wiring of these nets before or after: {', '.join(layers) or 'none'}.")
+    return "\n".join(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="build folder with each level's stage databases")
     parser.add_argument("--out", required=True, help="census folder, which holds LEVEL/hier.json")
-    parser.add_argument("--designs", nargs=2, required=True, metavar=("TILE_JSON", "TOP_JSON"))
+    parser.add_argument("--designs", nargs=2, metavar=("TILE_JSON", "TOP_JSON"))
     parser.add_argument("--signoff", help="sign-off runs, one folder a level; adds the power tables")
+    parser.add_argument("--eco", action="store_true",
+                        help=f"only the spares and nets of the metal-only ECO in BUILD/{ECO}")
     parser.add_argument("--runs", help="names of the runs that made the databases, for the tables' header")
     args = parser.parse_args()
     build = Path(args.build)
     out = Path(args.out)
+
+    if args.eco:
+        try:
+            report = eco_report(build, args.runs)
+        except CensusError as error:
+            print(f"census: {error}", file=sys.stderr)
+            sys.exit(1)
+        (out / "eco.txt").write_text(report + "\n")
+        print(report)
+        return
+
+    if args.designs is None:
+        parser.error("--designs is required")
     designs = dict(zip(LEVELS, args.designs))
 
     try:

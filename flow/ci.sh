@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function and early groups at both levels, the tile through placement with the
-# flow's checks, and the floorplan targets.
+# Landing checks: sign-off's function and early groups at both levels and on the ECO's
+# patched copy, the tile through placement with the flow's checks, and the floorplan
+# targets.
 set -uo pipefail
 
 passed=0
@@ -28,6 +29,8 @@ signoff_step() {
 
 step lock signoff lock
 step function-mendipite_acq signoff_step build/signoff/ci-function-mendipite_acq signoff/mendipite_acq.toml --only lock,design,bench,mutants,coverage
+step eco-source make eco-source
+step function-mendipite_acq_eco signoff_step build/signoff/ci-function-mendipite_acq_eco signoff/mendipite_acq_eco.toml --only lock,design,bench
 step function-acq_tile signoff_step build/signoff/ci-function-acq_tile signoff/acq_tile.toml --only lock,design,bench
 step flow-acq_tile make ci-flow
 step views-acq_tile make views-acq_tile acq_tile_VIEWS_FROM=4_place
@@ -35,6 +38,9 @@ step early-acq_tile signoff_step build/signoff/ci-early-acq_tile signoff/acq_til
 step fourstate make check-fourstate
 step synth-mendipite_acq make synth-mendipite_acq
 step early-mendipite_acq signoff_step build/signoff/ci-early-mendipite_acq signoff/mendipite_acq.toml --early build/mendipite_acq/1_synth.v
+step fourstate-eco make check-fourstate-eco
+step synth-mendipite_acq_eco make build/mendipite_acq_eco/1_synth.v
+step early-mendipite_acq_eco signoff_step build/signoff/ci-early-mendipite_acq_eco signoff/mendipite_acq_eco.toml --early build/mendipite_acq_eco/1_synth.v
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -7,11 +7,13 @@ HANDOFF := $(BUILD)/handoff
 tile_dir := $(BUILD)/acq_tile
 
 # Hand-off sets
-# Each set is a folder of $(HANDOFF) named after its build folder and level: acq_tile
-# and mendipite_acq. A later ECO's top would be a set of its own, in its own build
-# folder, with the level mendipite_acq and a work folder of its own.
-set_level = $(1)
-set_work = $(HANDOFF)/work
+# Each set is a folder of $(HANDOFF) named after its build folder: acq_tile,
+# mendipite_acq and mendipite_acq_eco. The ECO's top is still the level
+# mendipite_acq, and its work files have the same names as the base's, so they go
+# into a work folder of their own.
+eco_set := mendipite_acq_eco
+set_level = $(if $(filter $(eco_set),$(1)),mendipite_acq,$(1))
+set_work = $(HANDOFF)/$(if $(filter $(eco_set),$(1)),work-eco,work)
 
 handoff_env = LEVEL=$(call set_level,$(1)) BUILD_DIR=$(BUILD)/$(1) FLOW_SRAMS="$($(call set_level,$(1))_SRAMS)" \
     FLOW_BLOCKS="$($(call set_level,$(1))_BLOCKS)" HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(call set_work,$(1))
@@ -123,6 +125,7 @@ define timing_model
 endef
 
 $(eval $(call top_handoff,mendipite_acq,$(call set_work,mendipite_acq),$(HANDOFF)/views_flat.result))
+$(eval $(call top_handoff,$(eco_set),$(call set_work,$(eco_set)),$(HANDOFF)/views_flat_eco.result))
 
 $(HANDOFF)/acq_tile/acq_tile.%.sdc: constraints/acq_tile.%.sdc $(tile_dir)/7_final.odb $(tile_dir)/7_final.spef \
         flow/handoff/sdc.tcl flow/handoff/port_slack.tcl flow/common/open.tcl
@@ -146,8 +149,10 @@ pins: $(handoff_pins) ;
 
 # Layouts, netlists, parasitics and the tile's views are copied, and the README says
 # which extraction each SPEF comes from.
-handoff: $(handoff_views) $(handoff_sdcs) $(handoff_pins) $(acq_tile_VIEWS) \
-        $(foreach level,acq_tile mendipite_acq,$(BUILD)/$(level)/$(level).gds $(BUILD)/$(level)/7_final.v $(BUILD)/$(level)/7_final.spef)
+handoff_inputs := $(handoff_views) $(handoff_sdcs) $(handoff_pins) $(acq_tile_VIEWS) \
+    $(foreach level,acq_tile mendipite_acq,$(BUILD)/$(level)/$(level).gds $(BUILD)/$(level)/7_final.v $(BUILD)/$(level)/7_final.spef)
+
+handoff: $(handoff_inputs)
 	python3 flow/handoff/collect.py --build $(BUILD) --out $(HANDOFF)
 	@sed -n '/^Parasitics/,/^$$/p' $(HANDOFF)/README
 
@@ -159,4 +164,24 @@ update-views: $(handoff_views) $(handoff_pins)
 
 check-views: $(HANDOFF)/work/views_checked ;
 
-.PHONY: pins handoff update-views check-views
+# The ECO's top
+# Its set holds the same kinds of file as the base's, and make handoff-eco collects
+# both. Its abstract and Liberty views are committed in views/eco. The ECO keeps every
+# pin where it was, so its pin table must equal the committed one.
+eco_views := $(call top_views,$(eco_set))
+eco_pins := $(HANDOFF)/$(eco_set)/mendipite_acq_pins.csv
+eco_sdcs := $(foreach mode,func shift,$(HANDOFF)/$(eco_set)/mendipite_acq.$(mode).sdc)
+
+handoff-eco: $(handoff_inputs) $(eco_views) $(eco_sdcs) $(eco_pins) \
+        $(foreach name,mendipite_acq.gds 7_final.v 7_final.spef,$(BUILD)/$(eco_set)/$(name))
+	python3 flow/handoff/collect.py --build $(BUILD) --out $(HANDOFF) --eco $(eco_set)
+	@sed -n '/^Parasitics/,/^$$/p' $(HANDOFF)/README
+
+update-views-eco: $(eco_views) $(eco_pins)
+	diff $(eco_pins) doc/mendipite_acq_pins.csv || { echo "$(eco_pins): the ECO moved pins"; exit 1; }
+	@mkdir -p views/eco
+	cp $(eco_views) views/eco/
+
+check-views-eco: $(call set_work,$(eco_set))/views_checked ;
+
+.PHONY: pins handoff update-views check-views handoff-eco update-views-eco check-views-eco

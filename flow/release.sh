@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The release bars at both levels, on the layouts that make
+# The release bars at both levels and on the ECO's top, on the layouts that make
 # signoff built and recorded. signoff takes --release and --record only in runs of their own, so this
 # comes after 'make signoff SIGNOFF_ARGS=--record'.
 set -uo pipefail
@@ -19,12 +19,16 @@ release() {
     return $status
 }
 
-# Both side by side, the tile on fewer jobs since its run is the shorter
+# The three side by side, the tile on fewer jobs since its run is the shorter
 mkdir -p "$build/logs"
 release acq_tile "$tile_jobs" &
 tile=$!
-release mendipite_acq "$top_jobs"
+release mendipite_acq_eco "$(( (top_jobs + 1) / 2 ))" &
+eco=$!
+release mendipite_acq "$(( (top_jobs + 1) / 2 ))"
 top_status=$?
 wait $tile
 tile_status=$?
-[ "$tile_status" -eq 0 ] && [ "$top_status" -eq 0 ]
+wait $eco
+eco_status=$?
+[ "$tile_status" -eq 0 ] && [ "$top_status" -eq 0 ] && [ "$eco_status" -eq 0 ]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Both levels from the committed files to GDS, the hand-off views, sign-off of the tile
-# and the top, and the project's own checks. Extra words go to each `signoff run` (--record, --release).
+# Both levels from the committed files to GDS, the metal-only ECO on the routed top,
+# the hand-off views, sign-off of the tile, the top and the ECO, and the project's own
+# checks on both tops. Extra words go to each `signoff run` (--record, --release).
 # Every step runs, and the script fails if any step failed.
 set -uo pipefail
 
@@ -34,7 +35,7 @@ signoff_level() {
 
 mkdir -p "$build/logs"
 
-# The tile first, then its sign-off beside the top's layout
+# The tile first, then its sign-off beside the top's layout and the ECO
 step tile make finish-acq_tile views-acq_tile
 signoff_level acq_tile "$@" &
 tile_signoff=$!
@@ -44,6 +45,12 @@ step top make finish-mendipite_acq
 # are copied over the committed files, and a difference left in the working tree
 # fails the run, so that a changed layout comes with its views.
 step handoff make handoff update-views
+
+# The top's sign-off beside the ECO, which starts from the top's final database
+signoff_level mendipite_acq "$@" > "$build/logs/signoff_mendipite_acq.tail" &
+top_signoff=$!
+step eco make eco
+step handoff-eco make handoff-eco update-views-eco
 
 # A view that is new (untracked) fails the step as a changed one does.
 views_committed() {
@@ -55,8 +62,10 @@ views_committed() {
 }
 step views-committed views_committed
 
-step signoff-mendipite_acq signoff_level mendipite_acq "$@"
+step signoff-mendipite_acq_eco signoff_level mendipite_acq_eco "$@"
 step signoff-acq_tile wait $tile_signoff
+step signoff-mendipite_acq wait $top_signoff
+cat "$build/logs/signoff_mendipite_acq.tail"
 
 # Own checks
 step floorplan-acq_tile make check-floorplan-acq_tile
@@ -67,6 +76,14 @@ step scan-mendipite_acq make check-scan-mendipite_acq
 step current make check-current
 step flat make check-flat
 step views make check-views
+
+# Own checks on the ECO's top
+step floorplan-mendipite_acq_eco make check-floorplan-mendipite_acq_eco
+step fourstate-eco make check-fourstate-eco
+step scan-mendipite_acq_eco make check-scan-mendipite_acq_eco
+step current-mendipite_acq_eco make check-current-mendipite_acq_eco
+step flat-eco make check-flat-eco
+step views-eco make check-views-eco
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

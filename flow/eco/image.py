@@ -1,6 +1,7 @@
-# Layout picture of the ECO with its cells marked, run as:
+# Layout picture of the ECO with its cells and nets marked, run as:
 # klayout -b -r flow/eco/image.py -rd layout=X.def -rd lefs="A.lef B.lef" -rd gds="A.gds B.gds"
-#     -rd layers=X.lyp -rd cells=CELLS.txt -rd image=X.png [-rd zoom=1]
+#     -rd layers=X.lyp -rd cells=CELLS.txt [-rd nets=NETS.txt] -rd image=X.png [-rd zoom=1]
+# The lists name a cell or net as the first word of each line.
 import klayout.db as db
 import klayout.lay as lay
 
@@ -11,6 +12,7 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_lef_labels = False
 options.lefdef_config.instance_property_name = "NAME"
+options.lefdef_config.net_property_name = "NET"
 
 view = lay.LayoutView()
 index = view.load_layout(layout, options, True)
@@ -20,7 +22,7 @@ top = layout_object.top_cell()
 
 # Each patch cell gets a square mark on a layer of its own, large enough to see
 # at the picture's scale
-names = {line.strip().replace("\\", "") for line in open(cells) if line.strip()}
+names = {line.split()[0].replace("\\", "") for line in open(cells) if line.strip()}
 mark_layer = layout_object.layer(db.LayerInfo(999, 0, "eco"))
 mark_um = float(globals().get("mark", "24"))
 marked = db.DBox()
@@ -32,6 +34,26 @@ for instance in top.each_inst():
     box = db.DBox(centre.x - mark_um / 2, centre.y - mark_um / 2, centre.x + mark_um / 2, centre.y + mark_um / 2)
     top.shapes(mark_layer).insert(box)
     marked += box
+# Each rerouted net's wires are copied onto a layer of their own
+net_names = set()
+if globals().get("nets"):
+    net_names = {line.split()[0].replace("\\", "") for line in open(nets) if line.strip()}
+net_layer = layout_object.layer(db.LayerInfo(998, 0, "eco nets"))
+for layer_index in layout_object.layer_indexes():
+    if layer_index in (mark_layer, net_layer):
+        continue
+    for shape in top.shapes(layer_index).each():
+        net = shape.property("NET")
+        if net is not None and str(net).replace("\\", "") in net_names:
+            top.shapes(net_layer).insert(shape.dbox.enlarged(1.5, 1.5) if shape.is_box() else shape)
+wires = lay.LayerPropertiesNode()
+wires.source = "998/0@1"
+wires.fill_color = 0x0060ff
+wires.frame_color = 0x0060ff
+wires.dither_pattern = 0
+wires.name = "ECO nets"
+view.insert_layer(view.end_layers(), wires)
+
 properties = lay.LayerPropertiesNode()
 properties.source = "999/0@1"
 properties.fill_color = 0xff0000
@@ -51,4 +73,4 @@ width = 1600
 height = int(width * box.height() / box.width())
 view.zoom_box(box)
 view.save_image(image, width, height)
-print(f"image: {image}, {len(names)} cells listed")
+print(f"image: {image}, {len(names)} cells and {len(net_names)} nets listed")

@@ -52,23 +52,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--eco", default=None, help="a set of the ECO's top, named after its build folder")
     args = parser.parse_args()
     build, out = args.build, args.out
 
+    # Each set is a build folder and the level that it holds.
+    sets = {level: level for level in LEVELS}
+    if args.eco:
+        sets[args.eco] = "mendipite_acq"
+
     sources = {}
     spef_notes = {}
-    for level in LEVELS:
-        stage = build / level
-        target = out / level
+    for name, level in sets.items():
+        stage = build / name
+        target = out / name
         database = need(stage / "7_final.odb")
         sources[copy(stage / f"{level}.gds", target / f"{level}.gds")] = stage / f"{level}.gds"
         sources[copy(stage / "7_final.v", target / f"{level}.v")] = stage / "7_final.v"
 
-        files, note = signoff_parasitics(build, level, database)
+        files, note = signoff_parasitics(build, name, database)
         if files is None:
             files = {corner: stage / "7_final.spef" for corner in CORNERS}
             note = f"the flow's own extraction ({stage}/7_final.spef) at every corner, because {note}"
-        spef_notes[level] = note
+        spef_notes[name] = note
         for corner, source in files.items():
             sources[copy(source, target / "spef" / f"{level}_{corner}.spef")] = source
 
@@ -93,6 +99,9 @@ def main():
         "mendipite_acq/mendipite_acq_pins.csv": "flow/handoff/pins.tcl",
         "acq_tile/acq_tile_pins.csv": "flow/handoff/pins.tcl",
     }
+    if args.eco:
+        generated.update({name.replace("mendipite_acq/", f"{args.eco}/", 1): script
+                          for name, script in generated.items() if name.startswith("mendipite_acq/")})
     for name, script in generated.items():
         sources[need(out / name)] = f"written by {script}"
 
@@ -102,10 +111,16 @@ def main():
         "Built by 'make handoff' from the routed databases of both levels. The",
         "integration notes say how the chip reads these files.",
         "",
-        "Parasitics:",
     ]
-    for level in LEVELS:
-        lines.append(f"  {level}: {spef_notes[level]}")
+    if args.eco:
+        lines += [
+            f"{args.eco} holds the top after its metal-only ECO, built by 'make handoff-eco'",
+            "from the ECO's own final database. Its tiles are those in acq_tile.",
+            "",
+        ]
+    lines.append("Parasitics:")
+    for name in sets:
+        lines.append(f"  {name}: {spef_notes[name]}")
     lines += [
         "",
         "Budgets: the port budgets of the block are the input and output delays of",

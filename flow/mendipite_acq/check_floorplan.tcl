@@ -321,11 +321,39 @@ proc trace {port} {
 }
 
 set patterns [synchronizer_first_stages $build/1_synth.sync]
-# Spare flops are kept off the chains and out of the scan enable's tree.
+
+# Spares in use
+# CHECK_SPARES names a metal-only ECO's list of the spares that it used, one a line
+# (instance, master, function). Its flops are registers like any other, and a listed
+# spare must be in the database as the master that the list gives.
+set used_spares {}
+if {[info exists ::env(CHECK_SPARES)] && ![file exists $::env(CHECK_SPARES)]} {
+    result 0 "$::env(CHECK_SPARES) is missing"
+} elseif {[info exists ::env(CHECK_SPARES)]} {
+    set handle [open $::env(CHECK_SPARES)]
+    set lines [split [read $handle] \n]
+    close $handle
+    set absent {}
+    foreach line $lines {
+        if {[string trim $line] eq ""} continue
+        lassign $line name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            lappend absent $name
+        } else {
+            dict set used_spares $inst 1
+        }
+    }
+    result [expr {[dict size $used_spares] && ![llength $absent]}] \
+        "[dict size $used_spares] spares of $::env(CHECK_SPARES) in the database as listed ([llength $absent] not: [lrange $absent 0 4])"
+}
+
+# Spare flops are kept off the chains and out of the scan enable's tree until a fix
+# uses them.
 set registers {}
 foreach cell [all_registers] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+    if {![[$inst getMaster] isBlock] && (![string match spare_* [$inst getName]] || [dict exists $used_spares $inst])} {
         lappend registers $inst
     }
 }
@@ -353,8 +381,10 @@ foreach {index clock} $scan_chains {
     result [expr {$last ne "" && ![is_first_stage $last $patterns]}] \
         "chain $index does not end on a synchronizer's first stage ([expr {$last eq "" ? "empty" : [$last getName]}])"
 }
-result [expr {[llength [dict keys $chained]] == [llength $registers]}] \
-    "the top's chains hold [llength [dict keys $chained]] of its [llength $registers] registers"
+set unchained [lmap inst $registers {expr {[dict exists $chained $inst] ? [continue] : [$inst getName]}}]
+set strangers [lmap inst [dict keys $chained] {expr {$inst in $registers ? [continue] : [$inst getName]}}]
+result [expr {![llength $unchained] && ![llength $strangers]}] \
+    "the top's chains hold [llength [dict keys $chained]] flops for its [llength $registers] registers ([llength $unchained] registers off them: [lrange $unchained 0 4]; [llength $strangers] flops on them that are no register: [lrange $strangers 0 4])"
 
 # Tile chains: scan_in[4t+i] reaches u_tile<t>/scan_in[i], and scan_out likewise
 set miswired {}

@@ -11,6 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 BENCH = Path("signoff/checks/scan_tb.sv")
+LOCKSTEP_BENCH = Path("signoff/checks/scan_lockstep_tb.sv")
 CLOCK_GATE = Path("tests/fixtures/sg13g2_slgcp_1.v")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 
@@ -171,6 +172,48 @@ def read_chain_report(path):
     return chains
 
 
+def read_spares(path):
+    """A metal-only ECO's list of the spares it used: instance, master and function a line."""
+    if not path.is_file():
+        raise CheckFailure(f"{path} is missing")
+    spares = {}
+    for line in path.read_text().splitlines():
+        if line.strip():
+            words = line.split()
+            if len(words) < 2:
+                raise CheckFailure(f"{path}: '{line.strip()}' names no master")
+            spares[bare(words[0])] = words[1]
+    if not spares:
+        raise CheckFailure(f"{path} lists no spare")
+    return spares
+
+
+def account(netlist, chains, directions, spares):
+    """Every scan flop of the netlist on exactly one chain. Spare flops stay off the
+    chains unless an ECO used them, and then count as registers."""
+    for name, master in spares.items():
+        if netlist.cells.get(name) != master:
+            found = netlist.cells.get(name, "not there")
+            raise CheckFailure(f"spare {name} is listed as {master} and is {found} in {netlist.name}")
+    scan_flops = {name for name, cell in netlist.cells.items() if "SCD" in directions.get(cell, {})}
+    registers = {name for name in scan_flops if not name.startswith("spare_") or name in spares}
+    seen = defaultdict(list)
+    for index, chain in chains.items():
+        for flop in chain:
+            if flop in netlist.cells:
+                seen[flop].append(index)
+    twice = sorted(name for name, indices in seen.items() if len(indices) > 1)
+    off = sorted(registers - seen.keys())
+    foreign = sorted(seen.keys() - registers)
+    if twice or off or foreign:
+        problems = [f"{len(off)} registers off the chains ({' '.join(off[:5])})" if off else "",
+                    f"{len(foreign)} chain flops that are no register ({' '.join(foreign[:5])})" if foreign else "",
+                    f"{len(twice)} flops on two chains ({' '.join(twice[:5])})" if twice else ""]
+        raise CheckFailure(f"the chains of {netlist.name} do not hold its registers: " + ", ".join(filter(None, problems)))
+    used = sum(1 for name in spares if name in registers)
+    return len(registers), used, len(scan_flops - registers)
+
+
 def trace_chains(netlist, block_chains):
     """Each scan_in[c] followed to scan_out; blocks' chains are taken as traced in them."""
     chains = {}
@@ -218,24 +261,29 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--dir", default=None, help="the level's own build folder, default BUILD/LEVEL (its blocks are read from BUILD)")
     parser.add_argument("--design", default=None, help="the level's design description, default the one with top LEVEL")
+    parser.add_argument("--spares", default=None, help="the spares that a metal-only ECO of the level used")
     parser.add_argument("--work", default=None)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--lockstep", action="store_true",
+                        help="load unequal readout valids through the top's chains, leave scan mode without rst_n "
+                             "and check the lockstep stop over AXI, in place of the shift test")
     args = parser.parse_args()
     name = Path(args.dir).name if args.dir else args.level
+    label = f"check-scan-lockstep-{name}" if args.lockstep else f"check-scan-{name}"
     try:
         check(args, name)
     except CheckFailure as failure:
-        print(f"check-scan-{name} FAIL: {failure}")
+        print(f"{label} FAIL: {failure}")
         sys.exit(1)
     except Exception as error:
-        print(f"check-scan-{name} FAIL: the check stopped on {type(error).__name__}: {error}")
+        print(f"{label} FAIL: the check stopped on {type(error).__name__}: {error}")
         sys.exit(1)
 
 
 def check(args, name):
     level = args.level
     build = Path(args.build)
-    work = Path(args.work or build / "checks" / f"scan-{name}")
+    work = Path(args.work or build / "checks" / (f"scan-lockstep-{name}" if args.lockstep else f"scan-{name}"))
     work.mkdir(parents=True, exist_ok=True)
     if args.design:
         if not Path(args.design).is_file():
@@ -262,10 +310,14 @@ def check(args, name):
     sram_liberty = [kit / f"sg13g2_sram/lib/{macro}_typ_1p20V_25C.lib" for macro in srams]
     databases = {each: folders[each] / "7_final.odb" for each in levels}
     reports = {each: folders[each] / "reports" / "scan_chains.txt" for each in levels}
-    needed = [cell_liberty, *sram_liberty, *databases.values(), *reports.values(), BENCH, CLOCK_GATE]
+    needed = [cell_liberty, *sram_liberty, *databases.values(), *reports.values(), LOCKSTEP_BENCH if args.lockstep else BENCH,
+              CLOCK_GATE]
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         raise CheckFailure("missing " + " ".join(missing))
+    spares = {each: {} for each in levels}
+    if args.spares:
+        spares[level] = read_spares(Path(args.spares))
 
     # Final netlists, without fill and decap cells
     for each in levels:
@@ -300,9 +352,15 @@ def check(args, name):
         for index, chain in sorted(chains.items()):
             source = "as reported" if index in reported else "through " + ", ".join(passes[index])
             print(f"  {each} chain {index}: {len(chain)} flops, {source}")
+        registers, used, idle = account(netlist, chains, directions, spares[each])
+        print(f"  {each}: the chains hold its {registers} registers, {used} of them spares in use; {idle} spare flops off the chains")
         traced[each] = chains
         if each == level:
             top = netlist
+
+    if args.lockstep:
+        lockstep(args, name, work, top, traced[level], model_files, [work / f"{each}.v" for each in levels])
+        return
 
     # Bench instance: clocks toggle together, resets inactive, scan on
     chains = traced[level]
@@ -345,6 +403,57 @@ def check(args, name):
         raise CheckFailure(f"a pattern did not shift through intact ({work / 'simulate.log'})")
     print(f"check-scan-{name} PASS: {count} chains of {', '.join(str(len(chains[i])) for i in range(count))} flops "
           "shift intact with every reset pin inactive")
+
+
+# The four registered readout valids are loaded as 0001 and LOCKSTEP_TEST bits 3:0 as
+# 0001, so in the first cycle after the load the valids differ before the test inversion
+# and agree after it. NO_STOP is written over AXI before the scan and keeps its value
+# through the load. The SRAMs stay empty shells, since the run reads only registers.
+def lockstep(args, name, work, top, chains, model_files, netlists):
+    position = {flop: (index, order.index(flop)) for index, order in chains.items() for flop in order}
+    changes = []
+    tiles = sorted((int(re.search(r"(\d+)$", instance).group(1)), instance)
+                   for instance, pins in top.pins.items() if "rd_valid" in pins)
+    if len(tiles) != 4:
+        raise CheckFailure(f"{len(tiles)} tile instances with rd_valid in {top.name}, not 4")
+    for tile, instance in tiles:
+        flops = sorted({load for net in top.reach(top.pins[instance]["rd_valid"]) for load, pin in top.loads.get(net, [])
+                        if pin == "D" and load in position})
+        if len(flops) != 1:
+            raise CheckFailure(f"{instance}.rd_valid reaches the D pin of {len(flops)} chain flops: {' '.join(flops)}")
+        changes.append((flops[0], 1 if tile == 0 else 0))
+    for bit in range(4):
+        flop = f"lockstep_test[{bit}]"
+        if flop not in position:
+            raise CheckFailure(f"{flop} is on no chain of {top.name}")
+        changes.append((flop, 1 if bit == 0 else 0))
+    for flop, value in changes:
+        print(f"  {flop} = {value}: chain {position[flop][0]}, position {position[flop][1]}")
+    (work / "changes.hex").write_text("".join(f"{position[flop][0]:02x}{position[flop][1]:04x}{value:02x}\n"
+                                              for flop, value in changes))
+    (work / "lengths.hex").write_text("".join(f"{len(chains[index]):x}\n" for index in range(len(chains))))
+
+    # every port of the netlist as a bench signal of its own name
+    ports = {**top.inputs, **top.outputs}
+    declarations = "".join(f"  logic {f'[{width - 1}:0] ' if width else ''}{port};\n" for port, width in ports.items())
+    connections = ",\n".join(f"    .{port} ({port})" for port in ports)
+    (work / "lockstep_dut.svh").write_text(f"{declarations}\n  {top.name} dut (\n{connections}\n  );\n")
+
+    longest = max(len(order) for order in chains.values())
+    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
+         "-j", str(args.threads), "--top-module", "scan_lockstep_tb", f"-GCHAINS={len(chains)}", f"-GLONGEST={longest}",
+         f"-GCHANGES={len(changes)}", f"-I{work}", "--Mdir", str(work / "obj"), "-o", "lockstep_sim",
+         *map(str, [*model_files, *netlists, LOCKSTEP_BENCH])],
+        work / "verilate.log")
+    output = run([str(work / "obj" / "lockstep_sim"), f"+lengths={work / 'lengths.hex'}", f"+changes={work / 'changes.hex'}",
+                  "+verilator+rand+reset+2", "+verilator+seed+7"], work / "simulate.log", timeout=3600)
+    lines = [line for line in output.splitlines() if line.startswith("SCAN LOCKSTEP")]
+    for line in lines:
+        print(f"  {line}")
+    if not any(line == "SCAN LOCKSTEP PASS" for line in lines) or any(" FAIL" in line for line in lines):
+        raise CheckFailure(f"the lockstep stop did not act on the loaded valids ({work / 'simulate.log'})")
+    print(f"check-scan-lockstep-{name} PASS: unequal valids loaded through the chains set LOCKSTEP_ERROR and "
+          "OUT_OF_STEP and refuse a start, with LOCKSTEP_TEST at 0x11")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # deliberate test bug: the lockstep comparator ignores tile 3, so that +test=lockstep
-# must fail. sign-off runs it from the root of its copy of the project ([[fault]]).
+# must fail. sign-off runs it from the root of its copy of the project ([[fault]]). The
+# ECO's configuration names its patched copy of the top.
 import sys
 from pathlib import Path
 
-path = Path("rtl/top/mendipite_acq.sv")
+path = Path(sys.argv[1] if len(sys.argv) > 1 else "rtl/top/mendipite_acq.sv")
 text = path.read_text()
 right = "assign lockstep_error = lockstep_valid != 4'b0000 && lockstep_valid != 4'b1111;"
 wrong = "assign lockstep_error = lockstep_valid[2:0] != 3'b000 && lockstep_valid[2:0] != 3'b111;"

@@ -81,6 +81,7 @@ step views make check-views
 step floorplan-mendipite_acq_eco make check-floorplan-mendipite_acq_eco
 step fourstate-eco make check-fourstate-eco
 step scan-mendipite_acq_eco make check-scan-mendipite_acq_eco
+step scan-lockstep-eco make check-scan-lockstep-eco
 step current-mendipite_acq_eco make check-current-mendipite_acq_eco
 step flat-eco make check-flat-eco
 step views-eco make check-views-eco

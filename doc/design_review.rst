@@ -16,6 +16,10 @@ R4-4). The derivative of release 2.0 had its plan read twice before its
 first full layout: the cases DV-1 to DV-4 from a reading of the derivative's
 outline, and DV-5 onwards from a reading of the whole plan (outline, pins,
 budgets, clock trees and spare cells) by a reviewer who had no part in it. The
+lockstep stop, made in release 2.0's metal, had its plan read before any
+netlist work (MO-1 to MO-5), and its specification change and mapping onto the
+spares read after the first routed trial by a reviewer who had no part in them
+(MR-1 onwards). The
 last column names the
 test or run that covers each row, and says plainly where that is still open.
 
@@ -485,7 +489,10 @@ test or run that covers each row, and says plainly where that is still open.
        layout does not change, and the RTL is not changed for it. The
        integration notes say that the chip tells the block's layouts apart by
        its own revision records, not by ``ID``.
-     - Integration notes, Release 2.0.
+     - Integration notes, Release 2.0. Since then the lockstep stop has
+       changed ``ID`` in metal after all, through an XOR on each of read data
+       bits 0 and 1 (Lockstep stop in metal), so a fixed layout can read a
+       new ``ID``.
    * - DV-12
      - Stale text: the plan's RTL freeze still said the lockstep change was
        not in ``rtl/`` and came in through eco/lockstep.patch; the spare
@@ -496,3 +503,78 @@ test or run that covers each row, and says plainly where that is still open.
        rebuilt by ``make handoff update-views`` and committed with the views.
      - The views-committed step and sign-off's ``rebuilt`` in the release
        build.
+   * - MO-1
+     - The stop cannot reuse ``search_abort`` as it is. Held as a level, it
+       keeps the sequencer in DRAIN, whose exit waits for the abort to fall,
+       so ``SEARCH_BUSY`` stays 1 until ``rst_n``, ``CAPTURE_START`` is
+       refused and window writes get SLVERR. As a one-cycle pulse, a start
+       decided in the mismatch cycle reaches an idle sequencer that ignores
+       abort, and the candidate unit lets start win over abort, so that search
+       runs to its end and sends candidates.
+     - high
+     - The stop is a level into ``search_abort``'s D input that is dropped
+       while the sequencer is in DRAIN (the sequencer exports ``not
+       state[2]``), so it acts on every running state, the candidate unit, the
+       divider, the list and the link and never holds DRAIN's exit. Starts are
+       rejected while ``OUT_OF_STEP`` is 1, and the specification's Collisions
+       table gives the outcome of a start in the mismatch cycle (accepted,
+       then stopped from the next cycle).
+     - Bench run ``stop`` of the patched copy (12 of 12 runs pass): a stop
+       while idle, in a pass, in the last readout, with a candidate waiting,
+       each followed by the search going idle, a capture and window accesses.
+       The mismatch-cycle start itself is not reachable from the ports in RTL
+       (Lockstep stop in metal, Bench). ``equiv`` of the ECO's netlist: see
+       the ECO's sign-off run (runs/t-metal).
+   * - MO-2
+     - With the stop taken only from the check after the test inversion and
+       masked by ``NO_STOP``, a real upset during a software test
+       (``LOCKSTEP_TEST`` = 0x11) sets nothing new, and every later search
+       runs on a readout count that is off by one.
+     - high
+     - ``OUT_OF_STEP`` is also set by R, the valids before the inversion,
+       whatever ``NO_STOP`` holds, and R also sets ``LOCKSTEP_ERROR``.
+     - ``check-scan-lockstep-eco`` on the ECO's final netlist: valids 0001
+       and ``LOCKSTEP_TEST`` 0x11 loaded through the chains, scan mode left
+       without ``rst_n``; ``LOCKSTEP_ERROR`` and ``OUT_OF_STEP`` read 1 and a
+       start is refused (runs/t-metal). The same test fails on release 2.0's
+       netlist, as it should. RTL simulation cannot reach R.
+   * - MO-3
+     - Splicing the two spare flops into a scan chain makes the floorplan
+       check fail, since it leaves every ``spare_*`` out of the register count
+       but counts every flop on the chains.
+     - medium
+     - The mapping writes the spares it used (reports/eco_spares.txt), and the
+       floorplan check and the scan check count those as registers; a listed
+       spare that is missing, of another master or off the chains fails.
+     - ``check-floorplan-mendipite_acq_eco`` and
+       ``check-scan-mendipite_acq_eco`` on the ECO's trial, and the planted
+       cases of both checks (a list naming spares off the chains, a missing
+       spare, a missing list, unlisted spliced spares), which fail.
+   * - MO-4
+     - "As few layers as the fix allows" cannot be chosen after the fact:
+       every touched net is destroyed and rerouted whole, and a reset,
+       ``scan_en`` or abort net with many loads comes back on whatever layers
+       the router picks.
+     - medium
+     - Each candidate net's layers are printed and checked against the plan
+       before the mapping, taps prefer leaf nets of few loads, and global
+       routing gives the layers above the plan no capacity. The first plan,
+       Metal1 to Metal3 (five masks), did not route with the neighbours held
+       (trials t-metal-b to t-metal-f), so the plan is Metal1 to Metal5 (nine
+       masks) with TopMetal1 kept.
+     - Sign-off's ``[frozen]`` with ``layers`` keeping TopVia1, TopMetal1,
+       TopVia2 and TopMetal2, and the mapping's own list of layers rewired
+       (t-metal-h: Metal1 to Metal5, Via1 to Via4).
+   * - MO-5
+     - The link keeps a candidate that was raised before or in the cycle
+       after the mismatch until it is accepted, so the tracking channels can
+       still take one candidate of an invalid search, and ``[frozen]`` ports
+       rules out a new signal to them.
+     - medium
+     - The specification (Candidate link) and the integration notes say that
+       at most one candidate, raised no later than the cycle after the
+       mismatch, can still be accepted, and that the chip discards a candidate
+       taken in the cycle that set ``LOCKSTEP_ERROR`` or later.
+     - Bench run ``stop``: three sweeps of a link transfer and of the last
+       candidate across the mismatch, cycle by cycle, with the raise bound
+       checked and the same sweep with ``ABORT`` one cycle earlier.

@@ -296,16 +296,16 @@ Ports, pins, outline, layers,     unchanged
 grid
 Abstract and timing views         the same pins and arcs, written from the
                                   revision's layout
-Scan                              the same 20 chains; one of chains 16 and 17
-                                  carries the two new registers and is two
-                                  flops longer
+Scan                              the same 20 chains; chain 16 carries the two
+                                  new registers and holds 1,222 flops
+                                  (t-metal-h)
 ================================= ==================================================
 
 The change rewires Metal1 to Metal5 and Via1 to Via4, nine masks, and keeps
 TopVia1, TopMetal1 and the chip grid's layers. Its trial t-metal-h uses 33 of
 the top's 182 spare cells: the change's 28 gates and 2 flops and 3 antenna
 diodes. The revision is not signed off yet, because that trial misses setup on
-six register-file paths (README, Open items).
+the register file's paths (README, Open items).
 
 Software can tell the two layouts apart by ``ID``. A set ``LOCKSTEP_ERROR``
 or ``OUT_OF_STEP`` that no test explains means that a tile has fallen out of

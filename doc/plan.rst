@@ -1162,7 +1162,12 @@ Gates include each group's antenna diode. In the tile the 169 spare gates and
 flops are 1.07% of 15,736 logic cells, and at the top the 182 are 1.29% of
 14,084; the block holds 4 x 234 + 252 = 1,188 spare cells with their ties. The
 FFT gets most of the tile's groups because it holds about three quarters of
-the tile's logic. The counts are those of the derivative's final databases
+the tile's logic. Note that the top's register file region is smaller than it
+looks: synthesis names the register file's output registers after their
+outputs, so only its access state, region and list-word flops carry the
+``u_registers`` prefix, and its two groups sit about 500 um east of its read
+and write logic. The lockstep stop pays for this in timing (Lockstep stop in
+metal, Timing). The counts are those of the derivative's final databases
 (a-route-19, t-route-36).
 
 Placement and connections
@@ -1206,7 +1211,8 @@ and ``tiehi<n>``, so ``spare_*`` finds all of them. The census counts them as
 three classes of their own (spare gates, spare flops, tie cells of the spares)
 and gives a table by region and master. They are in none of the logic or
 register counts, and the floorplan checks leave them out of the scan chain
-and scan enable checks.
+and scan enable checks, except the spares that a metal-only ECO lists as used
+(Lockstep stop in metal), which count as registers there.
 
 Using a spare in a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1299,6 +1305,227 @@ the cells added and moved and the nets routed again. The ECO's views are
 committed in views/eco, apart from the base's, with their own ``rebuilt``
 pairs, and the own checks run on its layout too (``make checks-eco
 check-views-eco``).
+
+Lockstep stop in metal
+----------------------
+
+Release 2.0 is the layout that the chip takes. The lockstep stop (interface
+specification, Lockstep check, ``ID`` 0x4D410102) is made in that layout's
+metal through the top's spare cells, as a level of its own beside the base.
+The base's RTL, bench, scripts and default build stay release 2.0's, so make
+rebuilds the start database, and the tiles are not touched. The change is a
+patch, eco/stop.patch, that make applies to a copy of rtl/, tb/ and
+design.json (build/eco), and ``make eco`` runs these stages in
+build/mendipite_acq_eco:
+
+=============================== ==============================================
+Stage                           What it does
+=============================== ==============================================
+``eco-source``                  applies eco/stop.patch to the copy
+1_synth.v                       synthesizes the copy with the top's own
+                                script and settings
+changed.txt                     lists the registers whose next state differs
+                                from the start's (flow/eco/changed.py)
+6_eco.odb                       maps the change onto the spares of the top's
+                                final database and routes the touched nets
+                                again (flow/eco/spares.py)
+7_final.odb                     the top's own finish stage, with the spares
+                                used and the nets routed again marked in the
+                                layout picture
+=============================== ==============================================
+
+The register comparison finds exactly the registers that the change is meant
+to reach: the D inputs of ``core_read_data`` bits 0, 1, 3 and 4 (``ID``,
+``STATUS``, ``LOCKSTEP_TEST``), ``irq_status[5]``, ``search_abort``,
+``search_done``, ``search_start`` and ``start_rejected``, and the two new
+registers ``out_of_step`` and ``lockstep_no_stop``.
+
+The change as gates
+~~~~~~~~~~~~~~~~~~~
+
+The RTL change was written so that it maps onto a few two-input gates. The
+stop reaches the sequencer, the candidate unit, the divider, the list and the
+link through the ``search_abort`` register, whose D input becomes
+``request_abort or (stop and not DRAIN)``. DRAIN is the sequencer's only
+state with ``state[2]`` set, so the sequencer exports ``not state[2]`` and no
+state decode is needed. Starts are refused at the D inputs of
+``search_start`` and ``start_rejected``, and ``SEARCH_DONE`` is suppressed at
+the D input of ``search_done``. The read data take ``OUT_OF_STEP`` and
+``NO_STOP`` through a 2:1 mux each on the register value, and the new ``ID``
+through an XOR of bits 0 and 1 with ``index 0 and register region``.
+
+The raw mismatch R needs the four registered valids, whose registers sit at
+the tiles' readout pins from x = 1,927 um to 3,816 um. Three XORs compare
+tile 1 with tiles 0 and 3 and tile 3 with tile 2, and a NOR and a mux2 give
+``valids equal``. E is a NOR of the comparator's all-zero and all-one gates.
+
+flow/eco/spares.py holds the change as a table of 30 gates (2 flops, 6 mux2,
+5 XOR, 5 NOR, 2 NAND, 1 AOI, 1 buffer and 8 inverters in trial
+``t-metal-h``). The start's nets that it reads are found by query: the
+registers by name, the comparator as the XORs that read the test bits and the
+NOR4 and AND4 over their outputs, the word-index decodes by simulating the
+read logic with the Liberty functions (the net that is 1 exactly for word
+0, 15, or words 0 to 3 and words 2, 6, 10, 14), and each read value as the
+net of the read logic that depends on the word index and the map's registers
+alone, followed through the start's repeaters to its logic load. The script
+checks each value's polarity by simulation before it uses it (bit 3 is held
+inverted, bits 0 and 1 are ``not (value and register region)``). Each gate
+takes the free spare of its kind nearest to the pins that it joins, in
+passes until no gate changes its spare, with the read data first.
+
+The new flops take ``RESET_B`` from the core reset leaf nearest to them that
+has room under the fanout limit of 8, and each joins the ``clk`` chain ahead of
+its nearest scan flop, with that flop's ``SCE`` net and old ``SCD`` net. Two
+taps that already drive eight pins pass one pin to a spare buffer. The report
+reports/eco_spares.txt lists the spares used, reports/eco_nets.txt every net
+routed again with its layers before and after, and reports/scan_chains.txt is
+the chain report with the two flops spliced in.
+
+Layers
+~~~~~~
+
+Every net whose pins change is routed again whole, so the layers are set
+before the mapping. The first plan was Metal1 to Metal3 with Via1 and Via2
+(five masks), with taps chosen on nets that run on those layers alone. It did
+not route, because the router also moves neighbouring nets on any layer
+unless they are held, and held neighbours left it no way to the spare pins:
+
+============ ======================================== ============================
+Trial        Held                                     Detailed route
+============ ======================================== ============================
+t-metal-b    every other net, as special wires        10 violations after 64
+                                                      iterations, shorts at pin
+                                                      access
+t-metal-c    the same, less the 484 neighbours over   45 violations, no progress
+             the cells that the touched nets reach
+t-metal-d    the 3,624 nets with wires or guides      254 violations after 13
+             above Metal3                             iterations
+t-metal-e    the 2,373 nets above Metal4              90 violations after 13
+                                                      iterations
+t-metal-f    the 45 nets above Metal5                 6 violations, then the
+                                                      router crashed writing
+                                                      access points
+============ ======================================== ============================
+
+The plan is therefore Metal1 to Metal5 with Via1 to Via4 (nine masks), with
+TopMetal1, TopVia1 and the chip grid's layers kept. Global routing gives the
+layers above Metal5 no capacity, so the new routes stay below TopMetal1, and
+the detailed router is free to move neighbours on the planned layers. In trial
+``t-metal-h`` it routed clean in one pass, 31 neighbours moved, and
+``[frozen]`` keeps ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``.
+A net that breaks the antenna rule takes the diode of the nearest group, and
+its route is done again.
+
+Timing
+~~~~~~
+
+The register file's logic sits near x = 2,300 um, but its two spare groups were
+placed at x = 2,814 and 2,975 um. The region query takes cells named
+``u_registers.*``, and synthesis renames the register file's output registers
+to their output names, so the region held only the access state, region and
+list-word flops further east. The nearest group of any kind is 340 um away. A
+change of the read mux or of a write enable therefore adds at least 700 um of
+wire, driven by the start's small gates, to paths that AXI timing already
+holds close. Trial ``t-metal-h`` misses setup (slow corner, extracted):
+
+============================================ ======== =========================
+Path                                         Slack    Cause
+============================================ ======== =========================
+``access_address[3]`` to ``NO_STOP``'s flop  -1.832   the word-15 decode (nor2_1)
+                                                      drives the value 4 mux
+                                                      700 um away
+``region[1]`` to ``start_rejected``          -1.827   the D input's round trip
+                                                      to the spare groups
+``region[1]`` to ``search_start``            -1.661   as above
+``access_address[3]`` to ``core_read_data``  -1.503   the word-0 decode taken to
+bit 0                                                 the ID mux
+``readout_valid[1]`` to ``irq_status[5]``    -1.359   R over three groups
+``readout_valid[1]`` to ``search_abort``     -1.140   R and the stop
+============================================ ======== =========================
+
+Hold is met (+0.040 ns). These misses stand in signoff/pending. The fix we
+plan is to gate the registers' outputs rather than their inputs, since those
+paths start at a register and have most of the period: ``search_start``,
+``search_done`` and ``start_rejected`` gated at their loads with the
+``OUT_OF_STEP`` register, and the abort at its loads in the sequencer and the
+candidate unit, each beside a spare group. The read of ``OUT_OF_STEP`` and
+``NO_STOP`` needs decodes of the word index from the address registers, which
+lie beside the candidate unit's first group, in place of the read logic's own.
+
+Bench
+~~~~~
+
+The patched bench still drives the top from its ports only, and since the
+tiles never disagree in RTL simulation, every mismatch there comes from
+``LOCKSTEP_TEST``. The run ``lockstep`` keeps testing the check alone and now
+writes every test bit with ``NO_STOP``, so it never stops the block. The new
+run ``stop`` writes ``LOCKSTEP_TEST`` = 0x01 to stop it and applies ``rst_n``
+between its cases, and every run ends by reading ``OUT_OF_STEP`` as 0.
+Sign-off takes at most twelve runs and the bench had twelve, so ``dr1`` and
+``dr2_dr3`` became one run, ``dr1_dr2_dr3``, with the same searches in the
+same order.
+
+``stop`` covers a stop while idle, during a capture, during a pass, during the
+last readout and with a candidate waiting for ``cand_ready``; starts refused
+with the list kept; ``ABORT`` just before and just after a mismatch; window
+accesses and a capture after a stopped search; ``OUT_OF_STEP`` and ``NO_STOP``
+kept through ``axi_aresetn`` alone and ``sample_rst_n`` alone and cleared by
+``rst_n``; test windows with ``NO_STOP`` during a search, after which the
+search sends the model's list and candidates. It finds the mismatch cycle
+from ``irq``, two cycles later with ``LOCKSTEP_ERROR`` as the only enabled
+interrupt, and sweeps a link transfer, the last candidate and the mismatch
+itself across each other cycle by cycle, checking that no candidate is raised
+after the cycle that follows the mismatch and that ``SEARCH_DONE`` is set only
+when the search ended first. The same sweep with ``ABORT`` in place of the
+test write must give the same transfers one cycle earlier, which is the only
+check that finds a stop acting one cycle late.
+
+Two cases of the specification cannot be reached from the ports in RTL: a
+``SEARCH_START`` or ``ABORT`` that executes in the mismatch cycle itself,
+since a test mismatch begins in the cycle after a ``LOCKSTEP_TEST`` write and
+the AXI slave takes one transfer at a time. The run tests each a write before
+and a write after. R is reached only by the netlist test below.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/mendipite_acq_eco.toml includes the top's locked limits and repeats
+the base's settings. It reads the patched copy's RTL and bench, and ``equiv``
+compares the final netlist with the copy's synthesized netlist. Its
+``[frozen]`` table compares the final database with the start, release 2.0's
+7_final.odb, and keeps ``base_layers``, ``placement``, ``clock_tree``,
+``pins``, ``pin_order``, ``outline`` and ``ports``. Note that sign-off's
+``layers`` names the layers that must stay as they were, so it lists the
+layers above the plan. The ECO's own goals bound what it changes: no cell
+added, removed, moved or resized, and at most 140 nets routed again (124 in
+``t-metal-h``). Three planted faults must make the patched bench fail: the
+base's comparator fault applied to the copy, and two faults of the stop
+(eco/faults/stop.py), one that ignores ``NO_STOP`` and one that no longer
+suppresses ``SEARCH_DONE``.
+
+``make checks-eco`` runs the own checks on the ECO's layout: the floorplan and
+scan targets on its final database, scan shift through every chain of its
+final netlist, four-state simulation of the patched RTL, current density,
+flat timing with the tiles, and its views against flat timing. The spares
+that the ECO used count as registers in both chain checks, which read
+eco_spares.txt; a listed spare that is missing, has another master or is off
+the chains fails. ``check-scan-lockstep-eco`` loads the four registered
+valids unequal (0001, with ``LOCKSTEP_TEST`` = 0x11) through the chains of the
+final netlist, leaves scan mode without ``rst_n`` and reads ``LOCKSTEP_ERROR``
+and ``OUT_OF_STEP`` over AXI and sees a start refused. It is the only test of
+R, since the tiles never disagree in RTL simulation; a netlist has no
+assertions, so the RTL's equal-valids assertion is not in it.
+
+``make handoff-eco`` writes the ECO's hand-off set beside the base's, and
+``make update-views-eco`` copies its abstract and Liberty views to views/eco.
+``make signoff`` and ``make release`` build, sign off and release all three
+levels, and CI runs the ECO's function group on the patched copy.
+
+``make census-eco`` counts the spares that the ECO used and those still free
+by region and kind, and the nets routed again by kind, from the final
+database and the two reports against the start (census/eco.txt). A spare
+counts as used only when the list names it and the database holds it with the
+listed master and rewired; any other case stops the census.
 
 Power
 -----

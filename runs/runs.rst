@@ -116,6 +116,14 @@ t-route-35  top, GDS and sign-off      +0.338     0         +0.050    0         
 t-route-i   top, GDS (trial)           +0.059     0         +0.050    0         not run    n/r    n/r
 a-route-19  tile, GDS and sign-off     +0.290     0         +0.064    0         0          19,303 341,858
 t-route-36  top, GDS and sign-off      +0.059     0         +0.050    0         0          20,374 345,934
+t-metal-a   top metal ECO, route       n/r        n/r       n/r       0         0          20,374 345,934
+t-metal-b   top metal ECO, route       n/r        n/r       n/r       0         10         20,374 345,934
+t-metal-c   top metal ECO, route       n/r        n/r       n/r       0         45         20,374 345,934
+t-metal-d   top metal ECO, route       n/r        n/r       n/r       0         254        20,374 345,934
+t-metal-e   top metal ECO, route       n/r        n/r       n/r       0         90         20,374 345,934
+t-metal-f   top metal ECO, route       n/r        n/r       n/r       0         6          20,374 345,934
+t-metal-g   top metal ECO, GDS         -4.928     -29.852   +0.051    0         0          20,374 345,934
+t-metal-h   top metal ECO, sign-off    -1.832     -24.631   +0.040    0         0          20,374 345,934
 =========== ========================== ========== ========= ========= ========= ========== ====== ==========
 
 t-place-1 stopped in detailed placement (DPL-0036, two repair buffers in the
@@ -233,3 +241,11 @@ at commit 4d73801 (t-route-i's flow). a-route-18 and a-route-19 repeat
 a-route-17, and t-route-35 and t-route-36 repeat t-route-h's and t-route-i's
 layouts, byte for byte. The cells and area of a-route-19 and t-route-36 are
 the census's (runs/census_2_0.txt).
+
+t-metal-a to t-metal-h are trials of the lockstep stop in metal on
+t-route-36's database (runs/t-metal.rst). Their cells and area are the
+start's, since no cell is added, removed, moved or resized. The DRC column is
+the detailed router's count: t-metal-a stopped in its antenna rounds, t-metal-b
+to t-metal-f are the held-neighbour trials (t-metal-c, d and e stopped, and
+t-metal-f crashed after its 30 iterations). t-metal-g's slack is the finish
+stage's, and t-metal-h's sign-off's; its hold is the fast corner's.

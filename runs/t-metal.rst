@@ -1,0 +1,143 @@
+Lockstep stop in metal (t-metal-a to t-metal-h)
+================================================
+
+The lockstep stop (implementation plan, Lockstep stop in metal) was mapped
+onto the spare cells of release 2.0's routed top, t-route-36, which the build
+folder held byte for byte from the release build. Every trial starts from that
+database with the same resynthesized patched RTL. The register comparison
+(flow/eco/changed.py) is the same in each: 18,445 points proven equal and 45
+not, 13 register pins to patch on ``core_read_data`` bits 0, 1, 3 and 4,
+``irq_status[5]``, ``search_abort``, ``search_done``, ``search_start``,
+``start_rejected`` and the two new registers, as the plan expects.
+
+Layers and routing
+------------------
+
+The first plan routed the touched nets on Metal1 to Metal3 alone. In
+t-metal-a nothing was held: global routing gave the layers above Metal3 no
+capacity, and the detailed router finished clean, but it had moved
+neighbouring nets on every layer, two of which then broke the antenna rule
+(``_11726_``, 240.28 against 200 on Metal3, and
+``u_sample_path.u_snapshot.data_word0[25]_1``). The next trials held the
+neighbours as special wires, put back after the route, so that the router
+could not move them:
+
+========= ============================================ ===================================
+Trial     Held, plan                                   Detailed route
+========= ============================================ ===================================
+t-metal-b every other net, Metal1 to Metal3            10 violations after 64 iterations:
+                                                       shorts and spacing at pin access,
+                                                       e.g. ``_06203_`` against
+                                                       ``eco_tile2_valid`` on Metal2
+t-metal-c the same, less 484 neighbours over the       45 violations, no progress, stopped
+          cells that the touched nets reach
+t-metal-d the 3,624 nets with wires or guides above    254 violations after 13 iterations,
+          Metal3                                       stopped
+t-metal-e the 2,373 nets above Metal4, plan Metal1     90 violations after 13 iterations,
+          to Metal4                                    stopped
+t-metal-f the 45 nets above Metal5, plan Metal1 to     6 violations after 30 iterations,
+          Metal5                                       then ``Signal 11`` in
+                                                       ``drt::io::Writer::updateDbAccessPoints``
+========= ============================================ ===================================
+
+The router needs to move neighbours to reach the spare pins, so the plan
+became Metal1 to Metal5 with Via1 to Via4, nothing held, and the layers above
+Metal5 given no capacity for new routes. t-metal-g and t-metal-h routed clean
+in one pass this way (``Number of violations = 0``), took two and three
+antenna diodes from the groups, and rewired exactly the planned layers::
+
+    spares: layers rewired: Metal1 Metal2 Metal3 Metal4 Metal5 Via1_XY Via1_YY Via2_YX Via3_XY Via4_YX
+
+Timing
+------
+
+Slack is the finish stage's own at the slow corner with extracted parasitics,
+which for t-metal-h equals sign-off's. t-metal-g took the register value of read data bits 0 and 1 at the read
+logic's own terms, next to the decodes, and placed the gates in two passes.
+The nearest free XOR was 740 um away, so a nand4_1 drove 0.200 pF and the
+path to ``core_read_data[1]`` missed by 4.928 ns::
+
+     1    0.200    3.551    2.831    9.251 v _19493_/Y (sg13g2_nand4_1)
+     1    0.204    2.863    3.555   12.806 ^ spare_corridor_2_xor2/X (sg13g2_xor2_1)
+
+t-metal-h takes every read value where the start's repeaters have carried it
+beside the read data logic (x = 2,750 to 2,840 um, near the register file's
+groups), places the read data gates first and repeats the placement passes
+until no gate changes its spare. Its worst paths at the slow corner
+(sign-off, extracted):
+
+============================================ ======== ======== =====================================
+Endpoint (start)                             t-metal-g t-metal-h Cause in t-metal-h
+============================================ ======== ======== =====================================
+``core_read_data[1]`` (``access_address[1]``) -4.928   -0.944   the word-0 decode drives the ID mux
+``core_read_data[0]``                        -4.619   -1.503   as above
+NO_STOP's flop (``access_address[3]``)       -0.905   -1.832   the word-15 decode (nor2_1) drives
+                                                               the bit-4 mux 700 um away, with a
+                                                               2.6 ns edge
+``start_rejected`` (``region[1]``)           -1.567   -1.827   the D input's round trip to the
+                                                               spares beside the sequencer
+``search_start`` (``region[1]``)             -0.920   -1.661   as above, by the candidate unit
+``irq_status[5]`` (``readout_valid[1]``)     > -0.9   -1.359   R across three groups
+``search_abort`` (``readout_valid[1]``)      -3.691   -1.140   R and the stop
+``search_done`` (``readout_valid[1]``)       -3.059   -1.001   R and the stop
+============================================ ======== ======== =====================================
+
+Hold is met (+0.040 ns at the fast corner), and so are the tile ports and the
+shift mode's setup. Sign-off's ``electrical`` fails on 14 pins at the slow
+corner in both modes, with edges up to 3.25 ns against 2.51 ns, on the same
+nets where the start's small gates now drive spares far away (the comparator's
+NOR4 ``_25144_`` to ``spare_sample_0_nor2``, the word-15 decode ``_19066_``).
+
+The cause is where the spares are. The register file's logic lies near
+x = 2,300 um, and its two spare groups at 2,814 and 2,975 um, because the
+region query found only the few register file flops that keep the
+``u_registers`` prefix. The nearest group of any kind is 340 um from that
+logic, so every change to its read mux or its write decode adds 700 um or more
+of wire to AXI paths that had about 1.6 ns to spare. The fix that we plan
+moves the gates to the registers' outputs, which start a full cycle
+(``search_start``, ``search_done``, ``start_rejected`` and the abort gated at
+their loads by the ``OUT_OF_STEP`` register, the abort in two places beside
+the sequencer's and the candidate unit's groups), and decodes the word index
+from the address registers, which lie 60 um from the candidate unit's first
+group, in place of the read logic's own decodes.
+
+Sign-off of t-metal-h
+---------------------
+
+``signoff run signoff/mendipite_acq_eco.toml`` on t-metal-h, with the tile's
+and the top's release 2.0 runs beside it:
+
+========================== =====================================================
+Check                      Result
+========================== =====================================================
+``equiv``                  pass: the final netlist equals the resynthesized
+                           patched RTL
+``frozen``                 pass, 11 items: base layers, placement, clock tree,
+                           pins, pin order, outline and ports kept, and TopVia1,
+                           TopMetal1, TopVia2, TopMetal2 unchanged
+``bench``, ``gatesim``     pass: 12 runs on RTL (17 items), and the gate
+                           simulation of the final netlist (24 items)
+``coverage``, ``mutants``  pass
+``routing``, ``antenna``,  pass
+``lvs``
+``power``, ``ir``          pass
+``slack``                  fail: setup at the slow corner, worst -1.832 ns
+``electrical``             fail: 14 pins over the slew limit, worst 3.25 ns
+========================== =====================================================
+
+The own checks on t-metal-h: the floorplan check passes (2,589 flops on the
+chains for 2,589 registers, the two spares counted), the scan shift check
+passes on all 20 chains (chain 16 now holds 1,222 flops), and
+``check-scan-lockstep-eco`` passes (valids 0001 with ``LOCKSTEP_TEST`` 0x11
+loaded through the chains: ``LOCKSTEP_ERROR`` and ``OUT_OF_STEP`` set, and a
+start refused with ``START_REJECTED``). The census of the spares
+(census/eco.txt) counts 28 gates, 2 flops and 3 diodes used of 182, 10 of
+them in the sequencer's groups and 11 in the candidate unit's.
+
+The spare cells used and the nets routed again (blue) are marked on the
+band:
+
+.. image:: images/t-metal-h_final_eco_band.png
+
+What was not run: flat timing on t-metal-h's netlist, the ECO's hand-off views
+against flat timing, and the release bars.

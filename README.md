@@ -15,7 +15,7 @@ a threshold to the tracking channels.
 *The block's routed layout (run `t-route-36`, release 2.0): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status.** Release 2.0 (commit 4d73801) is the signed-off release: the derivative in a smaller outline, with the lockstep check merged, the tile derived again at 54% utilization, designed clock trees and spare cells. Its recorded clean build gave SIGNOFF PASS at the tile (`a-route-19`, 29 checks) and the top (`t-route-36`, 32 checks), every own check passed, and `make release` passed at both levels. Two clock aims of the plan are missed and the top's setup margin is thin (Open items).
+**Status.** Release 2.0 (commit 4d73801) is the signed-off release: the derivative in a smaller outline, with the lockstep check merged, the tile derived again at 54% utilization, designed clock trees and spare cells. Its recorded clean build gave SIGNOFF PASS at the tile (`a-route-19`, 29 checks) and the top (`t-route-36`, 32 checks), every own check passed, and `make release` passed at both levels. Two clock aims of the plan are missed and the top's setup margin is thin (Open items). The lockstep stop, a function change made in release 2.0's metal through its spare cells (`ID` 0x4D410102), is built as a level of its own beside the base: its first trials map and route it within the planned layers, but setup is not met yet, so it is not signed off and release 2.1 is not made (Open items).
 
 ## Targets and results
 
@@ -59,6 +59,16 @@ own checks (`make checks`) cover what it does not measure.
   repair; the same path had +0.631 ns in a trial with another clock tree
   (Derivative builds, Trial t-route-i). The block places 97,586 standard cells against the
   specification's estimate of about 81,000 (Measured results, Size).
+- The lockstep stop in metal (level `mendipite_acq_eco`, trial `t-metal-h`)
+  uses 33 of the top's 182 spare cells and rewires Metal1 to Metal5 with
+  Via1 to Via4. It keeps every cell and the top metal, but misses setup by up
+  to 1.832 ns (TNS -24.6 ns) on the register file's paths, because the register file's spare
+  groups sit 340 to 750 um from its logic (implementation plan, Lockstep stop
+  in metal, Timing). The planned fix gates the registers' outputs instead of
+  their inputs. Its Metal1-to-Metal3 plan (five masks) did not route with the
+  neighbouring nets held. The stop's bench cannot reach a start or an
+  `ABORT` in the mismatch cycle itself from the ports, and R is tested on the
+  netlist only.
 - DRC ran without the kit's density rules, because the layouts carry no metal
   fill yet and those rules are a chip-level step after fill. The density check
   was not run.
@@ -77,8 +87,11 @@ read from `$PDK_ROOT`.
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks, as CI runs them (this is the test command) |
-| `make signoff SIGNOFF_ARGS=--record` | both levels from the committed files to GDS, the hand-off views, `signoff run` on the tile and the top, and every own check (about 2 hours) |
-| `make release` | sign-off's release bars on the tile and the top, after a recorded `make signoff` |
+| `make signoff SIGNOFF_ARGS=--record` | both levels and the ECO level from the committed files to GDS, the hand-off views, `signoff run` on the tile, the top and the ECO, and every own check (about 2.5 hours) |
+| `make release` | sign-off's release bars on the tile, the top and the ECO level, after a recorded `make signoff` |
+| `make eco` | the lockstep stop in metal: the patched copy (`make eco-source`), its synthesis, the register comparison, the mapping onto the spares and the finish, in `build/mendipite_acq_eco` |
+| `make checks-eco`, `make census-eco` | the own checks on the ECO's layout; the spares it used and left free, by region and kind |
+| `make handoff-eco`, `make update-views-eco` | the ECO's hand-off set, and its abstract and Liberty views copied into `views/eco` |
 | `make handoff` | every hand-off file in `build/handoff`: both GDS, the block's abstract with antenna figures and its slow, typical and fast Liberty views, both netlists, SPEF of both levels at each corner, the SDC of both levels by mode, both pin tables |
 | `make pins` | the pin tables of both levels, checked against the specified edges and layers |
 | `make update-views` | copies the built abstract, timing views and pin tables into `views/` and `doc/` |
@@ -117,10 +130,11 @@ its figures against the one before, and its hand-off.
 |---|---|
 | `rtl/` | SystemVerilog: `top/`, `tile/`, and `common/` for the SRAM, clock-gate and synchronizer wrappers |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | the lockstep stop's patch to a copy of the RTL and bench, and its planted faults |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `flow/` | Yosys synthesis, one OpenROAD script per stage for each level, the hand-off scripts |
 | `signoff/` | sign-off configurations, the locked limits, the pending list and the own checks |
 | `doc/` | the plan, the interface specification, the design review, the integration notes, the measured results and the pin tables |
-| `views/` | the block's abstract and timing views as handed off, generated by `make handoff` |
+| `views/` | the block's abstract and timing views as handed off, generated by `make handoff`; `views/eco` the ECO level's, by `make handoff-eco` |
 | `runs/` | the table of runs and a record of each run that decided something |

@@ -105,7 +105,11 @@ Sign-off of t-metal-h
 ---------------------
 
 ``signoff run signoff/mendipite_acq_eco.toml`` on t-metal-h, with the tile's
-and the top's release 2.0 runs beside it:
+and the top's release 2.0 runs beside it, gave SIGNOFF FAIL with 29 checks
+passed::
+
+    SIGNOFF FAIL mendipite_acq_eco (not signed off): 29 passed; failed: slack, electrical, rebuilt, record; not applicable: lock
+
 
 ========================== =====================================================
 Check                      Result
@@ -121,8 +125,17 @@ Check                      Result
 ``routing``, ``antenna``,  pass
 ``lvs``
 ``power``, ``ir``          pass
-``slack``                  fail: setup at the slow corner, worst -1.832 ns
+``drc``                    pass (3 items, 39 minutes)
+``faults``, ``goals``      pass: the three planted faults are caught; no cell
+                           added, removed, moved or resized
+``slack``                  fail: setup at the slow corner, worst -1.832 ns, TNS
+                           -24.631 ns; hold +0.040 ns
 ``electrical``             fail: 14 pins over the slew limit, worst 3.25 ns
+``rebuilt``                fail in that run, because views/eco was written after
+                           it started; passes in a run of ``rebuilt`` alone on
+                           the committed views
+``record``                 fail: runs/signoff.csv still holds release 1.3's
+                           functional ECO under the same name
 ========================== =====================================================
 
 The own checks on t-metal-h: the floorplan check passes (2,589 flops on the

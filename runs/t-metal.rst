@@ -152,5 +152,10 @@ band:
 
 .. image:: images/t-metal-h_final_eco_band.png
 
-What was not run: flat timing on t-metal-h's netlist, the ECO's hand-off views
-against flat timing, and the release bars.
+The other own checks on t-metal-h: flat timing of the block with the tiles
+fails on the same setup miss alone (-1.832 ns at NO_STOP's flop, slow corner,
+``func``), with hold +0.040 ns and every tile port within its budget (tightest
+0.035 ns at the fast corner, ``u_tile2/bc_pass_start``); the ECO's views are
+within 0.1 ns of flat timing in both modes; current density, and the
+four-state simulation of the patched RTL, pass. The release bars were not
+run.

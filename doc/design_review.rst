@@ -578,3 +578,60 @@ test or run that covers each row, and says plainly where that is still open.
      - Bench run ``stop``: three sweeps of a link transfer and of the last
        candidate across the mismatch, cycle by cycle, with the raise bound
        checked and the same sweep with ``ABORT`` one cycle earlier.
+   * - MR-1
+     - t-metal-h fails setup on 30 endpoints, 19 of them registers that the
+       change does not touch (``lockstep_test[2]`` from +2.59 to -0.96 ns,
+       ``u_registers.snap_valid`` from +0.56 to -1.12 ns), and the records
+       named only the changed ones: ``request_abort`` (nor2_1) also drives a
+       spare 392 um away, the ``LOCKSTEP_TEST`` write enable lost one of its
+       own loads to a spare buffer 350 um away, and the word decodes drive
+       muxes up to 842 um away.
+     - high
+     - Records corrected (signoff/pending, the plan's Timing, runs/t-metal).
+       The planned fix keeps every tap local, moves no start load, decodes
+       ``NO_STOP``'s write enable from the address registers, and times the
+       mapped database, failing on any endpoint outside the change that went
+       negative.
+     - Open: the fix is not built. Sign-off ``slack`` on the next trial.
+   * - MR-2
+     - The planned output gating has three hazards: gated at its loads,
+       ``search_start`` refuses a start in the mismatch cycle that the
+       specification accepts, which no bench run can reach; every one of the
+       four registers also feeds a scan SCD pin, which a gate with the
+       ``OUT_OF_STEP`` chain flop would corrupt in shift; and ``search_abort``
+       has three load groups, the divider's 8 at x = 4,009 to 4,091 um among
+       them, not two.
+     - medium
+     - The plan's fix now keeps SCD pins on the ungated nets, gates the abort
+       beside all three groups, and either re-specifies the mismatch-cycle
+       start as refused or keeps ``search_start`` gated at its D input.
+     - Open: ``equiv``, ``check-scan-mendipite_acq_eco`` and bench run
+       ``stop`` on the next trial.
+   * - MR-3
+     - The discard rule keyed to ``LOCKSTEP_ERROR`` and ``irq`` drops good
+       candidates during a ``NO_STOP`` test, misses an ``irq`` edge that a
+       pending ``SEARCH_DONE`` hides (``IRQ_ENABLE`` = 0x22), and keeps the
+       stopped search's candidates taken before the mismatch.
+     - medium
+     - The integration notes key the rule to the stop: software drops every
+       candidate of a search that set ``OUT_OF_STEP``, and a chip filtering in
+       hardware enables only ``LOCKSTEP_ERROR`` during a search, does not
+       filter during a ``NO_STOP`` test and holds each candidate two cycles.
+     - Reading of the notes. The bench case with ``IRQ_ENABLE`` = 0x22 and
+       ``SEARCH_DONE`` pending is not written.
+   * - MR-4
+     - The top's register file region holds only 48 of the register file's 157
+       flops (those that keep the ``u_registers`` prefix), so its groups lie
+       387 um or more from the read mux and the comparator.
+     - medium
+     - Cannot change in release 2.0's metal. A later base finds regions by
+       source module and checks each region's groups against its module's
+       median register (implementation plan, Spare cells).
+     - Open: no such check exists yet.
+   * - MR-5
+     - Text against the design: the ``[frozen]`` comment still gave Metal1 to
+       Metal3 and layers from Via3 up; the plan miscounted the gate kinds and
+       named two buffered taps where there is one.
+     - low
+     - Corrected from census/eco.txt and the code.
+     - Reading.

@@ -312,11 +312,16 @@ or ``OUT_OF_STEP`` that no test explains means that a tile has fallen out of
 step. The search's results are invalid and the block has stopped, and only
 ``rst_n`` recovers it. The link may still have delivered at most one candidate
 of that search after the mismatch, and the tracking channels can act on it
-before software has answered the interrupt. The chip must discard a candidate
-that it took in the cycle that set ``LOCKSTEP_ERROR`` or later. With
-``LOCKSTEP_ERROR`` enabled, ``irq`` rises two cycles after that cycle, so a
-chip that watches ``irq`` discards the candidates taken from two cycles
-before ``irq`` rises.
+before software has answered the interrupt. Every candidate of a stopped
+search is invalid, those taken before the mismatch too, and the block has no
+port that marks them, so the chip's software drops the whole search's
+candidates when it finds ``OUT_OF_STEP`` set. A chip that also filters the
+link in hardware must enable only ``LOCKSTEP_ERROR`` on ``irq`` while a search
+runs (``irq`` is the OR of every enabled bit, so a pending ``SEARCH_DONE``
+would hide the edge), must not filter during a test with ``NO_STOP`` set, and
+holds each candidate for two cycles before acting on it, since ``irq`` rises
+two cycles after the mismatch cycle; it then discards the candidates taken
+from two cycles before ``irq`` rises.
 
 A test of the check during a search must set ``NO_STOP`` in the same write as
 the test bits (0x11 for tile 0) and end with one write of 0. With ``NO_STOP``

@@ -1165,9 +1165,12 @@ FFT gets most of the tile's groups because it holds about three quarters of
 the tile's logic. Note that the top's register file region is smaller than it
 looks: synthesis names the register file's output registers after their
 outputs, so only its access state, region and list-word flops carry the
-``u_registers`` prefix, and its two groups sit about 500 um east of its read
-and write logic. The lockstep stop pays for this in timing (Lockstep stop in
-metal, Timing). The counts are those of the derivative's final databases
+``u_registers`` prefix (48 of its 157 flops), and its two groups sit about
+500 um east of its read and write logic. The lockstep stop pays for this in
+timing (Lockstep stop in metal, Timing). A later base should find each region
+by the source module, which the hierarchy attributes keep through flattening,
+and check that each region's groups lie within about 100 um of its module's
+median register. The counts are those of the derivative's final databases
 (a-route-19, t-route-36).
 
 Placement and connections
@@ -1359,8 +1362,8 @@ the tiles' readout pins from x = 1,927 um to 3,816 um. Three XORs compare
 tile 1 with tiles 0 and 3 and tile 3 with tile 2, and a NOR and a mux2 give
 ``valids equal``. E is a NOR of the comparator's all-zero and all-one gates.
 
-flow/eco/spares.py holds the change as a table of 30 gates (2 flops, 6 mux2,
-5 XOR, 5 NOR, 2 NAND, 1 AOI, 1 buffer and 8 inverters in trial
+flow/eco/spares.py holds the change as a table of 30 gates (2 flops, 8 mux2,
+5 XOR, 5 NOR, 2 NAND, 1 AOI, 1 buffer and 6 inverters in trial
 ``t-metal-h``). The start's nets that it reads are found by query: the
 registers by name, the comparator as the XORs that read the test bits and the
 NOR4 and AND4 over their outputs, the word-index decodes by simulating the
@@ -1375,8 +1378,9 @@ passes until no gate changes its spare, with the read data first.
 
 The new flops take ``RESET_B`` from the core reset leaf nearest to them that
 has room under the fanout limit of 8, and each joins the ``clk`` chain ahead of
-its nearest scan flop, with that flop's ``SCE`` net and old ``SCD`` net. Two
-taps that already drive eight pins pass one pin to a spare buffer. The report
+its nearest scan flop, with that flop's ``SCE`` net and old ``SCD`` net. The
+``LOCKSTEP_TEST`` write enable already drives eight pins, so one of them moves
+to a spare buffer that also drives ``NO_STOP``'s mux. The report
 reports/eco_spares.txt lists the spares used, reports/eco_nets.txt every net
 routed again with its layers before and after, and reports/scan_chains.txt is
 the chain report with the two flops spliced in.
@@ -1443,14 +1447,30 @@ bit 0                                                 the ID mux
 ``readout_valid[1]`` to ``search_abort``     -1.140   R and the stop
 ============================================ ======== =========================
 
-Hold is met (+0.040 ns). These misses stand in signoff/pending. The fix we
-plan is to gate the registers' outputs rather than their inputs, since those
-paths start at a register and have most of the period: ``search_start``,
-``search_done`` and ``start_rejected`` gated at their loads with the
-``OUT_OF_STEP`` register, and the abort at its loads in the sequencer and the
-candidate unit, each beside a spare group. The read of ``OUT_OF_STEP`` and
-``NO_STOP`` needs decodes of the word index from the address registers, which
-lie beside the candidate unit's first group, in place of the read logic's own.
+Hold is met (+0.040 ns). 30 endpoints fail, and 19 of them belong to
+registers that the change does not touch: ``lockstep_test[3:0]``,
+``capture_start``, ``capture_length``, ``snap_length``, ``capture_active``,
+``snap_valid`` and read data bits 2 and 8 to 12 (``lockstep_test[2]`` from
++2.59 to -0.96 ns, ``snap_valid`` from +0.56 to -1.12 ns). Their paths share
+the nets that the change taps: ``request_abort`` (a nor2_1) now also drives
+the sequencer's group 392 um away, the ``LOCKSTEP_TEST`` write enable lost one
+of its own loads to the spare buffer 350 um away, and the word decodes drive
+the read muxes up to 842 um away. These misses stand in signoff/pending.
+
+The fix we plan keeps every tap local and every start load where it is. The
+registers' outputs, which start a full cycle, are gated in place of their
+inputs: ``search_done`` and ``start_rejected`` at their loads in the interrupt
+logic with the ``OUT_OF_STEP`` register, and the abort beside each of its
+three load groups (the sequencer, the candidate unit with the list and link,
+and the divider beside the candidate unit's last group). Each scan SCD pin
+stays on the ungated net, since gating it with a chain flop would corrupt the
+shift. ``search_start`` gated at its loads would turn a start in the mismatch
+cycle from accepted into refused, which the specification must then say
+(with ``START_REJECTED``), or it stays gated at its D input. The word index,
+and ``NO_STOP``'s write enable, are decoded from the address registers beside
+the candidate unit's first group, in place of the read logic's own decodes,
+and the flow then times the mapped database and fails on any endpoint outside
+the change that went negative.
 
 Bench
 ~~~~~

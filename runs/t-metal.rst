@@ -66,24 +66,30 @@ groups), places the read data gates first and repeats the placement passes
 until no gate changes its spare. Its worst paths at the slow corner
 (sign-off, extracted):
 
-============================================ ======== ======== =====================================
-Endpoint (start)                             t-metal-g t-metal-h Cause in t-metal-h
-============================================ ======== ======== =====================================
-``core_read_data[1]`` (``access_address[1]``) -4.928   -0.944   the word-0 decode drives the ID mux
-``core_read_data[0]``                        -4.619   -1.503   as above
-NO_STOP's flop (``access_address[3]``)       -0.905   -1.832   the word-15 decode (nor2_1) drives
-                                                               the bit-4 mux 700 um away, with a
-                                                               2.6 ns edge
-``start_rejected`` (``region[1]``)           -1.567   -1.827   the D input's round trip to the
-                                                               spares beside the sequencer
-``search_start`` (``region[1]``)             -0.920   -1.661   as above, by the candidate unit
-``irq_status[5]`` (``readout_valid[1]``)     > -0.9   -1.359   R across three groups
-``search_abort`` (``readout_valid[1]``)      -3.691   -1.140   R and the stop
-``search_done`` (``readout_valid[1]``)       -3.059   -1.001   R and the stop
-============================================ ======== ======== =====================================
+============================================== ========= ========= =====================================
+Endpoint (start)                               t-metal-g t-metal-h Cause in t-metal-h
+============================================== ========= ========= =====================================
+``core_read_data[1]`` (``access_address[1]``)  -4.928    -0.944    the word-0 decode drives the ID mux
+``core_read_data[0]``                          -4.619    -1.503    as above
+NO_STOP's flop (``access_address[3]``)         -0.905    -1.832    the word-15 decode (nor2_1) drives
+                                                                   the bit-4 mux 700 um away, with a
+                                                                   2.6 ns edge
+``start_rejected`` (``region[1]``)             -1.567    -1.827    the D input's round trip to the
+                                                                   spares beside the sequencer
+``search_start`` (``region[1]``)               -0.920    -1.661    as above, by the candidate unit
+``irq_status[5]`` (``readout_valid[1]``)       > -0.9    -1.359    R across three groups
+``search_abort`` (``readout_valid[1]``)        -3.691    -1.140    R and the stop
+``search_done`` (``readout_valid[1]``)         -3.059    -1.001    R and the stop
+============================================== ========= ========= =====================================
 
 Hold is met (+0.040 ns at the fast corner), and so are the tile ports and the
-shift mode's setup. Sign-off's ``electrical`` fails on 14 pins at the slow
+shift mode's setup. Of the 30 failing endpoints, 19 belong to registers that
+the change does not touch (``lockstep_test[3:0]``, the capture and snap
+registers, read data bits 2 and 8 to 12): the taps on ``request_abort``, the
+``LOCKSTEP_TEST`` write enable (one of whose loads moved to the spare buffer)
+and the word decodes slow the start's own paths through them
+(``lockstep_test[2]`` from +2.59 to -0.96 ns, ``u_registers.snap_valid`` from
++0.56 to -1.12 ns). Sign-off's ``electrical`` fails on 14 pins at the slow
 corner in both modes, with edges up to 3.25 ns against 2.51 ns, on the same
 nets where the start's small gates now drive spares far away (the comparator's
 NOR4 ``_25144_`` to ``spare_sample_0_nor2``, the word-15 decode ``_19066_``).

@@ -129,10 +129,9 @@ committed = "doc/acq_tile_pins.csv"
 built = "build/handoff/acq_tile/acq_tile_pins.csv"
 
 # A metal-only change: the start's cells stay where they are with their sizes, and
-# only the spares' inputs and outputs are joined to new nets. The ECO may change
-# Metal1 to Metal3 and the vias between them. layers names the layers held as they
-# were, so it lists every layer from Via3 up, and a touched net must keep any wiring
-# that it had there.
+# only the spares' inputs and outputs are joined to new nets. The touched nets are
+# routed again whole on Metal1 to Metal5. layers names the layers held as they were,
+# so it lists the layers above Metal5.
 [frozen]
 start = "build/mendipite_acq/7_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]

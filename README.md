@@ -64,8 +64,9 @@ own checks (`make checks`) cover what it does not measure.
   Via1 to Via4. It keeps every cell and the top metal, but misses setup by up
   to 1.832 ns (TNS -24.6 ns) on the register file's paths, because the register file's spare
   groups sit 340 to 750 um from its logic (implementation plan, Lockstep stop
-  in metal, Timing). The planned fix gates the registers' outputs instead of
-  their inputs. Its Metal1-to-Metal3 plan (five masks) did not route with the
+  in metal, Timing). 19 of the 30 failing endpoints belong to registers that
+  the change does not touch but whose nets it taps. The planned fix keeps every
+  tap local and gates the registers' outputs instead of their inputs. Its Metal1-to-Metal3 plan (five masks) did not route with the
   neighbouring nets held. The stop's bench cannot reach a start or an
   `ABORT` in the mismatch cycle itself from the ports, and R is tested on the
   netlist only.

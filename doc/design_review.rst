@@ -624,8 +624,12 @@ plainly where that is still open.
        candidate of a search that set ``OUT_OF_STEP``, and a chip filtering in
        hardware enables only ``LOCKSTEP_ERROR`` during a search, does not
        filter during a ``NO_STOP`` test and holds each candidate two cycles.
-     - Reading of the notes. The bench case with ``IRQ_ENABLE`` = 0x22 and
-       ``SEARCH_DONE`` pending is not written.
+     - Reading of the notes, and the bench's ``stop`` run, whose case
+       ``hidden_edge`` sets ``IRQ_ENABLE`` to 0x22 with ``SEARCH_DONE``
+       pending: ``irq`` stays high through the mismatch, and
+       ``LOCKSTEP_ERROR`` shows only in ``IRQ_STATUS``. Sign-off's bench check
+       on a copy whose ``irq`` falls for one cycle at each new enabled event
+       failed that case alone, 16 of 17 items passing.
    * - MR-4
      - The top's register file region holds only 48 of the register file's 157
        flops (those that keep the ``u_registers`` prefix), so its groups lie

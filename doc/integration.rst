@@ -323,6 +323,9 @@ would hide the edge), must not filter during a test with ``NO_STOP`` set, and
 holds each candidate for two cycles before acting on it, since ``irq`` rises
 two cycles after the mismatch cycle; it then discards the candidates taken
 from two cycles before ``irq`` rises.
+The bench's ``stop`` run holds the first point: with ``IRQ_ENABLE`` at 0x22
+and ``SEARCH_DONE`` pending, ``irq`` stays high through a mismatch, and only
+``IRQ_STATUS`` shows ``LOCKSTEP_ERROR``.
 
 A test of the check during a search must set ``NO_STOP`` in the same write as
 the test bits (0x11 for tile 0) and end with one write of 0. With ``NO_STOP``

@@ -16,6 +16,9 @@ Bench runs that change where the specification changes:
 - tb/bench_link.svh: the link monitor also keeps the cycle of each raise and transfer.
 - design.json: the new run +test=stop (tb/bench_stop.svh, run_stop). Sign-off takes at
   most twelve runs, so dr1 and dr2_dr3 are now one run, +test=dr1_dr2_dr3.
+- tb/bench_stop.svh, hidden_edge (in run_stop): with SEARCH_DONE pending and IRQ_ENABLE
+  0x22, irq stays high through a mismatch, so the mismatch has no irq edge of its own
+  and shows only in IRQ_STATUS (integration notes, Metal revision of release 2.0).
 
 
 --- a/design.json
@@ -247,7 +250,7 @@ Bench runs that change where the specification changes:
        expect_bits(IRQ_STATUS, LOCKSTEP_ERROR, lockstep_expected(mask), what);
 --- /dev/null
 +++ b/tb/bench_stop.svh
-@@ -0,0 +1,548 @@
+@@ -0,0 +1,597 @@
 +// lockstep stop, driven through LOCKSTEP_TEST with NO_STOP at 0
 +
 +  // After a stop the pass in progress and the pass committed with it are still
@@ -541,8 +544,57 @@ Bench runs that change where the specification changes:
 +      expect_partial_list(what);
 +    end
 +
++    hidden_edge();
 +    stop_sweeps();
 +    core_reset(CORE_RESET_CYCLES);
++  endtask
++
++  // irq is the OR of the enabled pending bits, a level. With SEARCH_DONE pending and
++  // both SEARCH_DONE and LOCKSTEP_ERROR enabled (IRQ_ENABLE 0x22), irq is already high
++  // when a mismatch comes, and it stays high: a controller that takes irq by its edge
++  // sees no new interrupt, and only IRQ_STATUS shows the mismatch (integration notes,
++  // Metal revision of release 2.0). irq_watch records any cycle of irq low in the
++  // case's window.
++  bit irq_watch = 0;
++  bit irq_fell = 0;
++
++  always @(negedge clk)
++    if (irq_watch && irq !== 1'b1)
++      irq_fell = 1;
++
++  task automatic hidden_edge();
++    longint start_cycle;
++    longint seen;
++    string what;
++    what = "mismatch with SEARCH_DONE pending and IRQ_ENABLE 0x22";
++    reset_and_load("short");
++    start_search("short_a", start_cycle);
++    wait_irq(2 * case_cycles() + 20000, seen);
++    check(seen >= 0, {what, ": no SEARCH_DONE"});
++    expect_register(IRQ_STATUS, SEARCH_DONE, {what, ", search done"});
++    write_register(IRQ_ENABLE, SEARCH_DONE | LOCKSTEP_ERROR);
++    wait_cycles(4);
++    check(irq === 1'b1, {what, ": no irq for the pending SEARCH_DONE"});
++    irq_fell = 0;
++    irq_watch = 1;
++    write_register(LOCKSTEP_TEST, 32'h1);
++    wait_cycles(20);
++    expect_register(IRQ_STATUS, SEARCH_DONE | LOCKSTEP_ERROR, what);
++    expect_register(STATUS, OUT_OF_STEP, what);
++    // clearing SEARCH_DONE alone leaves irq high on the pending LOCKSTEP_ERROR
++    write_register(IRQ_STATUS, SEARCH_DONE);
++    wait_cycles(4);
++    expect_register(IRQ_STATUS, LOCKSTEP_ERROR, {what, ", SEARCH_DONE cleared"});
++    irq_watch = 0;
++    check(!irq_fell, {what, ": irq fell, which would give the mismatch an edge of its own"});
++    check(irq === 1'b1, {what, ": irq low with LOCKSTEP_ERROR pending"});
++    expect_start_refused(what);
++    // the held bit keeps LOCKSTEP_ERROR set, so irq falls only once the test bit is
++    // written back and the bit is cleared
++    clear_lockstep({what, ", then cleared"});
++    wait_cycles(4);
++    check(irq === 1'b0, {what, ": irq after LOCKSTEP_ERROR was cleared"});
++    expect_register(STATUS, OUT_OF_STEP, {what, ", still stopped"});
 +  endtask
 +
 +  // the refused start of expect_start_refused, while the search is still busy

@@ -58,24 +58,27 @@ release 1.3, and the die is 6,089.76 x 1,353.24 um (8.241 mm2) against
 Metal revision build
 --------------------
 
-The lockstep stop in release 2.0's metal (implementation plan, Lockstep stop in
-metal) was built in a build folder that started empty: the tile, the top and
-their views at commit ba81b6c, the ECO level at 87b9122, then ``make signoff
-SIGNOFF_ARGS=--record`` at 87b9122, whose top and ECO runs were repeated once the
-tile's own run had ended (runs/t-metal.rst, Sign-off of t-metal-p):
+Release 2.1, the lockstep stop in release 2.0's metal (implementation plan,
+Lockstep stop in metal), was built by ``make signoff SIGNOFF_ARGS=--record``
+from an empty build folder, then ``make release`` on the same build. The build
+is that of commit 6f35f86, to which its clone was brought during the tile's
+stage (runs/t-metal.rst, Sign-off of t-metal-p):
 
-======================== ======== ============================================ ==========
-Configuration            Checks   Figures                                      Run
-======================== ======== ============================================ ==========
-``acq_tile``             29       as release 2.0                               a-route-19
-``mendipite_acq``        32       as release 2.0, DEF byte for byte            t-route-36
-``mendipite_acq_eco``    33       setup +0.076 ns, hold +0.052 ns, 128.46 mW,  t-metal-p
-                                  DRC 0, LVS clean, 49 of 182 spares, 165
-                                  nets routed again on Metal1 to Metal5
-======================== ======== ============================================ ==========
+======================== ======== ======= ============================================ ==========
+Configuration            Checks   Release Figures                                      Run
+======================== ======== ======= ============================================ ==========
+``acq_tile``             29       30      as release 2.0                               a-route-19
+``mendipite_acq``        32       33      as release 2.0, DEF byte for byte            t-route-36
+``mendipite_acq_eco``    33       34      setup +0.076 ns, hold +0.052 ns, 128.46 mW,  t-metal-p
+                                          DRC 0, LVS clean, 49 of 182 spares, 165
+                                          nets routed again on Metal1 to Metal5
+======================== ======== ======= ============================================ ==========
 
-Every verdict was SIGNOFF PASS, and the 15 own checks passed on the build. The
-release bars were not run on it.
+Every verdict was SIGNOFF PASS, with the release bars too, and the 15 own
+checks passed on the build. The hand-off views it wrote equal the committed
+ones, and its recorded figures equal those of runs/signoff.csv. The ECO stage
+gave the same slack, spares and rerouted nets as the earlier build of
+t-metal-p at commit 87b9122, whose release bars passed as well.
 
 Release 1.3 build
 -----------------
@@ -482,6 +485,26 @@ Releases
        106 removed and 1,113 nets routed again. The ECO's views are in
        views/eco.
      - a-route-16, t-route-33, t-eco-1
+   * - 2.0
+     - 4d73801
+     - SIGNOFF PASS at both levels from one recorded clean build, release bars
+       passing (tile 30 checks, top 33), every own check passing
+     - since 1.3, the derivative: the lockstep check merged into the RTL, the
+       outline derived again at 54% utilization (die 8.898 to 8.241 mm2),
+       designed clock trees and 1,188 spare cells
+     - a-route-19, t-route-36
+   * - 2.1
+     - 6f35f86
+     - SIGNOFF PASS at the tile, the top and the ECO level from one recorded
+       clean build, release bars passing at all three (30, 33 and 34 checks),
+       all 15 own checks, signoff/pending empty
+     - since 2.0, the lockstep stop made in metal through the top's spare
+       cells: a mismatch stops the search and bars new starts until
+       ``rst_n`` (``STATUS`` bit 3, ``LOCKSTEP_TEST`` bit 4, ``ID``
+       0x4D410102). 49 of 182 spares used, 165 nets routed again on Metal1 to
+       Metal5 and Via1 to Via4; the tiles and the base layers are release
+       2.0's. The ECO's views are in views/eco.
+     - a-route-19, t-route-36, t-metal-p
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

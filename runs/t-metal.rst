@@ -226,40 +226,60 @@ Via1 to Via4.
 Sign-off of t-metal-p
 ---------------------
 
-t-metal-p is the ECO level of a recorded build at commit 87b9122. Its build
-folder started empty; the tile, the top and their hand-off views were built
-first (``make finish-acq_tile views-acq_tile finish-mendipite_acq handoff
-update-views``, at commit ba81b6c, whose base inputs are unchanged), then
-``make eco handoff-eco update-views-eco``, and after the views were committed,
-``make signoff SIGNOFF_ARGS=--record``, which rebuilt nothing. The top's
-database equals release 2.0's (t-route-36) in its DEF, byte for byte.
+t-metal-p is the ECO level of release 2.1's recorded build. ``make signoff
+SIGNOFF_ARGS=--record`` ran from an empty build folder in a clean clone of
+commit 9709bf7, from 03:09 to 05:57, and ``make release`` after it on the same
+folder. The clone was brought to commit 6f35f86 during the tile's stage;
+6f35f86 adds a case to the bench in eco/stop.patch and changes documents,
+which the tile's and the top's stages do not read, so the build is that of
+6f35f86, release 2.1. The final DEFs of the tile, the top and the ECO level
+equal those of the earlier build at 87b9122 (below) byte for byte, the top's
+equals release 2.0's (t-route-36), and the hand-off views and the layout
+pictures it wrote equal the committed ones.
 
-In that run the three sign-off runs started together, because no level needed
-building. The tile's passed (29 checks), but the top's and the ECO's ``lvs`` and
-``levels`` read the tile's own run before it had ended and failed ("nothing
-shows that this macro is clean"), and the ECO's ``drc`` (klayout killed) and
-``faults`` (no space left on the device) failed too. flow/signoff.sh now starts
-the top's and the ECO's runs only after the tile's. The two runs were then
-repeated with ``--record`` on the same build:
-
-====================== ===================================== =====================================
-Level                  Verdict                               Figures
-====================== ===================================== =====================================
-``acq_tile``           SIGNOFF PASS, 29 checks (first run)   as release 2.0's a-route-19
-``mendipite_acq``      SIGNOFF PASS, 32 checks               as release 2.0's t-route-36
-``mendipite_acq_eco``  SIGNOFF PASS, 33 checks               setup +0.0758 ns, hold +0.0518 ns,
-                                                             128.46 mW, DRC 0, LVS clean,
-                                                             ``equiv``, ``frozen`` (TopVia1 to
-                                                             TopMetal2 unchanged), goals (no cell
-                                                             added, removed, moved or resized,
-                                                             165 nets routed again), the three
-                                                             planted faults caught
-====================== ===================================== =====================================
+====================== ===================================== ======================= =====================================
+Level                  Verdict                               Release bars            Figures
+====================== ===================================== ======================= =====================================
+``acq_tile``           SIGNOFF PASS, 29 checks               SIGNOFF PASS, 30 checks as release 2.0's a-route-19
+``mendipite_acq``      SIGNOFF PASS, 32 checks               SIGNOFF PASS, 33 checks as release 2.0's t-route-36
+``mendipite_acq_eco``  SIGNOFF PASS, 33 checks               SIGNOFF PASS, 34 checks setup +0.0758 ns, hold +0.0518 ns,
+                                                                                     128.46 mW, DRC 0, LVS clean,
+                                                                                     ``equiv``, ``frozen`` (TopVia1 to
+                                                                                     TopMetal2 unchanged), goals (no cell
+                                                                                     added, removed, moved or resized,
+                                                                                     165 nets routed again), the three
+                                                                                     planted faults caught
+====================== ===================================== ======================= =====================================
 
 The own checks on the same build: all 15 passed (floorplan, four-state simulation,
 scan shift, current density, flat timing and views at both levels, and the same
-on the ECO's top with ``check-scan-lockstep-eco``). The release bars (``make
-release``) were not run on this build.
+on the ECO's top with ``check-scan-lockstep-eco``), the last 15 of the
+script's 24 steps::
+
+    SIGNOFF PASS acq_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mendipite_acq_eco: 33 passed; not applicable: record
+    SIGNOFF PASS mendipite_acq: 32 passed; not applicable: frozen, record
+    24 passed, 0 failed
+
+``make release`` then ran from 05:43 to 06:28, each level's ``record`` check
+passing against the figures in runs/signoff.csv, which the build's
+``--record`` runs left unchanged::
+
+    SIGNOFF PASS acq_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mendipite_acq: 33 passed; not applicable: frozen
+    SIGNOFF PASS mendipite_acq_eco: 34 passed
+
+An earlier build of t-metal-p at commit 87b9122 ran in steps on one build
+folder: the tile, the top and their views at ba81b6c (base inputs unchanged),
+then the ECO, then ``make signoff SIGNOFF_ARGS=--record``, which rebuilt
+nothing. Its three sign-off runs started together, because no level needed
+building, and the top's and the ECO's ``lvs`` and ``levels`` read the tile's
+own run before it had ended and failed ("nothing shows that this macro is
+clean"); the ECO's ``drc`` (klayout killed) and ``faults`` (no space left on
+the device) failed too. flow/signoff.sh now starts the top's and the ECO's
+runs only after the tile's. Repeated on the same build, all three passed
+(29, 32 and 33 checks), and so did ``make release`` (30, 33 and 34). The
+clean build at 6f35f86 repeated its ECO stage's figures exactly.
 
 The spare cells used and the nets routed again (blue) are marked on the band:
 

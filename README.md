@@ -15,7 +15,7 @@ a threshold to the tracking channels.
 *The block's routed layout (run `t-route-36`, release 2.0): the four tiles, drawn as blocks,
 along the north, and the band with the two snapshot SRAMs along the south.*
 
-**Status.** Release 2.0 (commit 4d73801) is the signed-off base: the derivative in a smaller outline, with the lockstep check merged, the tile derived again at 54% utilization, designed clock trees and spare cells. Its recorded clean build gave SIGNOFF PASS at the tile (`a-route-19`, 29 checks) and the top (`t-route-36`, 32 checks), every own check passed, and `make release` passed at both levels. Two clock aims of the plan are missed and the top's setup margin is thin (Open items). The lockstep stop, made in release 2.0's metal through the top's spare cells (`ID` 0x4D410102), is built as a level of its own beside the base, and its recorded build at commit 87b9122 (`t-metal-p`) gave SIGNOFF PASS at the tile (29 checks), the top (32) and the ECO level (33), with all 15 own checks passing. The release bars (`make release`) have not been run on it yet, so release 2.1 is not made (Open items).
+**Status.** Release 2.0 (commit 4d73801) is the signed-off base: the derivative in a smaller outline, with the lockstep check merged, the tile derived again at 54% utilization, designed clock trees and spare cells. Its recorded clean build gave SIGNOFF PASS at the tile (`a-route-19`, 29 checks) and the top (`t-route-36`, 32 checks), every own check passed, and `make release` passed at both levels. Two clock aims of the plan are missed and the top's setup margin is thin (Open items). Release 2.1 (commit 6f35f86) is release 2.0 with the lockstep stop made in its metal layers alone, through the top's spare cells (`ID` 0x4D410102), built as a level of its own beside the base. Its recorded clean build (`t-metal-p`) gave SIGNOFF PASS at the tile (29 checks), the top (32) and the ECO level (33), all 15 own checks passed, and `make release` passed at the three levels (30, 33 and 34 checks).
 
 ## Targets and results
 
@@ -27,6 +27,7 @@ earlier releases and what each figure was measured with.
 |---|---|---|---|
 | Pass time, sustained workload | at most 8,400 cycles | 8,256 cycles | bench `test=workload`, `t-route-36` |
 | Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS: tile 29 checks, top 32; release bars passed (tile 30, top 33) | `a-route-19`, `t-route-36` |
+| Sign-off verdict, release 2.1's ECO level | SIGNOFF PASS | SIGNOFF PASS, 33 checks; release bars passed (34) | `t-metal-p` |
 | Tile setup and hold, extracted, both corners and modes | not negative | +0.290 ns, +0.064 ns | `a-route-19` |
 | Top setup and hold, extracted, both corners and modes | not negative | +0.059 ns, +0.050 ns | `t-route-36` |
 | Lockstep stop in metal: setup and hold, extracted | not below release 2.0's | +0.076 ns, +0.052 ns; 49 of 182 spares, Metal1 to Metal5 and Via1 to Via4 rewired | `t-metal-p` |
@@ -60,8 +61,7 @@ own checks (`make checks`) cover what it does not measure.
   repair; the same path had +0.631 ns in a trial with another clock tree
   (Derivative builds, Trial t-route-i). The block places 97,586 standard cells against the
   specification's estimate of about 81,000 (Measured results, Size).
-- Release 2.1, the lockstep stop in metal (`t-metal-p`), is signed off but its
-  release bars (`make release` at the three levels) have not been run. It remakes nine masks,
+- Release 2.1, the lockstep stop in metal (`t-metal-p`), remakes nine masks,
   Metal1 to Metal5 and Via1 to Via4, since its Metal1-to-Metal3 plan (five
   masks) did not route with the neighbouring nets held. Its bench cannot reach
   a start or an `ABORT` in the mismatch cycle itself from the ports, and R,
@@ -119,6 +119,7 @@ assignment are in the integration notes.
 | 1.2 | 73f2423 | SIGNOFF PASS at both levels, release bars passing | area and power recovery with the same RTL: 97,992 placed cells and 132.7 mW; top setup +0.169 ns, accepted (Measured results, Release 1.2 against release 1.1) | `a-route-15`, `t-route-32` |
 | 1.3 | e7fbbd7 | SIGNOFF PASS at the tile, the top and the ECO, release bars passing | the lockstep check of the four tiles, taken into the routed top as a functional ECO | `a-route-16`, `t-route-33`, `t-eco-1` |
 | 2.0 | 4d73801 | SIGNOFF PASS at both levels, release bars passing | the derivative: the lockstep check merged, the outline derived again at 54% (die 8.898 to 8.241 mm2, tile 1.582 to 1.442 mm2, utilization 49.1% to 53.9%), 98,265 to 97,586 placed cells with 1,188 spare cells, 132.8 to 128.4 mW, designed clock trees; setup and hold from +0.112 and +0.035 ns (top with the ECO) and +0.342 and +0.052 ns (tile) to +0.059 and +0.050 ns and +0.290 and +0.064 ns | `a-route-19`, `t-route-36` |
+| 2.1 | 6f35f86 | SIGNOFF PASS at the tile, the top and the ECO level, release bars passing | the lockstep stop in release 2.0's metal: a mismatch stops the search and bars new starts until `rst_n` (`STATUS` bit 3, `LOCKSTEP_TEST` bit 4, `ID` 0x4D410102); 49 of the top's 182 spare cells, 165 nets routed again on Metal1 to Metal5 and Via1 to Via4 (nine masks), the tiles and base layers unchanged; top setup and hold from +0.059 and +0.050 ns to +0.076 and +0.052 ns, 128.46 mW | `a-route-19`, `t-route-36`, `t-metal-p` |
 
 Each release rebuilds from its commit with `make signoff SIGNOFF_ARGS=--record`
 and `make release`. Rebuilt at their commits, releases up to 1.3 now meet the

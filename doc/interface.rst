@@ -25,7 +25,9 @@ Port                Dir   Width  Clock       Function
                                              second rising edge of ``clk``
 ``axi_aresetn``     in    1      async       AXI reset, active low
 ``sample_clk``      in    1                  sample clock from the RF front end, 16.384 MHz,
-                                             asynchronous to ``clk``
+                                             asynchronous to ``clk``. It may stop while
+                                             ``sample_rst_n`` is high, and a capture then waits
+                                             for samples until ``ABORT``
 ``sample_rst_n``    in    1      async       sample-domain reset, active low
 ``sample_data``     in    2      sample_clk  bit 1 sign (1 = negative), bit 0 magnitude
 ``s_axi_*``         both         axi_aclk    AXI4-Lite slave, 16-bit address, 32-bit data, no
@@ -277,16 +279,37 @@ pass. The readout of a pass arrives during a later pass, so every pass's tag
 At the start the search copies ``PRN_RANGE``, ``BLOCK_RANGE``, ``CODE_STEP``,
 ``READOUT_SHIFT``, ``THRESHOLD`` and ``SNAP.LENGTH``; later writes to them
 act on the next search. The search is busy from its start until the last
-candidate has been accepted on the link (or at once after the last insertion
-when no entry is above the threshold), and then sets ``SEARCH_DONE``. An
-``ABORT`` (`Collisions`_) or a stop of the lockstep check (`Lockstep check`_)
-ends a search early, without ``SEARCH_DONE``.
+candidate has been accepted on the link, or until the last insertion when no
+entry is above the threshold. ``SEARCH_BUSY`` falls, and ``SEARCH_DONE`` is
+set, 5 cycles after the cycle of the last transfer (or of the last insertion
+when nothing is sent). An ``ABORT`` (`Collisions`_) or a stop of the lockstep
+check (`Lockstep check`_) ends a search early, without ``SEARCH_DONE``.
+
+A search's start and end take these times in ``clk`` cycles, whatever the
+other settings. The insertion's cycle is the last one before the list and
+``CAND_COUNT`` show the entry.
+
+============================================ ========================================
+Interval                                     Cycles
+============================================ ========================================
+From the ``axi_aclk`` edge that takes the    42 + j[0], where j[0] is the first
+``SEARCH_START`` write to the first cycle    pass's start chip (`Replica`_), so at
+of the first pass's broadcast                most 1,033 (``BLOCK_FIRST`` = 0). Up to
+                                             66 for a start within 24 cycles of the
+                                             end of an aborted search
+From the last cycle of the readout pass's    1,186
+broadcast to the last insertion
+From the last insertion to the first         3, and 3 from each transfer to the next
+candidate raised                             raise
+============================================ ========================================
 
 A capture of ``CAPTURE.LENGTH`` + 1 ms takes 16,384 input samples a
 millisecond. Its first input sample is the first sample of the first word that
 the sample FIFO delivers after the start. Because that word crosses an
 asynchronous clock boundary, where the capture begins in the input stream is
-not fixed, but it always begins at a multiple of four input samples. At its end
+not fixed, but it always begins at a multiple of four input samples, counted
+from the first sample taken after the sample domain leaves reset
+(``sample_rst_n`` or ``rst_n``). At its end
 ``SNAP`` becomes valid with the captured length, and ``CAPTURE_DONE`` is set.
 Samples that arrive outside a capture are dropped.
 
@@ -295,7 +318,8 @@ Registers
 
 Registers are 32 bits at word-aligned addresses (the low two address bits are
 ignored). Writes honour ``s_axi_wstrb`` byte by byte. Bits not listed read as 0
-and ignore writes. W1C bits clear where 1 is written, W1S bits act where 1 is
+and ignore writes. A write to an RO register is answered OKAY and changes
+nothing. W1C bits clear where 1 is written, W1S bits act where 1 is
 written and read as 0.
 
 ======= ================= ===== ============ ==========================================================
@@ -330,7 +354,8 @@ Offset  Name              Type  Reset        Fields
 0x2000  snapshot window   RW                 1,024 words of 64 bits, to 0x3FFF
 ======= ================= ===== ============ ==========================================================
 
-``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1.
+``irq`` is 1 in the cycle after one in which a bit is 1 in both ``IRQ_STATUS``
+and ``IRQ_ENABLE``.
 Entries at or beyond ``CAND_COUNT`` read as 0. A write to ``SNAP`` sets the
 snapshot's length and validity for data written through the window.
 
@@ -390,10 +415,11 @@ first mismatch and stays stopped until ``rst_n``:
 A real mismatch stops the block whatever ``LOCKSTEP_TEST`` holds, while a
 mismatch that only the test inversion makes stops it only when ``NO_STOP`` is
 0. ``rst_n`` alone clears ``OUT_OF_STEP`` and is still the only recovery, so
-software applies ``rst_n`` and then starts the search again.
+software applies ``rst_n``, writes ``SNAP`` and starts the search again.
 
 A stop in cycle t acts on the search as an ``ABORT`` written in cycle t does
-(`Collisions`_). It is repeated in every later cycle until ``rst_n``, but the
+(`Collisions`_), and a stop in a search's last cycle also withholds
+``SEARCH_DONE``. It is repeated in every later cycle until ``rst_n``, but the
 repeat never holds the search busy, so the search drains as after ``ABORT``
 and goes idle. While ``OUT_OF_STEP`` is 1:
 
@@ -526,8 +552,10 @@ Window write while idle                     OKAY, bytes written as ``s_axi_wstrb
                                             is unchanged
 Window read during a search                 OKAY, the stored data (a search never writes the
                                             snapshot); served between replay reads
-Window read during a capture                OKAY; a word that the capture writes around the same
-                                            time reads either old or new (order free)
+Window read during a capture                OKAY. The capture writes a word sample by sample, so a
+                                            word that it is filling reads new in the samples
+                                            already written and old in the rest (order free for
+                                            each sample)
 Window write during a capture or a search   SLVERR, nothing written, ``WINDOW_REJECTED`` set
 ``SEARCH_START`` while capture or search    ignored, ``START_REJECTED`` set
 busy, with ``SNAP.VALID`` = 0, with
@@ -543,23 +571,31 @@ lockstep mismatch                           ``CAND_COUNT`` are cleared, as at ev
 ``CAPTURE_START`` while capture or search   ignored, ``START_REJECTED`` set
 busy
 ``CAPTURE_START`` while ``OUT_OF_STEP`` = 1 accepted, unless a capture or a search is busy
-``CAPTURE_START`` accepted                  ``SNAP.VALID`` = 0 until the capture ends
+``CAPTURE_START`` accepted                  ``SNAP.VALID`` = 0 until the capture ends, unless
+                                            software writes ``SNAP``. The end, ``ABORT`` or loss
+                                            of the capture then sets ``SNAP`` as usual (`Search`_
+                                            and the rows below)
 Both start bits in one write                both ignored, ``START_REJECTED`` set
 ``ABORT`` and a start bit in one write      the abort acts, the start is ignored and
                                             ``START_REJECTED`` set
 ``ABORT`` during a capture                  the capture stops at once, ``SNAP.VALID`` = 0,
-                                            ``CAPTURE_BUSY`` = 0, no ``CAPTURE_DONE``
+                                            ``CAPTURE_BUSY`` = 0, no ``CAPTURE_DONE``. The word
+                                            that it was filling stays partly written
 ``ABORT`` during a search                   the pass in progress and the next pass, which is
                                             committed when the current one starts, are
                                             completed; no later pass starts and no candidate is
-                                            sent. The search is idle when the last of them has
-                                            been broadcast. No ``SEARCH_DONE``. The list keeps
-                                            what it holds
+                                            sent. Before the first pass has started, that pass
+                                            alone is completed. The search is idle when the last
+                                            of them has been broadcast. No ``SEARCH_DONE``. The
+                                            list takes no further entry and keeps what it holds
 ``ABORT`` while idle                        no effect
 ``ABORT`` while candidates are being sent   the candidate on the link, or one raised in the cycle
                                             after the write, stays until accepted. No further one
                                             is raised, and the search is idle once it has been
-                                            accepted
+                                            accepted. An ``ABORT`` written in the cycle of the
+                                            last transfer (or insertion, when nothing is sent) or
+                                            in the 3 cycles after it also ends the search without
+                                            ``SEARCH_DONE``
 ``ABORT`` in the cycle of a lockstep        the same outcome as either alone
 mismatch
 ``ABORT`` while ``OUT_OF_STEP`` = 1         as without the stop
@@ -568,8 +604,14 @@ mismatch
 Candidate list read during a search         the list as it stands; the two halves of one entry
                                             may come from different moments (order free)
 Writes to copied registers during a search  take effect at the next start
+``CAPTURE``, ``CARRIER_STEP`` or            ``CAPTURE`` acts on the next capture. ``CARRIER_STEP``
+``FE_THRESHOLD`` written during a capture   and ``FE_THRESHOLD`` must not be written during a
+                                            capture, since the samples after such a write are
+                                            undefined
 ``sample_rst_n`` during a capture           the capture stops, ``SNAP.VALID`` = 0,
                                             ``CAPTURE_LOST`` set; no ``CAPTURE_DONE``
+``CAPTURE_START`` while ``sample_rst_n`` is accepted, then stopped at once as by
+low                                         ``sample_rst_n`` during a capture
 A status event and a register write to the  the event wins
 same bit in one cycle
 =========================================== =========================================================
@@ -600,6 +642,7 @@ Reset               Minimum length           What it does alone
                                              The readies drop before the core's flops
                                              enter reset and rise only after they have left
                                              it. ``cand_valid`` and ``irq`` are 0.
+                                             The snapshot SRAMs keep their contents.
 ``axi_aresetn``     16 ``axi_aclk`` cycles   The AXI channel state; a transfer in progress is
                     (267 ns)                 dropped without a response. A register or window
                                              access that had been handed to the core is either

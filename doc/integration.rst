@@ -318,8 +318,8 @@ search is invalid, those taken before the mismatch too, and the block has no
 port that marks them, so the chip's software drops the whole search's
 candidates when it finds ``OUT_OF_STEP`` set. A chip that also filters the
 link in hardware must enable only ``LOCKSTEP_ERROR`` on ``irq`` while a search
-runs (``irq`` is the OR of every enabled bit, so a pending ``SEARCH_DONE``
-would hide the edge), must not filter during a test with ``NO_STOP`` set, and
+runs (``irq`` is a register of the OR of every enabled bit, so a pending
+``SEARCH_DONE`` would hide the edge), must not filter during a test with ``NO_STOP`` set, and
 holds each candidate for two cycles before acting on it, since ``irq`` rises
 two cycles after the mismatch cycle; it then discards the candidates taken
 from two cycles before ``irq`` rises.

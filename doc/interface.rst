@@ -595,7 +595,7 @@ Both start bits in one write                both ignored, ``START_REJECTED`` set
                                             accepted. An ``ABORT`` written in the cycle of the
                                             last transfer (or insertion, when nothing is sent) or
                                             in the 3 cycles after it also ends the search without
-                                            ``SEARCH_DONE``
+                                            ``SEARCH_DONE``, and one written later does not
 ``ABORT`` in the cycle of a lockstep        the same outcome as either alone
 mismatch
 ``ABORT`` while ``OUT_OF_STEP`` = 1         as without the stop

@@ -294,9 +294,11 @@ Interval                                     Cycles
 ============================================ ========================================
 From the ``axi_aclk`` edge that takes the    42 + j[0], where j[0] is the first
 ``SEARCH_START`` write to the first cycle    pass's start chip (`Replica`_), so at
-of the first pass's broadcast                most 1,033 (``BLOCK_FIRST`` = 0). Up to
-                                             66 for a start within 24 cycles of the
-                                             end of an aborted search
+of the first pass's broadcast                most 1,033 (``BLOCK_FIRST`` = 0). A
+                                             start within 24 cycles of the end of an
+                                             aborted search takes the larger of that
+                                             and the wait for the aborted pass to
+                                             end, which is at most 66
 From the last cycle of the readout pass's    1,186
 broadcast to the last insertion
 From the last insertion to the first         3, and 3 from each transfer to the next
